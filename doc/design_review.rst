@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. The table
+keeps each fault they could show, what was done about it, and the run or check
+that shows the fix holds. Bench runs are named as in the testbench document
+(``+test=NAME``). "Open" in the last column means that the run or check does not
+exist yet or has not passed; the README's status table says which.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one in-order FIFO for both dies, die 0's next wordline waits for its
+       readout (448 beats, several microseconds with all records queued), die 1
+       queues behind it, and the 8-entry FIFO fills in about 27 ns, so both
+       dies lose words.
+     - serious
+     - One asynchronous FIFO per die. The pop skips a die that waits. The
+       interface specification gives the least time between a die's
+       ``rx_last`` and its next word, and the arbiter serves the oldest record
+       first.
+     - Bench run ``errors``: both dies end close together and one starts its
+       next wordline early. Every word of the other die comes through and the
+       early die's drops match ``FIFO_DROPS``.
+   * - R2
+     - The word carrying ``rx_last`` is dropped (outside the window, or at a
+       full FIFO), so no readout starts and the die's next wordline waits for
+       ever.
+     - serious
+     - A last word outside the window goes on as a tag-only entry. A last word
+       dropped at a full FIFO sets a flag that is written as a tag-only entry
+       at the next free place.
+     - Bench run ``errors``: a window that leaves out the page's last column,
+       and ``rx_last`` at a full FIFO. The readout follows in both.
+   * - R3
+     - Seeds and window bases written over the ring have no defined point of
+       effect, so a write during wordline n changes its last words or misses
+       the first words of wordline n+1.
+     - serious
+     - Pending and active sets per die. The pending set becomes active at the
+       die's first word after its ``rx_last``, and ``STATUS`` shows the active
+       set's tag.
+     - Bench run ``ring``: wordline n+1's seeds, base and tag are written in
+       the middle of wordline n. Both wordlines match the model.
+   * - R4
+     - The histogram memories and bank 0 power up random, so the first
+       wordline's bins start from garbage, step 0 counts false flips, and
+       entries that step 0 never wrote are read out with stale codes.
+     - serious
+     - After core reset the lane clears both histogram memories before its rx
+       port accepts a word. Step 0 forces flip and first to zero. A written
+       mask per die makes the readout send zeros for unwritten entries, and
+       the flip stage takes them as zero.
+     - Sign-off's gate-level runs from random starts, and the short window of
+       run ``errors``. Results match the model.
+   * - R5
+     - A reset of one domain alone leaves the other side of a crossing behind.
+       An rx reset at FIFO pointers 5 and 5 shows 11 entries in an 8-entry
+       FIFO. A ring reset flips a toggle's parity and loads reset values into
+       the core shadows in mid-wordline.
+     - serious
+     - Each crossing is reset as a unit by either side's reset, each side
+       leaves reset two of its own edges after both are released, a core reset
+       ends with one full copy of the pending sets, and the interface
+       specification gives each reset's effect and minimum length.
+     - Bench run ``resets``: each reset alone in mid-traffic at its minimum
+       length, all together, from a random start, in each cycle of a transfer
+       between clocks, and an access in the first cycle after each reset ends.
+   * - R6
+     - Gating a lane or its SRAM group with work in flight. The top's ungated
+       flip-bitmap register repeats the last valid word, the wrappers repeat a
+       read into the wrong entry, and two enables through separate
+       synchronizers close a cycle apart.
+     - serious
+     - Gates close only while the lane reports idle (``gate_req``,
+       ``gate_idle``). Both enable flops drop on one edge from one synchronized
+       request, and the top masks the lane's ``fb_valid`` and ``ro_pending``
+       with its registered enable.
+     - Bench run ``gating``: gate and ungate lanes in mid-traffic and
+       mid-readout. No beat is repeated, lost or added, the banks are intact
+       and drops are counted.
+   * - R7
+     - Clocking each gate's enable flop at its trunk tap (about 170 ps) while
+       other top flops sit at about 320 ps puts 150 ps of skew inside the top,
+       against its 60 ps limit.
+     - serious
+     - The enable flops sit beside their gates at the top's leaf level. The
+       enable-to-gate path loses about 130 ps but is a few microns long.
+     - The trunk report and the skew script at both corners, and sign-off's
+       gating, setup and hold checks in both modes (after clock tree
+       synthesis; open).
+   * - R8
+     - The lane's north edge carries about 1,530 pins, more than the 1,330 M5
+       tracks of a 64 um edge.
+     - serious
+     - North pins on M3 and M5 together, in the memories' pin order.
+     - The floorplan check in CI (pin sides and layers), and global-route
+       overflow at the lane's north edge (open until global routing).
+   * - R9
+     - No measure in the plan reached the top's 62%. Cells and memories over
+       the top's own area came to about 40%.
+     - serious
+     - Utilization counted as the floorplan step counts it, with the lanes as
+       blocks at the top, and thin bands. The die comes out about 590 x 295 um.
+     - The floorplan check in CI on the placed database of each level.
+   * - R10
+     - At W = 32 flip bitmaps leave four cycles apart, so a figure per 64-cell
+       word reads 4.0 against the 2.0 limit although the requirement holds.
+     - minor
+     - The figure counts core cycles per W-cell core word.
+     - Bench run ``throughput`` at W = 64, and the short W = 32 run in CI.
+   * - R11
+     - Status counters in the ring_clk domain cannot follow drops at up to
+       705 M per second.
+     - minor
+     - Counters count in their own domain and are copied across as snapshots.
+     - Bench run ``errors``: the counters read over the ring equal the bench's
+       own count of lost words.
+   * - R12
+     - The band heights summed to 206 um against the formula's 207, and two
+       clock aims (320 and 340 ps) disagreed with the one aim of 330 ps.
+     - minor
+     - Bands are derived from their list, and every register of both levels
+       aims at 330 ps.
+     - The floorplan script and check, and the skew script (after clock tree
+       synthesis; open).
+
+One finding was not taken. The north output budget of 320 ps, read against the
+clock at the port, seemed a few picoseconds short at 320 ps of insertion delay.
+The north ports are budgeted against the mean clock arrival at the registers,
+so the insertion cancels and about 300 ps remain for clock-to-output and the
+wire from a north-edge register. Sign-off's output budgets at the top cover it.
+
+Changes after the review
+------------------------
+
+Two points of the plan were changed while the interface specification was
+written. They have not been through a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 28 28
+
+   * - id
+     - failing case
+     - change
+     - covered by
+   * - C1
+     - The readout used only the read edges that the pipeline left free. With
+       both FIFOs of a lane backed up the pipeline pops in every slot, so a
+       pending readout never gets a bank read and its die waits for ever.
+     - When the readout and a pop both want a read edge, the readout takes it
+       if the pop took the previous one. The pipeline keeps at least every
+       other slot, which still covers the line rate at W = 64. The least time
+       between a die's wordlines grows to 9,280 core cycles (6.6 us).
+     - Bench runs ``errors`` and ``workload`` (readouts under load). The
+       throughput run keeps readouts out of its measuring window.
+   * - C2
+     - Oldest-first arbitration needs the time at which each record became
+       ready, and a lane that holds two records presents only one.
+     - The lane reports ``ro_pending`` per die, and the top stamps each rise.
+     - Bench run ``workload``, and the arbiter's unit test.

@@ -1,0 +1,511 @@
+Paonia-VTM interface specification
+==================================
+
+Paonia-VTM takes the page reads of a threshold-voltage sweep from eight DUT
+channels and turns them into a per-cell Vt map. This document specifies what is
+seen at the ports of the two levels (``vtm_top`` and its partition ``vtm_lane``)
+and in the registers of the register ring, fully enough to verify the design
+from it. The plan (floorplan, clocking, sizes) is in the design plan document.
+
+Terms
+-----
+
+=================  ============================================================
+term               meaning
+=================  ============================================================
+word               64 bits of raw page data from one read of 64 cells; bit c
+                   of ``rx_data`` is cell c
+step               the read-reference step of a word, 0 to 63
+column             the word's column in the page, 0 to 4095
+window             128 consecutive columns per die, starting at the die's
+                   window base
+offset             column minus the die's window base; a word is in the window
+                   when the offset is 0 to 127
+entry              the bank entry of an in-window word, ``{die, offset}``
+wordline           all words of one die from the first word after an
+                   ``rx_last`` (or after reset) up to and including the next
+                   word or tag-only entry that carries ``rx_last``
+W                  ``CELLS_PER_WORD``, the width of the cell datapath (64 or
+                   32); one core word is W cells
+slot               two core cycles; a lane starts at most one entry per slot
+=================  ============================================================
+
+Clocks and resets
+-----------------
+
+=============  ==========  =====================================================
+clock          period      domain
+=============  ==========  =====================================================
+``core_clk``   0.709 ns    all datapath logic, the memories, the readout port
+``rx_clk[N]``  3.333 ns    write side of lane N's two rx FIFOs
+``ring_clk``   10 ns       register ring
+``scan_clk``   10 ns       every flop, in shift mode only
+=============  ==========  =====================================================
+
+All clocks are asynchronous to each other. Each domain has its own active-low
+reset (``core_rst_n``, ``rx_rst_n[N]``, ``ring_rst_n``). A reset is asserted
+asynchronously and released synchronously in each domain region, two edges of
+the region's clock after release.
+
+The crossings are reset as a unit. The rx FIFOs of lane N (rx_clk to core_clk)
+are cleared by ``rx_rst_n[N]`` or ``core_rst_n``. The ring-to-core transfers and
+the counter snapshots are cleared by ``ring_rst_n`` or by the reset of the other
+side. Each side of a crossing leaves reset two of its own clock edges after both
+resets have been released.
+
+=================  ==========================================  ================
+reset              clears                                      minimum length
+=================  ==========================================  ================
+``core_rst_n``     all core logic of the top and every lane,   20 ns, with
+                   both rx FIFOs of every lane, the core side   every clock
+                   of every ring transfer and snapshot          running
+``rx_rst_n[N]``    both rx FIFOs of lane N (both sides) and     20 ns, with
+                   lane N's FIFO drop counters                   every clock
+                                                                running
+``ring_rst_n``     the ring head and every ring node, every    20 ns, with
+                   pending set, every ring transfer and         every clock
+                   snapshot (both sides)                        running
+=================  ==========================================  ================
+
+The minimum length is two periods of ``ring_clk``, the slowest clock of any
+crossing that a reset clears, so that every synchronous reset behind a
+synchronizer sees at least one edge. All three may be asserted together, in any
+order and from any state.
+
+After ``core_rst_n`` is released each lane writes zero into all 128 entries of
+both histogram memories (128 core cycles) and takes one full copy of both dies'
+pending sets from the ring (see `Ring transfers`_). Until both are done the lane
+is *not ready*: its rx port accepts no word. A word that arrives at an rx port
+whose FIFO is in reset, or whose lane is not ready, is discarded and not counted.
+The first word accepted after the lane becomes ready is processed normally, even
+in the first rx cycle after the ready state reaches the rx side.
+
+``rx_rst_n[N]`` alone empties both FIFOs of lane N. Entries in the FIFO are lost,
+words already popped finish normally, and the die's wordline state (written
+mask, active set, readout) is unchanged. ``ring_rst_n`` alone returns every ring
+register to its reset value and makes one full copy of each lane's pending sets
+(now the reset values) into the core shadows. Active sets change only at a
+wordline start, so a ring reset never changes a wordline in progress.
+
+Ports of ``vtm_top``
+--------------------
+
+Directions are seen from the design. Lane N's south and north ports are the
+slices ``[N]`` of one-bit ports and ``[64N+63:64N]`` (and so on) of buses.
+
+South edge, lane N's pins under lane N:
+
+================  =====  ======  ================================================
+port              dir    width   meaning
+================  =====  ======  ================================================
+``rx_clk``        in     8       forwarded PHY clock of lane N
+``rx_rst_n``      in     8       reset of lane N's rx domain
+``rx_valid``      in     8       a word is present in this rx_clk cycle
+``rx_data``       in     512     the word, 64 bits a lane
+``rx_die``        in     8       die of the word (0 or 1)
+``rx_step``       in     48      step, 6 bits a lane
+``rx_col``        in     96      column, 12 bits a lane
+``rx_last``       in     8       last word of the die's wordline
+================  =====  ======  ================================================
+
+Mid south edge:
+
+================  =====  ======  ================================================
+``core_clk``      in     1       core clock from the PLL
+``core_rst_n``    in     1       core reset
+``scan_clk``      in     1       scan shift clock
+================  =====  ======  ================================================
+
+North edge, above each lane's column:
+
+================  =====  ======  ================================================
+``fb_valid``      out    8       a flip bitmap is present in this core cycle
+``fb_data``       out    512     flip bitmap, 64 bits a lane (bit c is cell c)
+``fb_die``        out    8       die of the word
+``fb_step``       out    48      step of the word
+``fb_col``        out    96      column of the word
+``fb_last``       out    8       the word carried ``rx_last``
+================  =====  ======  ================================================
+
+North edge, middle (readout port):
+
+================  =====  ======  ================================================
+``ro_valid``      out    1       a readout beat is present
+``ro_ready``      in     1       the receiver takes the beat in this cycle
+``ro_data``       out    128     beat data
+``ro_lane``       out    3       lane of the record
+``ro_die``        out    1       die of the record
+``ro_kind``       out    1       0 for a code beat, 1 for a histogram beat
+``ro_last``       out    1       last beat of the record
+================  =====  ======  ================================================
+
+West edge:
+
+===================  =====  ======  =============================================
+``ring_clk``         in     1       ring clock
+``ring_rst_n``       in     1       ring reset
+``ring_in_valid``    in     1       a ring word is present
+``ring_in_write``    in     1       1 for a write, 0 for a read
+``ring_in_node``     in     4       hop count of the addressed node
+``ring_in_reg``      in     6       register number in that node
+``ring_in_data``     in     32      write data (ignored for a read)
+``ring_out_valid``   out    1       the ring word comes back
+``ring_out_write``   out    1       as sent
+``ring_out_node``    out    4       as sent, minus 9 (modulo 16)
+``ring_out_reg``     out    6       as sent
+``ring_out_data``    out    32      read data, or the write data as sent
+``test_mode``        in     1       1 in shift mode; changes only with clocks
+                                    stopped
+``scan_en``          in     1       scan shift enable
+``scan_in``          in     16      scan chain inputs
+``scan_out``         out    16      scan chain outputs
+===================  =====  ======  =============================================
+
+Ports of ``vtm_lane``
+---------------------
+
+The lane has the top's lane-N ports with the same names and without the lane
+index (``rx_data[63:0]``, ``fb_col[11:0]`` and so on), its own clock and reset
+inputs (``core_clk``, ``rx_clk``, ``ring_clk``, ``core_rst_n``, ``rx_rst_n``,
+``ring_rst_n``), the ring ports (``ring_in_*``, ``ring_out_*``), ``test_mode``,
+``scan_en``, ``scan_in[1:0]`` and ``scan_out[1:0]``, and the following ports
+that only the lane has. The lane has no ``ro_lane``.
+
+================  =====  ======  ================================================
+port              dir    width   meaning
+================  =====  ======  ================================================
+``ro_pending``    out    2       die d has a readout record waiting or in
+                                 progress
+``bk_addr``       out    8       bank address ``{die, offset}``
+``bk_ce``         out    4       chip enable of banks 0 to 3
+``bk_we``         out    4       write enable of banks 0 to 3
+``bk_wdata``      out    512     write data, bank b at ``[128b+127:128b]``
+``bk_rdata``      in     512     read data, bank b at ``[128b+127:128b]``
+``hs_raddr``      out    7       histogram read address ``{die, step}``
+``hs_ren``        out    2       read enable of histogram memories 0 and 1
+``hs_waddr``      out    7       histogram write address
+``hs_wen``        out    2       write enable of histogram memories 0 and 1
+``hs_wdata``      out    128     memory m at ``[64m+63:64m]``
+``hs_rdata``      in     128     memory m at ``[64m+63:64m]``
+``gate_req``      in     1       the top asks the lane to go idle for gating
+``gate_idle``     out    1       the lane is idle and may be gated
+================  =====  ======  ================================================
+
+Every lane output is driven by a flop, and every lane input is captured by a
+flop with no logic before it, except ``gate_req`` and ``ro_ready``, which feed
+a flop through at most one gate, and the asynchronous inputs of the rx FIFOs.
+
+The memory ports follow the top's wrappers (see `Memory timing`_): a request
+driven by the lane in core cycle n is in the wrapper's input register in cycle
+n+1, reaches the memory at the edge that ends cycle n+1, and its read data is in
+the wrapper's output register in cycle n+3 and in the lane's input register in
+cycle n+4.
+
+rx port
+-------
+
+In each ``rx_clk`` cycle with ``rx_valid`` high the lane takes one word with its
+tags. The word goes into die ``rx_die``'s FIFO (8 entries). If that FIFO is full
+the word is dropped and counted in the die's FIFO drop counter. If a dropped
+word carries ``rx_last``, the die gets a *pending last* flag. In the first
+rx_clk cycle after that in which the die's FIFO is not full, a tag-only entry
+(the step and column of the dropped word, and ``rx_last``) is written in place
+of whatever arrives for that die, and a word of that die arriving in the same
+cycle is dropped and counted.
+
+Whether a FIFO reads full in a given rx cycle depends on the synchronizer delay
+of the read pointer, so the exact words dropped from a backed-up FIFO are not
+specified. The counters count exactly the words dropped, and every word not
+dropped is processed.
+
+The rx port has no ready signal. The PHY sends at most one word per rx_clk
+cycle, which is the line rate (300 M words per second per lane).
+
+Lane operation
+--------------
+
+The lane pops one FIFO entry per slot at most. The pop alternates between the
+dies and skips a die that cannot pop, so a die that waits never holds up the
+other. A die cannot pop when its FIFO is empty, when its readout is pending or
+in progress (from the pop of its last word until the record's last beat has
+been taken), while ``gate_req`` is high, while the lane is not ready, or when the
+entry at the FIFO's head hazards (below). After a pop the turn goes to the
+other die.
+
+**Window.** The offset of a popped word is its column minus the die's active
+window base, modulo 4096. An offset of 128 or more drops the word and counts it
+in the die's window drop counter, unless the word carries ``rx_last``, in which
+case it goes on as a tag-only entry. Tag-only entries (from the window or from
+the FIFO) read and write no bank, update no histogram and give no flip bitmap.
+
+**Wordline start.** The first pop of a die after its ``rx_last`` (or after a core
+reset) starts a wordline. At that pop the die's shadow set (window base and the
+three page seeds, see `Registers`_) becomes its active set and the die's
+written mask (128 bits) is cleared, before the word itself is processed.
+
+**Hazard.** An in-window entry whose bank entry equals that of an entry popped
+in either of the two previous slots is held at the FIFO head until the earlier
+write is done (it pops in the third slot at the earliest). Consecutive words of
+one sweep go to different entries, so this costs throughput only with a short
+window or a repeated column.
+
+**Flip and codes.** For each of the 64 cells of an in-window word, with
+``prev``, ``flag`` and ``code`` read from the entry:
+
+=====================  ========================================================
+value                  definition
+=====================  ========================================================
+``flip``               ``read XOR prev``; zero at step 0
+``first``              ``flip AND NOT flag``
+``flag'``              ``flag OR flip``; zero at step 0
+``code'``              ``step`` where ``first``, else ``code``; zero at step 0
+``prev'``              ``read``
+=====================  ========================================================
+
+If the entry's written-mask bit is clear (step 0 of this wordline has not
+written it), ``prev``, ``flag`` and ``code`` are taken as zero whatever the bank
+holds. A step-0 word sets the entry's written-mask bit. The entry is written
+back with ``prev'``, ``flag'`` and ``code'``.
+
+**States.** The programmed state of cell c is a TLC state 0 to 7 made from the
+die's active page seeds and the word's column (see `Pattern`_).
+
+**Histograms.** For each state s the lane counts the cells of the word with
+``first`` set and state s, and adds the eight counts to the bins
+``{die, s, step}``. Bins are 16 bits and wrap. Updates of one bin in
+consecutive slots all count (forwarding).
+
+**Flip bitmaps.** Each in-window word gives one beat on the ``fb_`` port with
+``fb_data = flip`` and the word's die, step, column and last. At the top the
+beat is on the ``fb_`` port exactly FB_LATENCY = 7 core cycles after the cycle
+of its pop, at both values of W; at the lane's port it is 6 cycles after the
+pop. No other beat is on the port, and the latency is the same under any load.
+
+**Memory layout.**
+
+================  ==============  ===========================================
+memory            entry           contents
+================  ==============  ===========================================
+bank 0            ``{die, off}``  ``prev`` in [63:0], ``flag`` in [127:64]
+banks 1 to 3      ``{die, off}``  ``code`` of cell c in bits 6c+5 to 6c of
+                                  ``{bank 3, bank 2, bank 1}``
+histogram 0       ``{die, st}``   bins of states 0 to 3, state s in
+                                  [16s+15:16s]
+histogram 1       ``{die, st}``   bins of states 4 to 7, state s in
+                                  [16(s-4)+15:16(s-4)]
+================  ==============  ===========================================
+
+Pattern
+-------
+
+Each die has three 32-bit page seeds (lower, middle, upper). For page p with
+seed S, column C and half h (0 for cells 0 to 31, 1 for cells 32 to 63), the
+page bits of cells 32h to 32h+31 are ``H(S, C, h)``, bit j for cell 32h+j::
+
+    x = S ^ {19'b0, h, C} ^ 32'h9E3779B9
+    for i in 0..3:
+        x = (x + rotl(x, 5)) ^ rotl(x, 17) ^ K[i]     (addition modulo 2^32)
+    H = x
+    K = 32'h243F6A88, 32'h85A308D3, 32'h13198A2E, 32'h03707344
+
+With lower, middle and upper page bits L, M and U of a cell, its state is the
+Gray decode of ``{U, M, L}``: ``s[2] = U``, ``s[1] = U ^ M``,
+``s[0] = U ^ M ^ L``. For example ``{U, M, L} = 3'b111`` is state 5.
+
+Readout port
+------------
+
+At wordline end the die's code map and histograms leave as one record on the
+lane's ``ro_`` port. The record becomes pending (``ro_pending[d]`` rises) once
+the word or tag-only entry that carried ``rx_last`` has passed its last bank and
+histogram writes. Records are sent oldest first within the lane.
+
+A record has 448 beats, all with ``ro_die = d``:
+
+===========  =========  =====================================================
+beats        ro_kind    ro_data
+===========  =========  =====================================================
+3e + b       0          code beat b (0 to 2) of entry ``{d, e}``, e = 0 to
+                        127: bank b+1's 128 bits, or zero if the entry's
+                        written-mask bit is clear
+384 + s      1          the histogram of step s = 0 to 63: histogram 1 in
+                        [127:64] and histogram 0 in [63:0]
+===========  =========  =====================================================
+
+``ro_last`` is high on beat 447. The readout writes zero into each histogram
+entry as it reads it, so the die's next wordline starts from zero bins. The
+record's beats follow the valid/ready rules: a beat is taken in a cycle in which
+``ro_valid`` and ``ro_ready`` are both high; ``ro_valid`` and the beat are held
+until taken. With ``ro_ready`` held high a record leaves the lane in at most
+4 cycles per code entry and 1 cycle per histogram beat.
+
+The readout reads the code banks only in slots whose read edge no pop uses,
+except that when both want a read edge the readout takes it if the pop took the
+previous one. The pipeline therefore keeps at least every other slot while a
+readout runs. Histogram reads and clears use the memory edges of the other
+parity to the pipeline's and never meet it.
+
+``ro_pending[d]`` falls in the cycle after the record's last beat is taken, and
+die d may pop again from the next slot.
+
+At the top, the readout arbiter sends one record at a time to the ``ro_`` port,
+oldest first by the cycle in which its ``ro_pending`` bit rose (lower lane first
+when equal), and adds ``ro_lane``. ``ro_ready`` at the top goes straight into a
+register, and a beat shows at the top port at least 3 cycles after it left the
+lane.
+
+**Least time between wordlines of a die.** A die's next word must not reach its
+FIFO before its readout has ended, or it waits there, and words that then find
+the FIFO full are dropped and counted. The worst case is all 16 records waiting
+for the port, 16 x 448 beats, plus 4 cycles per code entry in the slowest lane.
+With ``ro_ready`` held high, the least time from a die's ``rx_last`` to its next
+word is 16 x 576 + 64 core cycles = 9,280 cycles (6.6 us at 0.709 ns).
+
+Gating
+------
+
+Each lane has two clock gates at the top: the partition gate (the lane's
+``core_clk``) and the SRAM-group gate (its six memories and their wrappers). The
+ring head's ``GATE_REQ`` bit of a lane asks for both to close:
+
+#. ``GATE_REQ[N]`` is set over the ring. The head raises ``gate_req`` of lane N.
+#. The lane stops popping, and lets its pipeline, histogram writes and any
+   pending or running readout finish. It then raises ``gate_idle``.
+#. With ``gate_req`` and ``gate_idle`` both high, both enable flops of lane N
+   drop on one core edge. ``GATE_STATUS[N]`` then reads 1.
+#. Clearing ``GATE_REQ[N]`` raises both enable flops on one edge, and
+   ``gate_req`` falls on the next edge. The lane drops ``gate_idle`` and goes on.
+
+While a lane is gated its rx FIFOs keep filling from the rx side, and words
+that find them full are dropped and counted. The top masks the lane's
+``fb_valid`` and ``ro_pending`` with the lane's registered enable. The ring never
+waits on a gated lane: writes go into the pending sets, and the transfer to the
+core side completes after ungating. In shift mode every gate passes the clock.
+
+Register ring
+-------------
+
+The ring runs from ``ring_in_*`` through the head node (hop 0) and lanes 0 to 7
+(hops 1 to 8) to ``ring_out_*``. Each node registers the ring word once on
+``ring_clk``. A node whose hop count is 0 executes the word (a write stores
+``ring_in_data``, a read replaces the data with the register's value) and every
+node passes the word on with the hop count decreased by one. A word therefore
+comes back nine ring cycles after it entered, plus one cycle for each register
+stage on the return path (two at the top), eleven in all. Reads of a register
+that does not exist return zero and writes to it are ignored. A ring word that
+enters a node in reset is lost.
+
+Registers
+---------
+
+Lane registers (hop 1 + N). Die d's set occupies registers ``8d`` to ``8d+4``.
+
+========  ==================  =====  ====================================  =====
+reg       name                acc    contents                              reset
+========  ==================  =====  ====================================  =====
+8d+0      ``BASE_d``          RW     window base, bits [11:0]              0
+8d+1      ``SEED_LOWER_d``    RW     lower page seed                       0
+8d+2      ``SEED_MIDDLE_d``   RW     middle page seed                      0
+8d+3      ``SEED_UPPER_d``    RW     upper page seed                       0
+8d+4      ``TAG_d``           RW     set tag, bit [0]                      0
+16        ``STATUS``          RO     [0] active tag of die 0, [1] active   0
+                                     tag of die 1, [2] lane ready, [3]
+                                     ``gate_idle``
+17        ``FIFO_DROPS_0``    RO     FIFO drops of die 0, 16 bits          0
+18        ``FIFO_DROPS_1``    RO     FIFO drops of die 1, 16 bits          0
+19        ``WINDOW_DROPS_0``  RO     window drops of die 0, 16 bits        0
+20        ``WINDOW_DROPS_1``  RO     window drops of die 1, 16 bits        0
+========  ==================  =====  ====================================  =====
+
+Head registers (hop 0):
+
+========  ==================  =====  ====================================  =====
+reg       name                acc    contents                              reset
+========  ==================  =====  ====================================  =====
+0         ``GATE_REQ``        RW     bit N asks to gate lane N             0
+1         ``GATE_STATUS``     RO     bit N: lane N's enable flops are low  0
+2         ``ID``              RO     32'h5654_4D31                         —
+========  ==================  =====  ====================================  =====
+
+The counters count in their own domain (FIFO drops in rx_clk, window drops in
+core_clk), wrap at 16 bits, and are cleared by the reset of their domain. The
+ring reads a snapshot that is renewed continuously through a toggle handshake,
+so a value read over the ring is at most 8 ring cycles old. ``STATUS`` is a
+snapshot in the same way.
+
+Ring transfers
+--------------
+
+Registers 8d to 8d+4 are the die's *pending set*. The ring may write them at
+any time. After any write the node copies the whole pending set of both dies
+into the core shadows through a toggle handshake. A write during a copy is
+taken by the next copy, so the shadows always hold a set that the pending set
+held at one time. The *active set* of a die is loaded from its shadow at the
+die's wordline start, so a wordline never mixes two sets; ``STATUS`` shows the
+active set's tag. To change the seeds or base for wordline n+1, write them (and
+a new tag) at any time during wordline n, at least 16 ring cycles before
+wordline n+1's first word; the tag in ``STATUS`` then confirms the change once
+wordline n+1 has started.
+
+When requests meet
+------------------
+
+============================================  ==================================
+case                                          outcome
+============================================  ==================================
+two updates of one histogram bin in           both count; the second uses the
+consecutive slots (normal within a page)      first's sum
+an entry coming back within two slots         held until the earlier write is
+(five cycles)                                 done, then processed; no loss
+readout and pipeline want the same bank       as in `Readout port`_; neither
+read edge                                     is lost
+readout of die d and pops of die 1-d          both go on; die 1-d may slow to
+                                              every other slot
+die d's next wordline before its readout      its words wait in its FIFO;
+ends                                          overflow is dropped and counted
+``GATE_REQ`` with work in flight              the gates close only after the
+                                              work is done
+ring write during a transfer                  carried by the next transfer
+ring write while the lane is gated            stored; copied after ungating
+``rx_last`` on a full FIFO                    tag-only entry in the next free
+                                              place
+``rx_last`` outside the window                tag-only entry; the readout
+                                              follows
+two dies ending in one slot                   impossible (one pop a slot);
+                                              records leave in pop order
+records of two lanes pending from the         lower lane first
+same cycle
+rx word while its lane's core side is in      discarded, not counted
+reset or not ready
+ring word while ``ring_rst_n`` is low         lost
+============================================  ==================================
+
+Memory timing
+-------------
+
+The top's wrappers ``sram_256x128`` and ``rf_128x64`` register every memory
+input and output. Counted from a pop in core cycle 0 (always an even cycle of
+the lane's slot phase):
+
+=====  ====================================  ===================================
+cycle  lane                                  top
+=====  ====================================  ===================================
+0      pop, window offset, pattern stage     
+1      bank read request on ``bk_``          
+2                                            wrapper input register
+3                                            bank read edge (odd)
+4      histogram read request on ``hs_``     wrapper output register
+5      read data in, flip and code merge
+6      bank write and flip bitmap out,       histogram read edge (even)
+       popcount stage 1
+7      popcount stage 2                      wrapper input register,
+                                             flip-bitmap register (port)
+8      histogram add                         bank write edge (even)
+9      histogram write request on ``hs_``
+11                                           histogram write edge (odd)
+=====  ====================================  ===================================
+
+At W = 32 an entry takes two slots. The bank read and write, flip and codes are
+as above; pattern, popcount and the histogram update run once for each half, the
+second half one slot behind the first. The pop after an entry comes one slot
+later than at W = 64. In both cases one W-cell core word takes two core cycles.

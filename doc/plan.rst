@@ -1,0 +1,196 @@
+Paonia-VTM design plan
+======================
+
+Paonia-VTM builds a per-cell threshold-voltage map from the reads of a NAND
+sweep. Each of its eight lanes serves one DUT channel. It regenerates the data
+that was programmed into each cell, compares every read with the previous
+step's read of the same cells, and records the step at which each cell first
+flipped. Per-state histograms of those first flips are kept per wordline. Flip
+bitmaps leave north at a fixed latency, and at each wordline end the code map
+and the histograms leave on one shared readout port.
+
+The lane logic is a hardened partition, ``vtm_lane``, placed eight times along
+the south edge of the top, ``vtm_top``. The top holds the 48 memories, the
+clock trunk with its 16 regional gates, the readout arbiter, the north-bound
+flip-bitmap registers and the head of the register ring. What is seen at the
+ports and registers is specified in the interface specification; this document
+covers the structure, the floorplan, the clocking and the budgets behind it.
+
+Data flow
+---------
+
+A lane takes 64-bit words from its PHY at up to 300 M words per second, each
+tagged with die, step, column and a last flag. A word lands in its die's
+8-entry asynchronous FIFO and is popped in the core clock domain at most once
+per slot of two core cycles, which gives 705 M entries per second per lane.
+
+================  =============================================================
+unit              job
+================  =============================================================
+``lane_rx_fifo``  one per die, rx_clk to core_clk, Gray pointers, drops counted
+``lane_window``   column to offset within the die's 128-column window
+``lane_pattern``  regenerates the three programmed page bits of each cell
+``lane_flip``     flip, first flip, flags and codes of the entry
+``lane_popcount`` eight popcounts of first flips, one per TLC state
+``lane_hist``     read-modify-write of the bins, with forwarding
+``lane_stream``   flip bitmap and tags to the ``fb_`` port
+``lane_readout``  code map and histograms to the ``ro_`` port at wordline end
+``lane_bank_sched`` pop choice, hazard hold and the bank bus schedule
+``lane_ring_node`` ring registers, pending sets and counter snapshots
+================  =============================================================
+
+Pipeline
+--------
+
+Bank reads use odd memory edges and bank writes even ones, so a single-port
+memory sees at most one access per edge. Every partition crossing is a
+flop-to-flop path of one whole cycle, because the top's wrappers register the
+memory inputs and outputs. The cycle table is in the interface specification
+(Memory timing). The flip bitmap reaches the top's north port 7 cycles after
+the pop, which leaves 4 cycles of the 11-cycle bound for a register stage that
+timing may ask for later.
+
+An entry read at edge 3 is written at edge 8, so the same entry popped two or
+four cycles later would read stale data. Within a sweep consecutive words of
+one die always go to different entries, so the lane only holds the pop for
+that case. Histogram bins ``{die, step}`` are read at edge 6 and written at
+edge 11, so the two updates before the current one are still in flight and the
+lane forwards the youngest matching sum.
+
+Throughput and sizing
+---------------------
+
+The sizing parameter ``CELLS_PER_WORD`` (W) is the width of the cell datapath
+(pattern generator and popcounts). At W = 64 a lane handles one 64-cell entry
+per slot, 705 M entries per second against the line's 300 M, a margin of 2.35.
+At W = 32 an entry takes two slots, 352.5 M entries per second, a margin of
+1.175. In both cases a W-cell core word takes two core cycles, which is the
+figure that the throughput run measures (``core_cycles_per_word``, limit 2.0).
+
+W is set from the first synthesis to the value, within 32 to 64, that brings a
+placed lane nearest 33,000 cells. The run record of that synthesis gives the
+counts and the choice.
+
+Memories
+--------
+
+All 48 memories sit in the top behind the wrappers ``sram_256x128`` (kit macro
+``fakeram_256x128``) and ``rf_128x64`` (kit macro ``fakeregfile_128x64``). The
+kit ships no simulation model that fits, so the project has its own. Each
+lane's six memories run on its SRAM-group gated clock.
+
+============  ========  ===========  ===========================================
+memory        per lane  entry        contents
+============  ========  ===========  ===========================================
+bank 0        1         die, offset  previous read and flags
+banks 1 to 3  3         die, offset  6-bit codes of 64 cells, spread over three
+histogram     2         die, step    four 16-bit bins each, states 0 to 3 and 4
+                                     to 7
+============  ========  ===========  ===========================================
+
+A 16-bit bin holds the worst case of all 8,192 cells of a die's window flipping
+at one step.
+
+Clocking
+--------
+
+================  =========  ====================================================
+clock             period     reaches
+================  =========  ====================================================
+``core_clk``      0.709 ns   trunk, 8 partition gates, 8 SRAM-group gates, top
+``rx_clk[N]``     3.333 ns   write side of lane N's FIFOs
+``ring_clk``      10 ns      ring head and the ring node of each lane
+``scan_clk``      10 ns      every flop in shift mode, through one mux a root
+================  =========  ====================================================
+
+``core_clk`` enters at mid south in the channel between ``u_lane3`` and
+``u_lane4``, passes the scan mux and rises in that channel to the gate strip.
+A balanced binary trunk of placed buffers runs east and west to eight taps at
+the lane centres. Each tap feeds the lane's partition gate, its SRAM-group gate
+and the two enable flops, which sit beside the gates and are clocked at the
+top's ordinary leaf level. Their path into the gate loses the difference
+between that leaf and the gate's clock pin (about 130 ps), but it is a few
+microns long.
+
+================================  ======  ======================================
+figure                            limit   aim
+================================  ======  ======================================
+arrival spread at the 16 gates    20 ps   10 ps at about 170 ps of insertion
+insertion to top flops, memories  380 ps  330 ps
+insertion to partition flops      650 ps  330 ps (170 trunk, 20 gate, 140 tree)
+skew in the top                   60 ps   40 ps
+skew across the hierarchy         120 ps  80 ps, every register aimed at 330 ps
+rx_clk skew and insertion         60 ps,  30 ps, 200 ps
+                                  380 ps
+================================  ======  ======================================
+
+Gating follows a handshake: the ring head raises ``gate_req``, the lane empties
+its pipeline, histogram writes and readout and raises ``gate_idle``, and both
+enable flops then drop on one edge. The top masks the lane's valid outputs
+with its registered enable. Gates pass the clock whenever ``test_mode`` is
+high.
+
+Resets, scan and modes
+----------------------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a synchronizer in each region. Logic behind the synchronizers uses
+synchronous resets, so every other flop is an ordinary scan flop. A crossing
+is reset as a unit by either side's reset. In shift mode ``test_mode`` and
+``scan_en`` are high, the muxes put ``scan_clk`` on every clock root, every
+gate passes and the reset synchronizers' outputs are held inactive. Each lane
+has two chains, which the top stitches with its own flops into 16 chains on
+the west edge.
+
+Floorplan
+---------
+
+Utilization is counted as the floorplan step counts it, instance area over
+core area. In a lane that is its standard cells. At the top it is the top's
+own cells, the 48 memories and the eight lanes as blocks.
+
+With a lane of about 33,000 cells at about 0.14 um2 each (4,620 um2) at 68%,
+the lane needs 6,800 um2. The memories take 32 x 1,404 + 16 x 281 = 49,440
+um2. With about 30,000 top cells (4,200 um2), the top at 62% needs
+(4,200 + 49,440 + 8 x 6,800) / 0.62 = 174,300 um2, so at 2:1 the die is about
+590 x 295 um. Eight lanes at a pitch of 74 um fill the width, and each lane is
+64 um wide (10 um channels), so 6,800 um2 makes it about 107 um tall.
+
+================  ==============  ===============================================
+band              height          contents
+================  ==============  ===============================================
+south strip       4 um            top port buffers, rx scan muxes
+lane row          lane height     ``u_lane0`` to ``u_lane7``, 10 um channels
+gate strip        8 um            trunk, 16 gates and their enable flops, ring
+                                  head at the west end
+macro rows        2 x 84 + 2 um   per lane column, two back-to-back pairs of
+                                  256x128 and the two 128x64 beside the lower
+                                  pair, wrapper registers in the pin channels
+north strip       6.6 um          flip-bitmap registers, readout arbiter, ring
+                                  return
+================  ==============  ===============================================
+
+The memories keep their kit orientation (R0, or MY for a mirrored copy), since
+their pins are all on one side edge in M4. Each pair faces its pins into its
+own 8 um channel. The lane's bank and histogram buses rise from its north edge
+into those channels and over the memories on M5 to M7. About 1,530 of the
+lane's pins leave its north edge, more than the 1,330 M5 tracks of 64 um, so
+the north pins use M3 and M5 together, in the memories' pin order.
+
+The floorplan scripts compute all of these from the measured cell areas. The
+figures reached are in the run records.
+
+Budgets
+-------
+
+=====================  ========================================================
+item                   figure
+=====================  ========================================================
+lane cells             about 33,000, ceiling 66,000
+top cells              about 30,000, ceiling 60,000
+memory area            49,440 um2
+IR drop                2% per rail, 1.5% in the top and 0.5% in the lane
+routing                lane M1 to M6, top to M7, power on M8 and M9
+SLVT                   at most 28% of cells
+throughput             at most 2.0 core cycles per W-cell core word
+=====================  ========================================================
