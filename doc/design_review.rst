@@ -157,10 +157,10 @@ written. They have not been through a review of their own.
      - The readout used only the read edges that the pipeline left free. With
        both FIFOs of a lane backed up the pipeline pops in every slot, so a
        pending readout never gets a bank read and its die waits for ever.
-     - When the readout and a pop both want a read edge, the readout takes it
-       if the pop took the previous one. The pipeline keeps at least every
-       other slot, which still covers the line rate at W = 64. The least time
-       between a die's wordlines grows to 9,280 core cycles (6.6 us).
+     - While a readout reads code entries it takes every other bank read
+       edge. The pipeline keeps at least every other slot, which still covers
+       the line rate at W = 64. The least time between a die's wordlines grows
+       to 10,320 core cycles (7.3 us).
      - Bench runs ``errors`` and ``workload`` (readouts under load). The
        throughput run keeps readouts out of its measuring window.
    * - C2

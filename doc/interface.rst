@@ -337,13 +337,13 @@ entry as it reads it, so the die's next wordline starts from zero bins. The
 record's beats follow the valid/ready rules: a beat is taken in a cycle in which
 ``ro_valid`` and ``ro_ready`` are both high; ``ro_valid`` and the beat are held
 until taken. With ``ro_ready`` held high a record leaves the lane in at most
-4 cycles per code entry and 1 cycle per histogram beat.
+4 cycles per code entry and 2 cycles per histogram beat, 641 cycles in all.
 
-The readout reads the code banks only in slots whose read edge no pop uses,
-except that when both want a read edge the readout takes it if the pop took the
-previous one. The pipeline therefore keeps at least every other slot while a
-readout runs. Histogram reads and clears use the memory edges of the other
-parity to the pipeline's and never meet it.
+While a readout reads code entries it takes every other bank read edge, and a
+pop waits in those slots. The pipeline therefore keeps at least every other
+slot while a readout runs. Histogram reads and clears use the memory edges of
+the other parity to the pipeline's and never meet it, so a histogram beat
+takes two cycles.
 
 ``ro_pending[d]`` falls in the cycle after the record's last beat is taken, and
 die d may pop again from the next slot.
@@ -357,9 +357,9 @@ lane.
 **Least time between wordlines of a die.** A die's next word must not reach its
 FIFO before its readout has ended, or it waits there, and words that then find
 the FIFO full are dropped and counted. The worst case is all 16 records waiting
-for the port, 16 x 448 beats, plus 4 cycles per code entry in the slowest lane.
-With ``ro_ready`` held high, the least time from a die's ``rx_last`` to its next
-word is 16 x 576 + 64 core cycles = 9,280 cycles (6.6 us at 0.709 ns).
+for the port, each record taking at most 641 cycles to leave its lane. With
+``ro_ready`` held high, the least time from a die's ``rx_last`` to its next word
+is 16 x 641 + 64 core cycles = 10,320 cycles (7.3 us at 0.709 ns).
 
 Gating
 ------
