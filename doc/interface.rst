@@ -431,7 +431,9 @@ The counters count in their own domain (FIFO drops in rx_clk, window drops in
 core_clk), wrap at 16 bits, and are cleared by the reset of their domain. The
 ring reads a snapshot that is renewed continuously through a toggle handshake,
 so a value read over the ring is at most 8 ring cycles old. ``STATUS`` is a
-snapshot in the same way.
+snapshot in the same way. The core side of a snapshot stops while its lane is
+gated, so ``STATUS`` then holds the value copied last before gating, and
+``GATE_STATUS`` is the register to read for the gate state.
 
 Ring transfers
 --------------
