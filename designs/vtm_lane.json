@@ -65,6 +65,7 @@
       "rtl/top_ro_node.v",
       "rtl/top_ro_arbiter.v",
       "rtl/top_ring_head.v",
+      "rtl/top_gate_control.v",
       "rtl/vtm_top.v",
       "tb/tb_vtm_top.sv"
     ],

@@ -24,6 +24,7 @@
     "rtl/top_ro_node.v",
     "rtl/top_ro_arbiter.v",
     "rtl/top_ring_head.v",
+    "rtl/top_gate_control.v",
     "rtl/vtm_top.v"
   ],
   "inc": [

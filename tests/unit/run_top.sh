@@ -12,7 +12,7 @@ mkdir -p "$build"
 if ! timeout 900 $verilate --binary --timing -j 4 --top-module top_tb --Mdir "$build/obj" -o top_tb \
         -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
         "$root/rtl/vtm_sync.v" "$root/rtl/top_ro_node.v" "$root/rtl/top_ro_arbiter.v" \
-        "$root/rtl/top_ring_head.v" "$root/tests/unit/top_tb.sv" > "$build/build.log" 2>&1; then
+        "$root/rtl/top_ring_head.v" "$root/rtl/top_gate_control.v" "$root/tests/unit/top_tb.sv" > "$build/build.log" 2>&1; then
     tail -n 30 "$build/build.log"
     echo "top_tb: the bench did not build"
     exit 1

@@ -93,6 +93,8 @@ module top_tb;
     wire  [7:0]  gate_req;
     wire  [7:0]  partition_enable;
     wire  [7:0]  sram_enable;
+    wire  [7:0]  gate_request;
+    wire  [7:0]  gated;
 
     top_ring_head u_head (
         .ring_clk(ring_clk),
@@ -109,11 +111,22 @@ module top_tb;
         .ring_out_data(ring_out_data),
         .core_clk(core_clk),
         .core_reset_n(core_reset_n),
-        .gate_idle(gate_idle),
-        .gate_req(gate_req),
-        .partition_enable(partition_enable),
-        .sram_enable(sram_enable)
+        .gated(gated),
+        .gate_request(gate_request)
     );
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_gate_control
+        top_gate_control u_control (
+            .core_clk(core_clk),
+            .core_reset_n(core_reset_n),
+            .request(gate_request[lane]),
+            .gate_idle(gate_idle[lane]),
+            .gate_req(gate_req[lane]),
+            .partition_enable(partition_enable[lane]),
+            .sram_enable(sram_enable[lane]),
+            .gated(gated[lane])
+        );
+    end
 
     // Records offered by the lane models. A record is identified by its number, which the
     // lane puts into each beat together with the beat's index.
