@@ -1,0 +1,26 @@
+# Tools of the flow and their command lines
+
+SYNTH_EXE := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+SIM_EXE := poppy
+EQUIV_EXE := eqcheck
+
+TOOL_THREADS ?= 8
+
+# Synthesis
+# tools/synth.tcl takes its inputs from the SYNTH_* variables of the caller.
+SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
+SYNTH_THREADS ?= $(TOOL_THREADS)
+SYNTH_SDC_DIR := /opt/signoff
+
+# Layout scripts of our own
+PNR_RUN = $(PNR_EXE) -exit -no_init -no_splash -threads $(TOOL_THREADS)
+
+# The stock flow takes the router in place of OpenROAD
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
+
+# Simulation and equivalence
+# Verilator builds go through the simulator's Verilator front end.
+SIM_RUN = $(SIM_EXE) sim
+SIM_VERILATE = $(SIM_EXE) verilate
+EQUIV_RUN = $(EQUIV_EXE) --config
