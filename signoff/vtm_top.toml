@@ -3,7 +3,7 @@ include = "signoff/vtm_top.limits.toml"
 design = "designs/vtm_top.json"
 
 [files]
-synth = "build/top/synth/vtm_top.v"
+synth = "build/synth/vtm_top/vtm_top.v"
 def = "build/top/final/vtm_top.def"
 gds = "build/top/final/vtm_top.gds"
 
@@ -15,12 +15,23 @@ sdc = ["constraints/vtm_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/vtm_top.shift.sdc"]
 
-# Scan budgets: the requirements give none, so the specification sets 5 ns against scan_clk
+# Scan ports in functional mode: scan_en holds every flop on its functional input,
+# so the chain ends take the north ports' budget and no port is left open
 [[timing.port]]
-name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+# Shift mode: the requirements give no budget, so the specification sets 5 ns
+# against scan_clk on every port
+[[timing.port]]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
 
 [[macro]]
 name = "fakeram_256x128"
@@ -34,4 +45,4 @@ model = ["tb/models/fakeregfile_128x64.v"]
 name = "vtm_lane"
 lef = "build/lane/abstract/vtm_lane.lef"
 gds = "build/lane/final/vtm_lane.gds"
-lib = { slow = "build/lane/abstract/vtm_lane_SS.lib", fast = "build/lane/abstract/vtm_lane_FF.lib" }
+lib = { slow = "build/lane/abstract/vtm_lane_ss.lib", typical = "build/lane/abstract/vtm_lane_tt.lib", fast = "build/lane/abstract/vtm_lane_ff.lib" }

@@ -1,0 +1,70 @@
+# Paonia-VTM build, tests and sign-off
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+include flow/lane.mk
+-include flow/top.mk
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+.PHONY: all test model cases unit bench bench-w32 quick-signoff mutants flow \
+        check-floorplan early ci signoff clean
+
+all: test flow
+
+# Tests
+test: model unit bench bench-w32
+
+model:
+	$(PYTHON) model/vtm_model.py --self-test
+
+# The cases are generated files: regenerate them and fail if they differ
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+	git diff --exit-code --stat -- tests/cases
+
+unit:
+	VERILATE="$(SIM_VERILATE)" tests/unit/run_lane_pipe.sh
+	VERILATE="$(SIM_VERILATE)" tests/unit/run_cdc.sh
+	VERILATE="$(SIM_VERILATE)" tests/unit/run_top.sh
+
+bench:
+	VERILATE="$(SIM_VERILATE)" tests/run_bench.sh
+
+# Short run at the other width of the cell datapath
+bench-w32:
+	VERILATE="$(SIM_VERILATE)" DEFINES="+define+CELLS_PER_WORD=32" BUILD=build/sim-w32 \
+	    RUNS="+test=throughput +cells_per_word=32" tests/run_bench.sh
+
+# Sign-off's quick checks at both levels, each in its own folder
+quick-signoff:
+	$(SIGNOFF) run signoff/vtm_lane.toml --only lock,design,bench --out build/signoff-quick/vtm_lane
+	$(SIGNOFF) run signoff/vtm_top.toml --only lock,design,bench --out build/signoff-quick/vtm_top
+
+mutants:
+	$(SIGNOFF) run signoff/vtm_top.toml --only mutants --out build/signoff-quick/vtm_top-mutants
+
+# Layout at full size, as far as the flow goes today
+flow: place-lane abstract-lane place-top
+
+check-floorplan: place-lane place-top
+	$(PYTHON) scripts/check_floorplan.py --level lane --def build/lane/place.def
+	$(PYTHON) scripts/check_floorplan.py --level top --def build/top/place.def
+
+early: place-lane place-top
+	$(SIGNOFF) run signoff/vtm_lane.toml --early build/lane/place.def --out build/signoff-early/vtm_lane
+	$(SIGNOFF) run signoff/vtm_top.toml --early build/top/place.def --out build/signoff-early/vtm_top
+
+ci: test quick-signoff flow check-floorplan early
+
+# The whole sign-off, outside CI
+signoff: flow
+	$(SIGNOFF) run signoff/vtm_lane.toml
+	$(SIGNOFF) run signoff/vtm_top.toml
+
+clean:
+	rm -rf build/*

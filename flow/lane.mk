@@ -1,0 +1,163 @@
+# Synthesis of both levels, and the lane from floorplan to abstract
+
+CELLS_PER_WORD ?= 64
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Slow-corner libraries, low, regular and super-low threshold
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MEMORY_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Barred cells
+# DFFHQx4 has no scan twin, so flops map to DFFHQN, which the layout swaps
+# for scan flops. Clock gates are placed by hand in the RTL, and the smallest
+# drives are left out as the platform does, to ease congestion.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*
+
+RTL_SOURCES = $(wildcard rtl/*.v)
+
+SYNTH_BUILD := build/synth
+LANE_BUILD := build/lane
+LANE_SYNTH = $(SYNTH_BUILD)/vtm_lane_w$(CELLS_PER_WORD)
+TOP_SYNTH = $(SYNTH_BUILD)/vtm_top
+
+SYNTH_COMMON = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+    SYNTH_LEFS="$(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+    SYNTH_INCLUDE=rtl SYNTH_SOURCES="$(RTL_SOURCES)"
+
+# Cells, area and threshold mix of a netlist, from synthesis's cell report
+SYNTH_SUMMARY = awk '$$3 ~ /_ASAP7_75t_/ {cells += $$1; area += $$2; if ($$3 ~ /_SL$$/) slvt += $$1; if ($$3 ~ /^(DFF|SDF)/) flops += $$1} \
+    $$3 ~ /^fake/ {macros += $$1; macro_area += $$2} \
+    END {printf "%d cells, %.1f um2, %d flops, %d SLVT (%.1f%%), %d macros of %.1f um2\n", \
+    cells, area, flops, slvt, 100 * slvt / cells, macros, macro_area}'
+
+.PHONY: synth-lane synth-top cell-counts
+synth-lane: $(LANE_BUILD)/synth/vtm_lane.v
+synth-top: $(TOP_SYNTH)/vtm_top.v
+
+# Both lane widths side by side, synthesized and placed, for the choice of
+# CELLS_PER_WORD. Placed cells leave out the taps.
+PLACED_CELLS = awk '/^COMPONENTS/, /^END COMPONENTS/ {if ($$1 == "-" && $$3 !~ /^TAPCELL/) cells++} END {print cells}'
+
+cell-counts:
+	for width in 64 32; do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) place-lane CELLS_PER_WORD=$$width LANE_BUILD=$(LANE_BUILD)/w$$width || exit 1; \
+	done
+	for width in 64 32; do \
+	    echo "vtm_lane at CELLS_PER_WORD=$$width: synthesis $$(cat $(SYNTH_BUILD)/vtm_lane_w$$width/summary.txt)"; \
+	    echo "    placed $$($(PLACED_CELLS) $(LANE_BUILD)/w$$width/place.def) cells, worst setup slack $$(awk 'NR == 2 {print $$1}' $(LANE_BUILD)/w$$width/WORST_PATHS.txt) ps"; \
+	done > $(LANE_BUILD)/CELL_COUNTS.txt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-top
+	echo "vtm_top with vtm_lane as a black box: synthesis $$(cat $(TOP_SYNTH)/summary.txt)" >> $(LANE_BUILD)/CELL_COUNTS.txt
+
+$(LANE_SYNTH)/vtm_lane.v: $(RTL_SOURCES) rtl/vtm_defs.vh constraints/vtm_lane.func.sdc tools/synth.tcl
+	mkdir -p $(LANE_SYNTH)
+	$(SYNTH_COMMON) SYNTH_TOP=vtm_lane SYNTH_OUT=$(LANE_SYNTH) \
+	    SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DEFINES="CELLS_PER_WORD=$(CELLS_PER_WORD)" \
+	    SYNTH_BLACKBOXES= SYNTH_SDC=constraints/vtm_lane.func.sdc \
+	    $(SYNTH_RUN) > $(LANE_SYNTH)/synth.log 2>&1
+	$(SYNTH_SUMMARY) $(LANE_SYNTH)/cells.txt > $(LANE_SYNTH)/summary.txt
+
+# The lane's netlist for sign-off and layout is that of the chosen width. It
+# is copied only when it differs, so that a change of width alone reruns the
+# layout.
+$(LANE_BUILD)/synth/vtm_lane.v: $(LANE_SYNTH)/vtm_lane.v FORCE
+	mkdir -p $(dir $@)
+	cmp -s $< $@ || cp $< $@
+
+FORCE:
+
+# The top is synthesized with the lane as a black box, so its netlist holds
+# the top's own cells alone.
+$(TOP_SYNTH)/vtm_top.v: $(RTL_SOURCES) rtl/vtm_defs.vh constraints/vtm_top.func.sdc tools/synth.tcl
+	mkdir -p $(TOP_SYNTH)
+	$(SYNTH_COMMON) SYNTH_TOP=vtm_top SYNTH_OUT=$(TOP_SYNTH) \
+	    SYNTH_LIBS="$(SLOW_LIBS) $(MEMORY_LIBS)" SYNTH_DEFINES="CELLS_PER_WORD=$(CELLS_PER_WORD)" \
+	    SYNTH_BLACKBOXES=vtm_lane SYNTH_SDC=constraints/vtm_top.func.sdc \
+	    $(SYNTH_RUN) > $(TOP_SYNTH)/synth.log 2>&1
+	$(SYNTH_SUMMARY) $(TOP_SYNTH)/cells.txt > $(TOP_SYNTH)/summary.txt
+
+# Lane layout
+LANE_WORK := $(abspath $(LANE_BUILD)/flow)
+LANE_RESULTS := $(LANE_WORK)/results/asap7/vtm_lane/base
+LANE_NETLIST := $(abspath $(LANE_BUILD)/synth/vtm_lane.v)
+
+# The platform's list is replaced on the command line, since the platform
+# sets it after the design's configuration is read.
+LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(LANE_WORK) \
+    LANE_NETLIST=$(LANE_NETLIST) LANE_ROOT=$(CURDIR) \
+    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+    $(ORFS_TOOL_VARS) \
+    -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
+
+LANE_SCRIPTS := flow/lane/config.mk $(wildcard flow/lane/*.tcl) flow/scan_swap.tcl \
+    constraints/vtm_lane.func.sdc
+
+.PHONY: floorplan-lane place-lane abstract-lane
+floorplan-lane: $(LANE_BUILD)/floorplan.def
+place-lane: $(LANE_BUILD)/floorplan.def $(LANE_BUILD)/place.def $(LANE_BUILD)/WORST_PATHS.txt
+abstract-lane: $(LANE_BUILD)/abstract/vtm_lane.lef
+
+# The stock flow does not know our scripts, so each step clears its own
+# results and those after it before it runs.
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_BUILD)/synth/vtm_lane.v
+	mkdir -p $(LANE_RESULTS)
+	rm -f $(LANE_RESULTS)/1_synth.* $(LANE_RESULTS)/2_* $(LANE_RESULTS)/3_*
+	cp $< $@
+	cp constraints/vtm_lane.func.sdc $(LANE_RESULTS)/1_2_yosys.sdc
+
+# A lock keeps two builds of one folder from running the flow at once.
+LANE_LOCK = mkdir -p $(LANE_BUILD) && flock $(LANE_BUILD)/.flow.lock
+
+$(LANE_BUILD)/floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_SCRIPTS)
+	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/2_* $(LANE_RESULTS)/3_* && \
+	    $(LANE_FLOW) floorplan && cp $(LANE_RESULTS)/2_floorplan.odb $@'
+
+$(LANE_BUILD)/place.odb: $(LANE_BUILD)/floorplan.odb
+	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/3_* && \
+	    $(LANE_FLOW) place_repair_timing && cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $@'
+
+$(LANE_BUILD)/%.def: $(LANE_BUILD)/%.odb
+	DATABASE=$< DEF=$@ $(PNR_RUN) flow/lane/write_def.tcl > $(LANE_BUILD)/$*.def.log 2>&1
+
+# Timing at placement, slow corner
+$(LANE_BUILD)/WORST_PATHS.txt: $(LANE_BUILD)/place.odb constraints/vtm_lane.func.sdc flow/lane/report_timing.tcl
+	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(SLOW_LIBS)" LEFS="$(CELL_LEFS)" \
+	    REPORT=$(LANE_BUILD)/timing_place.txt WORST_PATHS=$@ \
+	    $(PNR_RUN) flow/lane/report_timing.tcl > $(LANE_BUILD)/timing_place.log 2>&1
+
+# Abstract for the top
+# One timing view for each corner (slow, typical, fast), each written in a
+# session of its own from the lane's SDC less its set_driving_cell, so that
+# neither another corner nor the port's driver leaks into the arcs.
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+LANE_ABSTRACT := $(LANE_BUILD)/abstract
+
+$(LANE_ABSTRACT)/vtm_lane.sdc: constraints/vtm_lane.func.sdc
+	mkdir -p $(LANE_ABSTRACT)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_ABSTRACT)/vtm_lane_%.lib: $(LANE_BUILD)/place.odb $(LANE_ABSTRACT)/vtm_lane.sdc flow/lane/abstract.tcl
+	DATABASE=$< SDC=$(LANE_ABSTRACT)/vtm_lane.sdc LEFS="$(CELL_LEFS)" \
+	    LIBS="$(if $(filter FF,$*),$(FAST_LIBS),$(if $(filter TT,$*),$(TYPICAL_LIBS),$(SLOW_LIBS)))" CORNER=$* \
+	    TIMING_VIEW=$@ \
+	    $(PNR_RUN) flow/lane/abstract.tcl > $(LANE_ABSTRACT)/$*.log 2>&1
+
+# The views also answer to lower-case corner names, by hard links.
+$(LANE_ABSTRACT)/vtm_lane.lef: $(foreach corner,SS TT FF,$(LANE_ABSTRACT)/vtm_lane_$(corner).lib) flow/lane/abstract_lef.tcl
+	DATABASE=$(LANE_BUILD)/place.odb LEFS="$(CELL_LEFS)" ABSTRACT_LEF=$@ \
+	    $(PNR_RUN) flow/lane/abstract_lef.tcl > $(LANE_ABSTRACT)/lef.log 2>&1
+	for corner in SS TT FF; do \
+	    ln -f $(LANE_ABSTRACT)/vtm_lane_$$corner.lib $(LANE_ABSTRACT)/vtm_lane_$$(echo $$corner | tr A-Z a-z).lib; \
+	done

@@ -1,0 +1,704 @@
+# Scan chain stitching by location
+
+namespace eval scan_stitch {
+    variable drivers {}
+    variable roots {}
+    variable sequential {}
+}
+
+proc scan_stitch::option {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc scan_stitch::is_buffer {master_name} {
+    return [regexp {^(BUF|HB[0-9]|INV|CKINV)} $master_name]
+}
+
+proc scan_stitch::is_sequential {master} {
+    variable sequential
+    set name [$master getName]
+    if {![dict exists $sequential $name]} {
+        set clocked 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "CLOCK"} {
+                set clocked 1
+            }
+        }
+        dict set sequential $name $clocked
+    }
+    return [dict get $sequential $name]
+}
+
+# Driver of a net: an instance pin, a port, or nothing
+proc scan_stitch::driver {net} {
+    variable drivers
+    set name [$net getName]
+    if {[dict exists $drivers $name]} {
+        return [dict get $drivers $name]
+    }
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set found [list port $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set found [list pin $iterm]
+        }
+    }
+    dict set drivers $name $found
+    return $found
+}
+
+# A clock tree is named by the port, gate or mux at its root. Buffers and
+# inverters belong to the tree they sit in.
+proc scan_stitch::clock_root {net} {
+    variable roots
+    set name [$net getName]
+    if {[dict exists $roots $name]} {
+        return [dict get $roots $name]
+    }
+    set current $net
+    while 1 {
+        set found [driver $current]
+        if {$found eq ""} {
+            set root "undriven [$current getName]"
+            break
+        }
+        lassign $found kind object
+        if {$kind eq "port"} {
+            set root "port [$object getName]"
+            break
+        }
+        set inst [$object getInst]
+        set master_name [[$inst getMaster] getName]
+        if {![is_buffer $master_name]} {
+            set root "[$inst getName]/[[$object getMTerm] getName]"
+            set ports [upstream_ports $inst 4]
+            if {$ports ne ""} {
+                append root " ([join $ports { }])"
+            }
+            break
+        }
+        set input [$inst getFirstInput]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            set root "undriven [$current getName]"
+            break
+        }
+        set current [$input getNet]
+    }
+    dict set roots $name $root
+    return $root
+}
+
+proc scan_stitch::upstream_ports {inst depth} {
+    set ports {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set found [driver [$iterm getNet]]
+        if {$found eq ""} {
+            continue
+        }
+        lassign $found kind object
+        if {$kind eq "port"} {
+            lappend ports [$object getName]
+        } elseif {$depth > 1 && ![is_sequential [[$object getInst] getMaster]]} {
+            lappend ports {*}[upstream_ports [$object getInst] [expr {$depth - 1}]]
+        }
+    }
+    return [lsort -unique $ports]
+}
+
+# A flop takes data from another clock tree when a flop or latch of another
+# tree, or a partition, lies in its data cone within a few gates. Synchronizer
+# first stages are such flops, and so are receivers of qualified data.
+proc scan_stitch::crosses_trees {flop tree depth} {
+    set nets [list [[$flop findITerm D] getNet]]
+    for {set level 0} {$level <= $depth && [llength $nets] > 0} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            set found [driver $net]
+            if {$found eq ""} {
+                continue
+            }
+            lassign $found kind object
+            if {$kind eq "port"} {
+                continue
+            }
+            set source [$object getInst]
+            set master [$source getMaster]
+            if {[$master isBlock]} {
+                return 1
+            }
+            if {[is_sequential $master]} {
+                set clock [$source findITerm CLK]
+                if {$clock ne "NULL" && [$clock getNet] ne "NULL"
+                    && [clock_root [$clock getNet]] ne $tree} {
+                    return 1
+                }
+                continue
+            }
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+proc scan_stitch::center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Boustrophedon order: bands across the longer side of the group's box, each
+# band walked in the opposite direction to the one before.
+proc scan_stitch::serpentine {points start} {
+    set count [llength $points]
+    if {$count < 2} {
+        return [lmap point $points {lindex $point 0}]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    set width [expr {max(1, $x_max - $x_min)}]
+    set height [expr {max(1, $y_max - $y_min)}]
+    set band [expr {max(1.0, sqrt(double($width) * $height / $count))}]
+
+    if {$width >= $height} {
+        set along 1
+        set across 2
+        set low $x_min
+        set high $x_max
+        set origin [lindex $start 0]
+    } else {
+        set along 2
+        set across 1
+        set low $y_min
+        set high $y_max
+        set origin [lindex $start 1]
+    }
+    set reverse [expr {abs($origin - $high) < abs($origin - $low)}]
+
+    set keyed {}
+    foreach point $points {
+        set position [lindex $point $along]
+        set index [expr {int(($position - $low) / $band)}]
+        if {$reverse} {
+            set index [expr {int(($high - $position) / $band)}]
+        }
+        set cross [lindex $point $across]
+        if {$index % 2} {
+            set cross [expr {-$cross}]
+        }
+        lappend keyed [list [lindex $point 0] $index $cross]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    return [lmap point $keyed {lindex $point 0}]
+}
+
+proc scan_stitch::um {value dbu} {
+    return [format %.2f [expr {double($value) / $dbu}]]
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+set enable_name [scan_stitch::option SCAN_ENABLE_PORT scan_en]
+set in_name [scan_stitch::option SCAN_IN_PORT scan_in]
+set out_name [scan_stitch::option SCAN_OUT_PORT scan_out]
+set latch_name [scan_stitch::option SCAN_LATCH_CELL DLLx1_ASAP7_75t_R]
+set end_clock [scan_stitch::option SCAN_END_CLOCK ""]
+set cone_depth [scan_stitch::option SCAN_CONE_DEPTH 3]
+set report_file [scan_stitch::option SCAN_REPORT ""]
+set map_file [scan_stitch::option SCAN_MAP ""]
+
+set latch_master [$db findMaster $latch_name]
+if {$latch_master eq "NULL"} {
+    error "lockup latch $latch_name is not loaded"
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+        error "the design already holds lockup latches ([$inst getName]): it is stitched"
+    }
+}
+
+# Ports
+set enable_port [$block findBTerm $enable_name]
+if {$enable_port eq "NULL"} {
+    error "no scan enable port $enable_name"
+}
+set enable_net [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block $enable_name]
+    $enable_port connect $enable_net
+}
+
+set in_ports {}
+set out_ports {}
+for {set k 0} {[$block findBTerm "$in_name\[$k\]"] ne "NULL"} {incr k} {
+    lappend in_ports [$block findBTerm "$in_name\[$k\]"]
+    set out_port [$block findBTerm "$out_name\[$k\]"]
+    if {$out_port eq "NULL"} {
+        error "no $out_name\[$k\] beside $in_name\[$k\]"
+    }
+    lappend out_ports $out_port
+}
+set chain_count [llength $in_ports]
+if {$chain_count == 0} {
+    error "no scan input ports $in_name\[k\]"
+}
+
+# Partitions with chains of their own
+# Their chains are taken in the order of instance name and pin index, so that
+# chain k of this level runs through the k-th chain of the partitions.
+set macro_links {}
+set macro_insts {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master findMTerm "$in_name\[0\]"] ne "NULL"} {
+        lappend macro_insts $inst
+    }
+}
+set macro_insts [lmap name [lsort -dictionary [lmap inst $macro_insts {$inst getName}]] {
+    $block findInst $name}]
+foreach inst $macro_insts {
+    set master [$inst getMaster]
+    for {set k 0} {[$master findMTerm "$in_name\[$k\]"] ne "NULL"} {incr k} {
+        lappend macro_links [list $inst "$in_name\[$k\]" "$out_name\[$k\]" $k]
+    }
+}
+if {[llength $macro_links] > 0 && [llength $macro_links] != $chain_count} {
+    error "[llength $macro_links] partition chains for $chain_count chains of this level"
+}
+if {[llength $macro_links] > 0 && $end_clock eq ""} {
+    error "SCAN_END_CLOCK must name the partitions' clock pin that launches their scan outputs"
+}
+
+# Scan flops, their clock trees and where they may not end a segment
+set flops {}
+set tree_of {}
+set no_end {}
+set unstitched 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SI] eq "NULL" || [$master findMTerm SE] eq "NULL"} {
+        if {[scan_stitch::is_sequential $master] && [$master findMTerm D] ne "NULL"
+            && ![$master isBlock]} {
+            incr unstitched
+        }
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+        error "scan flop [$inst getName] has no clock"
+    }
+    set name [$inst getName]
+    set tree [scan_stitch::clock_root $clock_net]
+    lappend flops $inst
+    dict set tree_of $name $tree
+    set output [[$inst findITerm QN] getNet]
+    if {[scan_stitch::crosses_trees $inst $tree $cone_depth]
+        || ($output ne "NULL" && [llength [$output getBTerms]] > 0)} {
+        dict set no_end $name 1
+    }
+}
+puts "Scan stitch: [llength $flops] scan flops on [llength [lsort -unique [dict values $tree_of]]] clock trees,\
+[dict size $no_end] take data from another tree, $unstitched flops without scan stay out"
+
+# Scan enable
+# Pins already behind buffers of the enable stay where they are.
+set enable_nets [dict create [$enable_net getName] 1]
+set pending [list $enable_net]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [scan_stitch::is_buffer [[$inst getMaster] getName]]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output ne "NULL" && ![dict exists $enable_nets [$output getName]]} {
+                dict set enable_nets [$output getName] 1
+                lappend pending $output
+            }
+        }
+    }
+}
+set enable_moved 0
+foreach inst $flops {
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![dict exists $enable_nets [$net getName]]} {
+        $pin disconnect
+        $pin connect $enable_net
+        incr enable_moved
+    }
+}
+
+# Share of each chain
+# Flops are dealt out in slices along the die's longer side, and a chain
+# through a partition takes the slice nearest to it.
+set die [$block getDieArea]
+set axis [expr {[$die dx] >= [$die dy] ? 0 : 1}]
+set placed {}
+foreach inst $flops {
+    set point [scan_stitch::center $inst]
+    lappend placed [list $inst {*}$point]
+}
+set placed [lsort -integer -index [expr {$axis + 1}] $placed]
+
+set chain_order {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    if {[llength $macro_links] > 0} {
+        lassign [lindex $macro_links $k] inst pin
+        set anchor [lindex [[$inst findITerm $pin] getAvgXY] [expr {$axis + 1}]]
+    } else {
+        set anchor $k
+    }
+    lappend chain_order [list $k $anchor]
+}
+set chain_order [lmap entry [lsort -integer -index 1 $chain_order] {lindex $entry 0}]
+
+set share {}
+set total [llength $placed]
+set first 0
+for {set slice 0} {$slice < $chain_count} {incr slice} {
+    set last [expr {($slice + 1) * $total / $chain_count}]
+    dict set share [lindex $chain_order $slice] [lrange $placed $first [expr {$last - 1}]]
+    set first $last
+}
+
+# A chain's tree that holds only flops that may not end a segment joins the
+# largest group of that tree in another chain.
+set groups_by_chain {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set by_tree {}
+    foreach entry [dict get $share $k] {
+        dict lappend by_tree [dict get $tree_of [[lindex $entry 0] getName]] $entry
+    }
+    dict set groups_by_chain $k $by_tree
+}
+for {set k 0} {$k < $chain_count} {incr k} {
+    dict for {tree entries} [dict get $groups_by_chain $k] {
+        set free 0
+        foreach entry $entries {
+            if {![dict exists $no_end [[lindex $entry 0] getName]]} {
+                set free 1
+                break
+            }
+        }
+        if {$free} {
+            continue
+        }
+        set best -1
+        set best_size 0
+        for {set other 0} {$other < $chain_count} {incr other} {
+            if {$other == $k || ![dict exists $groups_by_chain $other $tree]} {
+                continue
+            }
+            set size [llength [dict get $groups_by_chain $other $tree]]
+            if {$size > $best_size} {
+                set best $other
+                set best_size $size
+            }
+        }
+        if {$best < 0} {
+            error "every flop of clock tree $tree takes data from another tree, and no chain can end on one"
+        }
+        dict set groups_by_chain $best $tree [concat [dict get $groups_by_chain $best $tree] $entries]
+        dict unset groups_by_chain $k $tree
+    }
+}
+
+# Order within each chain
+# Flops of one tree stay together, so that each change of tree costs one
+# lockup latch. The tree named by SCAN_END_CLOCK, where present, ends the
+# chain, since the level above clocks its latch behind a partition's scan
+# output from that pin.
+set sequences {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set start [lrange [[lindex $in_ports $k] getFirstPinLocation] 1 2]
+    set points {}
+    dict for {tree entries} [dict get $groups_by_chain $k] {
+        lappend points {*}$entries
+    }
+    set order [scan_stitch::serpentine $points $start]
+    set rank {}
+    set index 0
+    foreach inst $order {
+        dict set rank [$inst getName] $index
+        incr index
+    }
+
+    set tree_ranks {}
+    dict for {tree entries} [dict get $groups_by_chain $k] {
+        set sum 0.0
+        foreach entry $entries {
+            set sum [expr {$sum + [dict get $rank [[lindex $entry 0] getName]]}]
+        }
+        set mean [expr {$sum / [llength $entries]}]
+        if {$end_clock ne "" && $tree eq "port $end_clock"} {
+            set mean 1e12
+        }
+        lappend tree_ranks [list $tree $mean]
+    }
+
+    set sequence {}
+    foreach entry [lsort -real -index 1 $tree_ranks] {
+        set tree [lindex $entry 0]
+        set ranked [lmap entry [dict get $groups_by_chain $k $tree] {
+            set inst [lindex $entry 0]
+            list $inst [dict get $rank [$inst getName]]
+        }]
+        set members [lmap entry [lsort -integer -index 1 $ranked] {lindex $entry 0}]
+
+        # Move the last flop that may end a segment to the end of the group
+        set position [llength $members]
+        while {[incr position -1] >= 0} {
+            if {![dict exists $no_end [[lindex $members $position] getName]]} {
+                break
+            }
+        }
+        if {$position < 0} {
+            error "chain $k: no flop of clock tree $tree may end a segment"
+        }
+        set tail [lindex $members $position]
+        set members [linsert [lreplace $members $position $position] end $tail]
+        lappend sequence {*}$members
+    }
+    dict set sequences $k $sequence
+}
+
+# Rewiring
+set latches {}
+set report_chains {}
+set map_lines {}
+set sweep {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set sequence [dict get $sequences $k]
+    set in_port [lindex $in_ports $k]
+    set out_port [lindex $out_ports $k]
+
+    set elements {}
+    if {[llength $macro_links] > 0} {
+        # Split near the middle, after a flop that may end a segment
+        set split [expr {([llength $sequence] + 1) / 2}]
+        while {$split > 0 && [dict exists $no_end [[lindex $sequence [expr {$split - 1}]] getName]]} {
+            incr split -1
+        }
+        foreach inst [lrange $sequence 0 [expr {$split - 1}]] {
+            lappend elements [list flop $inst]
+        }
+        lappend elements [list macro {*}[lindex $macro_links $k]]
+        foreach inst [lrange $sequence $split end] {
+            lappend elements [list flop $inst]
+        }
+    } else {
+        foreach inst $sequence {
+            lappend elements [list flop $inst]
+        }
+    }
+
+    set source_net [$in_port getNet]
+    if {$source_net eq "NULL"} {
+        set source_net [odb::dbNet_create $block [$in_port getName]]
+        $in_port connect $source_net
+    }
+    set launch_tree ""
+    set launch_clock ""
+    set launch_place [lrange [$in_port getFirstPinLocation] 1 2]
+    set flop_count 0
+    set latch_count 0
+    set position 0
+    set segments {}
+    set link 0
+    lappend map_lines [list $k $position port [$in_port getName] ""]
+
+    foreach element $elements {
+        set kind [lindex $element 0]
+        if {$kind eq "flop"} {
+            set inst [lindex $element 1]
+            set capture_tree [dict get $tree_of [$inst getName]]
+        } else {
+            lassign $element kind inst in_pin out_pin macro_chain
+            set capture_tree "partition [$inst getName]"
+        }
+
+        # Lockup latch on the launching tree
+        if {$launch_tree ne "" && $launch_tree ne $capture_tree} {
+            incr latch_count
+            set name "scan_lockup_${k}_$latch_count"
+            set latch [odb::dbInst_create $block $latch_master $name]
+            set latch_out [odb::dbNet_create $block "${name}_out"]
+            [$latch findITerm D] connect $source_net
+            [$latch findITerm CLK] connect $launch_clock
+            [$latch findITerm Q] connect $latch_out
+            $latch setLocation {*}$launch_place
+            $latch setPlacementStatus PLACED
+            set source_net $latch_out
+            incr position
+            lappend latches [list $name $k $position $launch_tree $capture_tree {*}$launch_place]
+            lappend map_lines [list $k $position latch $name $launch_tree]
+        }
+
+        incr position
+        if {$kind eq "flop"} {
+            set pin [$inst findITerm SI]
+            $pin disconnect
+            $pin connect $source_net
+            set source_net [[$inst findITerm QN] getNet]
+            set launch_tree $capture_tree
+            set launch_clock [[$inst findITerm CLK] getNet]
+            set launch_place [$inst getLocation]
+            incr flop_count
+            lappend map_lines [list $k $position flop [$inst getName] $capture_tree]
+            if {[llength $segments] > 0 && [lindex $segments end 0] eq $capture_tree} {
+                lset segments end 1 [expr {[lindex $segments end 1] + 1}]
+            } else {
+                lappend segments [list $capture_tree 1]
+            }
+        } else {
+            set pin [$inst findITerm $in_pin]
+            if {[$pin getNet] ne "NULL"} {
+                lappend sweep [$pin getNet]
+                $pin disconnect
+            }
+            $pin connect $source_net
+            set pin [$inst findITerm $out_pin]
+            if {[$pin getNet] ne "NULL"} {
+                lappend sweep [$pin getNet]
+                $pin disconnect
+            }
+            incr link
+            set source_net [odb::dbNet_create $block "scan_link_${k}_$link"]
+            $pin connect $source_net
+            set clock_pin [$inst findITerm $end_clock]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+                error "partition [$inst getName] has no clock on pin $end_clock"
+            }
+            set launch_clock [$clock_pin getNet]
+            set launch_tree [scan_stitch::clock_root $launch_clock]
+            set launch_place [lrange [$pin getAvgXY] 1 2]
+            lappend map_lines [list $k $position partition [$inst getName] "[[$inst getMaster] getName] $macro_chain"]
+            lappend segments [list "partition [$inst getName] chain $macro_chain" 0]
+        }
+    }
+
+    # Scan output
+    # The port leaves its own net, whose tie cell or buffers the sweep removes.
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+        $out_port disconnect
+        lappend sweep $old_net
+    }
+    $out_port connect $source_net
+    incr position
+    lappend map_lines [list $k $position port [$out_port getName] ""]
+    lappend report_chains [list $k [$in_port getName] [$out_port getName] $flop_count $latch_count $segments]
+}
+
+# Cells left without loads
+# Only buffers, inverters and tie cells go, with the nets that fed them.
+set removed 0
+while {[llength $sweep] > 0} {
+    set sweep [lassign $sweep net]
+    if {[catch {$net getName}]} {
+        continue
+    }
+    set loads 0
+    set feeding {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        } elseif {[$iterm isOutputSignal]} {
+            lappend feeding $iterm
+        }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    foreach iterm $feeding {
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[scan_stitch::is_buffer $master_name] || [regexp {^TIE} $master_name]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend sweep [$input getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# Report
+set lines {}
+lappend lines "Scan chains of [$block getName]"
+lappend lines ""
+lappend lines [format "%-5s %-14s %-14s %7s %7s  %s" chain input output flops latches segments]
+set lengths {}
+foreach chain $report_chains {
+    lassign $chain k in_port out_port flop_count latch_count segments
+    lappend lengths $flop_count
+    set parts [lmap segment $segments {
+        if {[lindex $segment 1] == 0} {
+            lindex $segment 0
+        } else {
+            format "%d on %s" [lindex $segment 1] [lindex $segment 0]
+        }
+    }]
+    lappend lines [format "%-5d %-14s %-14s %7d %7d  %s" $k $in_port $out_port $flop_count $latch_count [join $parts ", "]]
+}
+lappend lines ""
+lappend lines "[llength $flops] flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to\
+[tcl::mathfunc::max {*}$lengths] flops at this level, [llength $latches] lockup latches ($latch_name)"
+if {[llength $macro_links] > 0} {
+    lappend lines "Each chain also runs through one chain of a partition, whose length its own report gives."
+}
+lappend lines "$enable_moved scan enable pins moved onto $enable_name, $removed tie cells and buffers removed"
+lappend lines "$unstitched flops without a scan twin stay out of the chains"
+lappend lines ""
+lappend lines "Lockup latches"
+lappend lines [format "%-20s %5s %8s %9s %9s  %s" latch chain position "x (um)" "y (um)" "from tree -> to tree"]
+foreach latch $latches {
+    lassign $latch name k position from to x y
+    lappend lines [format "%-20s %5d %8d %9s %9s  %s -> %s" $name $k $position \
+        [scan_stitch::um $x $dbu] [scan_stitch::um $y $dbu] $from $to]
+}
+set text [join $lines "\n"]
+puts $text
+if {$report_file ne ""} {
+    set channel [open $report_file w]
+    puts $channel $text
+    close $channel
+}
+
+# Chain map: one line for each element, in shift order
+if {$map_file ne ""} {
+    set channel [open $map_file w]
+    puts $channel "# chain\tposition\tkind\tname\tclock tree, or a partition's cell and chain"
+    foreach line $map_lines {
+        puts $channel [join $line "\t"]
+    }
+    close $channel
+}
