@@ -3,7 +3,9 @@
 namespace eval scan_stitch {
     variable drivers {}
     variable roots {}
+    variable domains {}
     variable sequential {}
+    variable test_ports {}
 }
 
 proc scan_stitch::option {name default} {
@@ -32,7 +34,7 @@ proc scan_stitch::is_sequential {master} {
     return [dict get $sequential $name]
 }
 
-# Driver of a net: an instance pin, a port, or nothing
+# Driver of a net
 proc scan_stitch::driver {net} {
     variable drivers
     set name [$net getName]
@@ -54,10 +56,12 @@ proc scan_stitch::driver {net} {
     return $found
 }
 
-# A clock tree is named by the port, gate or mux at its root. Buffers and
-# inverters belong to the tree they sit in.
+# Clock tree by the port, gate or mux at its root
+# Its domain is the set of ports behind that root, less the test ports.
 proc scan_stitch::clock_root {net} {
     variable roots
+    variable domains
+    variable test_ports
     set name [$net getName]
     if {[dict exists $roots $name]} {
         return [dict get $roots $name]
@@ -67,11 +71,13 @@ proc scan_stitch::clock_root {net} {
         set found [driver $current]
         if {$found eq ""} {
             set root "undriven [$current getName]"
+            set ports {}
             break
         }
         lassign $found kind object
         if {$kind eq "port"} {
             set root "port [$object getName]"
+            set ports [list [$object getName]]
             break
         }
         set inst [$object getInst]
@@ -87,14 +93,25 @@ proc scan_stitch::clock_root {net} {
         set input [$inst getFirstInput]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             set root "undriven [$current getName]"
+            set ports {}
             break
         }
         set current [$input getNet]
     }
     dict set roots $name $root
+    dict set domains $root [lmap port $ports {
+        if {$port in $test_ports} continue
+        set port
+    }]
     return $root
 }
 
+proc scan_stitch::domain {root} {
+    variable domains
+    return [dict get $domains $root]
+}
+
+# Ports behind a cell
 proc scan_stitch::upstream_ports {inst depth} {
     set ports {}
     foreach iterm [$inst getITerms] {
@@ -108,17 +125,21 @@ proc scan_stitch::upstream_ports {inst depth} {
         lassign $found kind object
         if {$kind eq "port"} {
             lappend ports [$object getName]
-        } elseif {$depth > 1 && ![is_sequential [[$object getInst] getMaster]]} {
-            lappend ports {*}[upstream_ports [$object getInst] [expr {$depth - 1}]]
+            continue
+        }
+        set source [$object getInst]
+        if {[is_buffer [[$source getMaster] getName]]} {
+            lappend ports {*}[upstream_ports $source $depth]
+        } elseif {$depth > 1 && ![is_sequential [$source getMaster]]} {
+            lappend ports {*}[upstream_ports $source [expr {$depth - 1}]]
         }
     }
     return [lsort -unique $ports]
 }
 
-# A flop takes data from another clock tree when a flop or latch of another
-# tree, or a partition, lies in its data cone within a few gates. Synchronizer
-# first stages are such flops, and so are receivers of qualified data.
-proc scan_stitch::crosses_trees {flop tree depth} {
+# A flop counts as a synchronizer's first stage when a flop of another clock
+# domain, or a macro, lies in its data cone within a few gates.
+proc scan_stitch::crosses_domains {flop domain depth} {
     set nets [list [[$flop findITerm D] getNet]]
     for {set level 0} {$level <= $depth && [llength $nets] > 0} {incr level} {
         set next {}
@@ -136,16 +157,19 @@ proc scan_stitch::crosses_trees {flop tree depth} {
             }
             set source [$object getInst]
             set master [$source getMaster]
-            if {[$master isBlock]} {
-                return 1
-            }
             if {[is_sequential $master]} {
-                set clock [$source findITerm CLK]
-                if {$clock ne "NULL" && [$clock getNet] ne "NULL"
-                    && [clock_root [$clock getNet]] ne $tree} {
+                set clocks [lmap iterm [$source getITerms] {
+                    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+                    set iterm
+                }]
+                if {[llength $clocks] != 1
+                    || [domain [clock_root [[lindex $clocks 0] getNet]]] ne $domain} {
                     return 1
                 }
                 continue
+            }
+            if {[$master isBlock]} {
+                return 1
             }
             foreach iterm [$source getITerms] {
                 if {[$iterm isInputSignal]} {
@@ -163,8 +187,9 @@ proc scan_stitch::center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Boustrophedon order: bands across the longer side of the group's box, each
-# band walked in the opposite direction to the one before.
+# Boustrophedon order: strips stacked along the longer side of the group's
+# box, each walked the other way from the one before. A strip about as wide as
+# the mean spacing of the flops gave the shortest wire on both levels.
 proc scan_stitch::serpentine {points start} {
     set count [llength $points]
     if {$count < 2} {
@@ -213,6 +238,34 @@ proc scan_stitch::serpentine {points start} {
     return [lmap point $keyed {lindex $point 0}]
 }
 
+# Rewiring that dont_touch would refuse: scan pins are ours to connect, so the
+# marks come off for the move and go back on after it.
+proc scan_stitch::attach {pin net} {
+    set owner [expr {[string match *dbITerm $pin] ? [$pin getInst] : ""}]
+    set old [$pin getNet]
+    set marked {}
+    foreach object [list $owner $old $net] {
+        if {$object ne "" && $object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend marked $object
+        }
+    }
+    if {$old ne "NULL"} {
+        $pin disconnect
+    }
+    if {$net ne ""} {
+        $pin connect $net
+    }
+    foreach object $marked {
+        $object setDoNotTouch 1
+    }
+    return $old
+}
+
+proc scan_stitch::distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
 proc scan_stitch::um {value dbu} {
     return [format %.2f [expr {double($value) / $dbu}]]
 }
@@ -221,12 +274,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
+# Options
+# SCAN_END_CLOCK names the clock port whose tree ends every chain. At a level
+# with partitions it also names their clock pin that launches their scan
+# outputs, since the lockup latch behind each partition hangs on that pin's net.
 set enable_name [scan_stitch::option SCAN_ENABLE_PORT scan_en]
 set in_name [scan_stitch::option SCAN_IN_PORT scan_in]
 set out_name [scan_stitch::option SCAN_OUT_PORT scan_out]
 set latch_name [scan_stitch::option SCAN_LATCH_CELL DLLx1_ASAP7_75t_R]
 set end_clock [scan_stitch::option SCAN_END_CLOCK ""]
 set cone_depth [scan_stitch::option SCAN_CONE_DEPTH 3]
+set scan_stitch::test_ports [scan_stitch::option SCAN_TEST_PORTS "scan_clk test_mode"]
 set report_file [scan_stitch::option SCAN_REPORT ""]
 set map_file [scan_stitch::option SCAN_MAP ""]
 
@@ -315,28 +373,32 @@ foreach inst [$block getInsts] {
     lappend flops $inst
     dict set tree_of $name $tree
     set output [[$inst findITerm QN] getNet]
-    if {[scan_stitch::crosses_trees $inst $tree $cone_depth]
+    if {[scan_stitch::crosses_domains $inst [scan_stitch::domain $tree] $cone_depth]
         || ($output ne "NULL" && [llength [$output getBTerms]] > 0)} {
         dict set no_end $name 1
     }
 }
 puts "Scan stitch: [llength $flops] scan flops on [llength [lsort -unique [dict values $tree_of]]] clock trees,\
-[dict size $no_end] take data from another tree, $unstitched flops without scan stay out"
+[dict size $no_end] take data from another clock domain, $unstitched flops without scan stay out"
 
 # Scan enable
-# Pins already behind buffers of the enable stay where they are.
-set enable_nets [dict create [$enable_net getName] 1]
+# Repair may have buffered the enable with pairs of inverters, so the tree is
+# followed with its polarity, and only pins on true copies stay.
+set polarity [dict create [$enable_net getName] 0]
 set pending [list $enable_net]
 while {[llength $pending] > 0} {
     set pending [lassign $pending net]
+    set inverted [dict get $polarity [$net getName]]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [scan_stitch::is_buffer [[$inst getMaster] getName]]} {
-            set output [[$inst getFirstOutput] getNet]
-            if {$output ne "NULL" && ![dict exists $enable_nets [$output getName]]} {
-                dict set enable_nets [$output getName] 1
-                lappend pending $output
-            }
+        set master_name [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![scan_stitch::is_buffer $master_name]} {
+            continue
+        }
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL" && ![dict exists $polarity [$output getName]]} {
+            dict set polarity [$output getName] [expr {$inverted ^ [regexp {INV} $master_name]}]
+            lappend pending $output
         }
     }
 }
@@ -344,16 +406,15 @@ set enable_moved 0
 foreach inst $flops {
     set pin [$inst findITerm SE]
     set net [$pin getNet]
-    if {$net eq "NULL" || ![dict exists $enable_nets [$net getName]]} {
-        $pin disconnect
-        $pin connect $enable_net
+    if {$net eq "NULL" || ![dict exists $polarity [$net getName]] || [dict get $polarity [$net getName]]} {
+        scan_stitch::attach $pin $enable_net
         incr enable_moved
     }
 }
 
 # Share of each chain
 # Flops are dealt out in slices along the die's longer side, and a chain
-# through a partition takes the slice nearest to it.
+# through a partition takes the slice beside it.
 set die [$block getDieArea]
 set axis [expr {[$die dx] >= [$die dy] ? 0 : 1}]
 set placed {}
@@ -384,8 +445,6 @@ for {set slice 0} {$slice < $chain_count} {incr slice} {
     set first $last
 }
 
-# A chain's tree that holds only flops that may not end a segment joins the
-# largest group of that tree in another chain.
 set groups_by_chain {}
 for {set k 0} {$k < $chain_count} {incr k} {
     set by_tree {}
@@ -394,16 +453,79 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
     dict set groups_by_chain $k $by_tree
 }
+
+# Small groups
+# A group under SCAN_MIN_GROUP flops would cost two lockup latches for little,
+# so it joins a larger group of its tree, for as many flops of another tree.
+set min_group [scan_stitch::option SCAN_MIN_GROUP 64]
+set traded 0
 for {set k 0} {$k < $chain_count} {incr k} {
-    dict for {tree entries} [dict get $groups_by_chain $k] {
-        set free 0
-        foreach entry $entries {
-            if {![dict exists $no_end [[lindex $entry 0] getName]]} {
-                set free 1
+    foreach tree [dict keys [dict get $groups_by_chain $k]] {
+        if {![dict exists $groups_by_chain $k $tree]} {
+            continue
+        }
+        set entries [dict get $groups_by_chain $k $tree]
+        set size [llength $entries]
+        if {$size >= $min_group || [dict size [dict get $groups_by_chain $k]] < 2} {
+            continue
+        }
+        set candidates {}
+        for {set other 0} {$other < $chain_count} {incr other} {
+            if {$other != $k && [dict exists $groups_by_chain $other $tree]
+                && [llength [dict get $groups_by_chain $other $tree]] >= $size} {
+                lappend candidates [list $other [llength [dict get $groups_by_chain $other $tree]]]
+            }
+        }
+        set best -1
+        set giver ""
+        foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+            set other [lindex $candidate 0]
+            set giver_size 0
+            dict for {other_tree theirs} [dict get $groups_by_chain $other] {
+                if {$other_tree ne $tree && [dict exists $groups_by_chain $k $other_tree]
+                    && [llength $theirs] - $size >= $min_group && [llength $theirs] > $giver_size} {
+                    set giver $other_tree
+                    set giver_size [llength $theirs]
+                }
+            }
+            if {$giver ne ""} {
+                set best $other
                 break
             }
         }
-        if {$free} {
+        if {$best < 0} {
+            continue
+        }
+
+        set ours [dict get $groups_by_chain $k $giver]
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach entry $ours {
+            set x_sum [expr {$x_sum + [lindex $entry 1]}]
+            set y_sum [expr {$y_sum + [lindex $entry 2]}]
+        }
+        set x_mean [expr {$x_sum / [llength $ours]}]
+        set y_mean [expr {$y_sum / [llength $ours]}]
+        set ranked [lmap entry [dict get $groups_by_chain $best $giver] {
+            list $entry [expr {abs([lindex $entry 1] - $x_mean) + abs([lindex $entry 2] - $y_mean)}]
+        }]
+        set ranked [lmap item [lsort -real -index 1 $ranked] {lindex $item 0}]
+
+        dict set groups_by_chain $k $giver [concat $ours [lrange $ranked 0 [expr {$size - 1}]]]
+        dict set groups_by_chain $best $giver [lrange $ranked $size end]
+        dict set groups_by_chain $best $tree [concat [dict get $groups_by_chain $best $tree] $entries]
+        dict unset groups_by_chain $k $tree
+        incr traded $size
+    }
+}
+
+# Each chain's group of a tree needs a flop that may end a segment. A group
+# without one trades a flop with the largest group of that tree elsewhere.
+for {set k 0} {$k < $chain_count} {incr k} {
+    dict for {tree entries} [dict get $groups_by_chain $k] {
+        set free [lsearch -all -exact [lmap entry $entries {
+            dict exists $no_end [[lindex $entry 0] getName]}] 0]
+        if {[llength $free] > 0} {
             continue
         }
         set best -1
@@ -412,25 +534,38 @@ for {set k 0} {$k < $chain_count} {incr k} {
             if {$other == $k || ![dict exists $groups_by_chain $other $tree]} {
                 continue
             }
-            set size [llength [dict get $groups_by_chain $other $tree]]
-            if {$size > $best_size} {
+            set theirs [dict get $groups_by_chain $other $tree]
+            set spare [lsearch -all -exact [lmap entry $theirs {
+                dict exists $no_end [[lindex $entry 0] getName]}] 0]
+            if {[llength $spare] > 1 && [llength $theirs] > $best_size} {
                 set best $other
-                set best_size $size
+                set best_size [llength $theirs]
+                set best_spare [lindex $spare 0]
             }
         }
         if {$best < 0} {
-            error "every flop of clock tree $tree takes data from another tree, and no chain can end on one"
+            error "clock tree $tree has too few flops that may end a segment for every chain that holds it"
         }
-        dict set groups_by_chain $best $tree [concat [dict get $groups_by_chain $best $tree] $entries]
-        dict unset groups_by_chain $k $tree
+        set theirs [dict get $groups_by_chain $best $tree]
+        set given [lindex $entries 0]
+        set taken [lindex $theirs $best_spare]
+        dict set groups_by_chain $k $tree [lreplace $entries 0 0 $taken]
+        dict set groups_by_chain $best $tree [lreplace $theirs $best_spare $best_spare $given]
+        incr traded
     }
 }
 
+set dealt 0
+dict for {k by_tree} $groups_by_chain {
+    dict for {tree entries} $by_tree {
+        incr dealt [llength $entries]
+    }
+}
+if {$dealt != [llength $flops]} {
+    error "$dealt flops dealt to chains for [llength $flops] scan flops"
+}
+
 # Order within each chain
-# Flops of one tree stay together, so that each change of tree costs one
-# lockup latch. The tree named by SCAN_END_CLOCK, where present, ends the
-# chain, since the level above clocks its latch behind a partition's scan
-# output from that pin.
 set sequences {}
 for {set k 0} {$k < $chain_count} {incr k} {
     set start [lrange [[lindex $in_ports $k] getFirstPinLocation] 1 2]
@@ -453,6 +588,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
             set sum [expr {$sum + [dict get $rank [[lindex $entry 0] getName]]}]
         }
         set mean [expr {$sum / [llength $entries]}]
+
+        # The end clock's tree last
         if {$end_clock ne "" && $tree eq "port $end_clock"} {
             set mean 1e12
         }
@@ -468,7 +605,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         }]
         set members [lmap entry [lsort -integer -index 1 $ranked] {lindex $entry 0}]
 
-        # Move the last flop that may end a segment to the end of the group
+        # A flop that may end a segment goes last
         set position [llength $members]
         while {[incr position -1] >= 0} {
             if {![dict exists $no_end [[lindex $members $position] getName]]} {
@@ -497,10 +634,28 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
     set elements {}
     if {[llength $macro_links] > 0} {
-        # Split near the middle, after a flop that may end a segment
-        set split [expr {([llength $sequence] + 1) / 2}]
-        while {$split > 0 && [dict exists $no_end [[lindex $sequence [expr {$split - 1}]] getName]]} {
-            incr split -1
+        # Split at the change of tree nearest to the middle, where the
+        # partition's latches cost no more. A chain of one tree splits after a
+        # flop near the middle that may end a segment.
+        set middle [expr {([llength $sequence] + 1) / 2}]
+        set split 0
+        set best_distance [llength $sequence]
+        for {set index 1} {$index < [llength $sequence]} {incr index} {
+            if {[dict get $tree_of [[lindex $sequence $index] getName]]
+                ne [dict get $tree_of [[lindex $sequence [expr {$index - 1}]] getName]]
+                && abs($index - $middle) < $best_distance} {
+                set split $index
+                set best_distance [expr {abs($index - $middle)}]
+            }
+        }
+        for {set offset 0} {$split == 0 && $offset <= $middle} {incr offset} {
+            foreach candidate [list [expr {$middle - $offset}] [expr {$middle + $offset}]] {
+                if {$candidate > 0 && $candidate <= [llength $sequence] && ![dict exists $no_end \
+                        [[lindex $sequence [expr {$candidate - 1}]] getName]]} {
+                    set split $candidate
+                    break
+                }
+            }
         }
         foreach inst [lrange $sequence 0 [expr {$split - 1}]] {
             lappend elements [list flop $inst]
@@ -523,6 +678,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set launch_tree ""
     set launch_clock ""
     set launch_place [lrange [$in_port getFirstPinLocation] 1 2]
+    set trail $launch_place
+    set wire 0
     set flop_count 0
     set latch_count 0
     set position 0
@@ -546,12 +703,14 @@ for {set k 0} {$k < $chain_count} {incr k} {
             set name "scan_lockup_${k}_$latch_count"
             set latch [odb::dbInst_create $block $latch_master $name]
             set latch_out [odb::dbNet_create $block "${name}_out"]
-            [$latch findITerm D] connect $source_net
-            [$latch findITerm CLK] connect $launch_clock
-            [$latch findITerm Q] connect $latch_out
+            scan_stitch::attach [$latch findITerm D] $source_net
+            scan_stitch::attach [$latch findITerm CLK] $launch_clock
+            scan_stitch::attach [$latch findITerm Q] $latch_out
             $latch setLocation {*}$launch_place
             $latch setPlacementStatus PLACED
             set source_net $latch_out
+            set wire [expr {$wire + [scan_stitch::distance $trail $launch_place]}]
+            set trail $launch_place
             incr position
             lappend latches [list $name $k $position $launch_tree $capture_tree {*}$launch_place]
             lappend map_lines [list $k $position latch $name $launch_tree]
@@ -559,13 +718,18 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
         incr position
         if {$kind eq "flop"} {
-            set pin [$inst findITerm SI]
-            $pin disconnect
-            $pin connect $source_net
+            scan_stitch::attach [$inst findITerm SI] $source_net
             set source_net [[$inst findITerm QN] getNet]
+            if {$source_net eq "NULL"} {
+                incr link
+                set source_net [odb::dbNet_create $block "scan_link_${k}_$link"]
+                scan_stitch::attach [$inst findITerm QN] $source_net
+            }
             set launch_tree $capture_tree
             set launch_clock [[$inst findITerm CLK] getNet]
             set launch_place [$inst getLocation]
+            set wire [expr {$wire + [scan_stitch::distance $trail $launch_place]}]
+            set trail $launch_place
             incr flop_count
             lappend map_lines [list $k $position flop [$inst getName] $capture_tree]
             if {[llength $segments] > 0 && [lindex $segments end 0] eq $capture_tree} {
@@ -575,19 +739,12 @@ for {set k 0} {$k < $chain_count} {incr k} {
             }
         } else {
             set pin [$inst findITerm $in_pin]
-            if {[$pin getNet] ne "NULL"} {
-                lappend sweep [$pin getNet]
-                $pin disconnect
-            }
-            $pin connect $source_net
-            set pin [$inst findITerm $out_pin]
-            if {[$pin getNet] ne "NULL"} {
-                lappend sweep [$pin getNet]
-                $pin disconnect
-            }
+            lappend sweep [scan_stitch::attach $pin $source_net]
+            set wire [expr {$wire + [scan_stitch::distance $trail [lrange [$pin getAvgXY] 1 2]]}]
             incr link
             set source_net [odb::dbNet_create $block "scan_link_${k}_$link"]
-            $pin connect $source_net
+            set pin [$inst findITerm $out_pin]
+            lappend sweep [scan_stitch::attach $pin $source_net]
             set clock_pin [$inst findITerm $end_clock]
             if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
                 error "partition [$inst getName] has no clock on pin $end_clock"
@@ -595,6 +752,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
             set launch_clock [$clock_pin getNet]
             set launch_tree [scan_stitch::clock_root $launch_clock]
             set launch_place [lrange [$pin getAvgXY] 1 2]
+            set trail $launch_place
             lappend map_lines [list $k $position partition [$inst getName] "[[$inst getMaster] getName] $macro_chain"]
             lappend segments [list "partition [$inst getName] chain $macro_chain" 0]
         }
@@ -602,23 +760,24 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
     # Scan output
     # The port leaves its own net, whose tie cell or buffers the sweep removes.
-    set old_net [$out_port getNet]
-    if {$old_net ne "NULL"} {
-        $out_port disconnect
-        lappend sweep $old_net
-    }
-    $out_port connect $source_net
+    lappend sweep [scan_stitch::attach $out_port $source_net]
+    set wire [expr {$wire + [scan_stitch::distance $trail [lrange [$out_port getFirstPinLocation] 1 2]]}]
     incr position
     lappend map_lines [list $k $position port [$out_port getName] ""]
-    lappend report_chains [list $k [$in_port getName] [$out_port getName] $flop_count $latch_count $segments]
+    lappend report_chains [list $k [$in_port getName] [$out_port getName] $flop_count $latch_count $wire $segments]
 }
 
 # Cells left without loads
-# Only buffers, inverters and tie cells go, with the nets that fed them.
+# Nets go by name, since one may come up again after it is destroyed.
 set removed 0
+set sweep [lsort -unique [lmap net $sweep {
+    if {$net eq "NULL"} continue
+    $net getName
+}]]
 while {[llength $sweep] > 0} {
-    set sweep [lassign $sweep net]
-    if {[catch {$net getName}]} {
+    set sweep [lassign $sweep name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
         continue
     }
     set loads 0
@@ -636,10 +795,11 @@ while {[llength $sweep] > 0} {
     foreach iterm $feeding {
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
-        if {[scan_stitch::is_buffer $master_name] || [regexp {^TIE} $master_name]} {
+        if {([scan_stitch::is_buffer $master_name] || [regexp {^TIE} $master_name])
+            && ![$inst isDoNotTouch]} {
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    lappend sweep [$input getNet]
+                    lappend sweep [[$input getNet] getName]
                 }
             }
             odb::dbInst_destroy $inst
@@ -655,11 +815,13 @@ while {[llength $sweep] > 0} {
 set lines {}
 lappend lines "Scan chains of [$block getName]"
 lappend lines ""
-lappend lines [format "%-5s %-14s %-14s %7s %7s  %s" chain input output flops latches segments]
+lappend lines [format "%-5s %-12s %-12s %6s %7s %9s  %s" chain input output flops latches "wire (um)" segments]
 set lengths {}
+set wire_total 0
 foreach chain $report_chains {
-    lassign $chain k in_port out_port flop_count latch_count segments
+    lassign $chain k in_port out_port flop_count latch_count wire segments
     lappend lengths $flop_count
+    incr wire_total $wire
     set parts [lmap segment $segments {
         if {[lindex $segment 1] == 0} {
             lindex $segment 0
@@ -667,15 +829,17 @@ foreach chain $report_chains {
             format "%d on %s" [lindex $segment 1] [lindex $segment 0]
         }
     }]
-    lappend lines [format "%-5d %-14s %-14s %7d %7d  %s" $k $in_port $out_port $flop_count $latch_count [join $parts ", "]]
+    lappend lines [format "%-5d %-12s %-12s %6d %7d %9.0f  %s" $k $in_port $out_port $flop_count $latch_count \
+        [expr {double($wire) / $dbu}] [join $parts ", "]]
 }
 lappend lines ""
 lappend lines "[llength $flops] flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to\
-[tcl::mathfunc::max {*}$lengths] flops at this level, [llength $latches] lockup latches ($latch_name)"
+[tcl::mathfunc::max {*}$lengths] flops at this level, [llength $latches] lockup latches ($latch_name),\
+[format %.0f [expr {double($wire_total) / $dbu}]] um of scan wire by Manhattan distance"
 if {[llength $macro_links] > 0} {
     lappend lines "Each chain also runs through one chain of a partition, whose length its own report gives."
 }
-lappend lines "$enable_moved scan enable pins moved onto $enable_name, $removed tie cells and buffers removed"
+lappend lines "$enable_moved scan enable pins moved onto $enable_name, $removed tie cells and buffers removed, $traded flops traded between chains"
 lappend lines "$unstitched flops without a scan twin stay out of the chains"
 lappend lines ""
 lappend lines "Lockup latches"
@@ -693,7 +857,7 @@ if {$report_file ne ""} {
     close $channel
 }
 
-# Chain map: one line for each element, in shift order
+# Chain map
 if {$map_file ne ""} {
     set channel [open $map_file w]
     puts $channel "# chain\tposition\tkind\tname\tclock tree, or a partition's cell and chain"

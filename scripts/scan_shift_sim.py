@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift test of a stitched netlist in Verilator.
-
-Loads a random pattern through every chain, reads back the state of each
-flop and lockup latch, and shifts the pattern out again. Every element must
-hold the bit that the chain map places there, and every scan output must
-give back its chain's bits after the chain's length in cycles.
-"""
+"""Scan shift test of a stitched netlist in Verilator."""
 
 import argparse
 import os
@@ -21,6 +15,13 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms/asap7/verilog/stdcell"
 PERIOD_NS = 10
+
+
+def tool_variable(name):
+    """A command from the make include that names the tools."""
+    result = subprocess.run(["make", "-s", "-f", "tools/tools.mk", "--eval", f"show: ; @echo $({name})", "show"],
+                            cwd=ROOT, capture_output=True, text=True, check=True)
+    return result.stdout.strip()
 
 
 def read_map(path):
@@ -177,11 +178,12 @@ def main():
     parser.add_argument("--build", required=True, help="scratch folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--verilate-option", action="append", default=[], help="further option for Verilator")
     args = parser.parse_args()
 
     build = Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
-    verilate = shlex.split(os.environ.get("VERILATE", "verilator"))
+    verilate = shlex.split(os.environ.get("VERILATE") or tool_variable("SIM_VERILATE"))
     holds = dict(hold.split("=", 1) for hold in (args.hold or ["test_mode=1", "scan_en=1"]))
     if not args.clock:
         sys.exit("give at least one --clock")
@@ -226,7 +228,7 @@ def main():
             pin = "QN" if kind == "flop" else "Q"
             reference = "dut." + ".".join(verilog_name(part) for part in path) + "." + pin
             peeks.append(reference)
-            expected.append((index, kind, "/".join(path), value))
+            expected.append((index, kind, "/".join(path).replace("\\", ""), value))
 
     # Sources
     copy_netlist(args.netlist, build / "netlist.v")
@@ -248,7 +250,7 @@ def main():
     start = time.time()
     command = verilate + ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                           "--x-assign", "unique", "--x-initial", "unique",
-                          "--top-module", "scan_shift_tb", "-j", str(args.jobs),
+                          "--top-module", "scan_shift_tb", "-j", str(args.jobs)] + args.verilate_option + [
                           "--Mdir", str(build / "obj"), "-o", "scan_shift_tb",
                           str(build / "scan_shift_tb.sv")] + [str(source) for source in sources]
     with open(build / "build.log", "w") as log:
@@ -273,6 +275,8 @@ def main():
         return 1
 
     # Compare
+    # Every element must hold the bit that the map places there, and every
+    # scan output must give back its chain's bits after the chain's length.
     failures = {index: [] for index in range(chain_count)}
     state = (build / "state.txt").read_text().split()
     if len(state) != len(expected):
