@@ -60,3 +60,55 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+# Scan is added after synthesis: the chains' lockup latches and the scan ports
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "rx_rst_n", "u_resets.u_fifo_core_reset.stage2"]
+modes = ["func"]
+reason = "each raw reset enters its regions only through reset synchronizers; the FIFO's core-side reset also clears the rx side of that crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo0.read_gray", "u_fifo0.write_gray", "u_fifo1.read_gray", "u_fifo1.write_gray"]
+gated_by = ["u_resets.fifo_rx_reset_n", "u_resets.fifo_core_reset_n"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, cleared by the crossing's reset on each side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo0.ready_core", "u_fifo1.ready_core"]
+gated_by = ["u_resets.fifo_rx_reset_n"]
+reason = "lane ready level, taken into the rx side before words are accepted"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.xfer_toggle", "u_ring_node.xfer_toggle_core", "u_ring_node.u_core_snapshot.src_toggle", "u_ring_node.u_core_snapshot.dst_toggle", "u_ring_node.u_fifo_snapshot.src_toggle", "u_ring_node.u_fifo_snapshot.dst_toggle"]
+gated_by = ["u_resets.xfer_ring_reset_n", "u_resets.xfer_core_reset_n", "u_resets.snap_rx_reset_n", "u_resets.snap_ring_reset_n"]
+reason = "request and acknowledge toggles of the pending-set transfer and of the counter snapshots"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo0.entries", "u_fifo1.entries"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_sets"]
+reason = "pending sets held stable from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_fifo_snapshot.held_value", "u_ring_node.u_core_snapshot.held_value"]
+reason = "counter and status snapshots held stable from the request toggle until the acknowledge returns"

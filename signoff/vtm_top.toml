@@ -46,3 +46,15 @@ name = "vtm_lane"
 lef = "build/lane/abstract/vtm_lane.lef"
 gds = "build/lane/final/vtm_lane.gds"
 lib = { slow = "build/lane/abstract/vtm_lane_ss.lib", typical = "build/lane/abstract/vtm_lane_tt.lib", fast = "build/lane/abstract/vtm_lane_ff.lib" }
+
+# Scan is added after synthesis: the chains' lockup latches and the scan ports
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
