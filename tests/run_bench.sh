@@ -1,0 +1,60 @@
+#!/bin/sh
+# Builds the top-level testbench with Verilator and runs every run of it.
+# VERILATOR names the build command (default: verilator). CELLS_PER_WORD=32
+# builds the narrow datapath and tells the bench so. EXTRA_SOURCES adds files
+# to the build, such as a cell model.
+set -u
+
+cd "$(dirname "$0")/.."
+
+VERILATOR=${VERILATOR:-verilator}
+CELLS_PER_WORD=${CELLS_PER_WORD:-64}
+BUILD=${BUILD:-build/sim/w$CELLS_PER_WORD}
+PERIOD_NS=0.709
+
+mkdir -p "$BUILD"
+
+# Kit cells that the RTL instantiates, from the platform's simulation models
+CELLS=""
+for file in "${FLOW_HOME:-}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; do
+    [ -f "$file" ] && CELLS="$CELLS -v $file"
+done
+
+$VERILATOR --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps --top-module tb_vtm_top -Irtl -Itb \
+    -DCELLS_PER_WORD="$CELLS_PER_WORD" \
+    --Mdir "$BUILD/obj" -o tb_vtm_top --build-jobs 4 \
+    rtl/*.v tb/models/*.v $CELLS ${EXTRA_SOURCES:-} tb/tb_vtm_top.sv > "$BUILD/build.log" 2>&1
+status=$?
+if [ $status -ne 0 ] || [ ! -x "$BUILD/obj/tb_vtm_top" ]; then
+    tail -n 30 "$BUILD/build.log"
+    echo "bench build failed"
+    exit 1
+fi
+
+failed=0
+for run in \
+    "+test=workload" \
+    "+test=throughput" \
+    "+test=resets +verilator+rand+reset+2 +verilator+seed+5" \
+    "+test=errors" \
+    "+test=gating" \
+    "+test=ring"
+do
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    log="$BUILD/$(echo "$run" | sed 's/^+test=//; s/ .*//').log"
+    start=$(date +%s%N)
+    "$BUILD/obj/tb_vtm_top" $run +cells_per_word="$CELLS_PER_WORD" +period_ns=$PERIOD_NS > "$log" 2>&1
+    status=$?
+    tenths=$(( ($(date +%s%N) - start) / 100000000 ))
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+        printf 'pass  %-36s %4d.%d s\n' "$name" $((tenths / 10)) $((tenths % 10))
+    else
+        printf 'FAIL  %-36s %4d.%d s  (%s)\n' "$name" $((tenths / 10)) $((tenths % 10)) "$log"
+        failed=1
+    fi
+    grep '^FIGURE' "$log"
+done
+
+exit $failed
