@@ -17,14 +17,14 @@ PYTHON ?= python3
 all: test flow
 
 # Tests
-test: model unit bench bench-w32
+test: model cases unit bench bench-w32
 
 model:
 	$(PYTHON) model/vtm_model.py --self-test
 
 # The cases are generated files: regenerate them and fail if they differ
 cases:
-	$(PYTHON) model/make_cases.py --out tests/cases
+	$(PYTHON) model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 
 unit:
@@ -33,12 +33,11 @@ unit:
 	VERILATE="$(SIM_VERILATE)" tests/unit/run_top.sh
 
 bench:
-	VERILATE="$(SIM_VERILATE)" tests/run_bench.sh
+	VERILATOR="$(SIM_VERILATE)" BUILD=build/sim/w64 tests/run_bench.sh
 
-# Short run at the other width of the cell datapath
+# The other width of the cell datapath
 bench-w32:
-	VERILATE="$(SIM_VERILATE)" DEFINES="+define+CELLS_PER_WORD=32" BUILD=build/sim-w32 \
-	    RUNS="+test=throughput +cells_per_word=32" tests/run_bench.sh
+	VERILATOR="$(SIM_VERILATE)" CELLS_PER_WORD=32 BUILD=build/sim/w32 tests/run_bench.sh
 
 # Sign-off's quick checks at both levels, each in its own folder
 quick-signoff:

@@ -160,7 +160,7 @@ written. They have not been through a review of their own.
      - While a readout reads code entries it takes every other bank read
        edge. The pipeline keeps at least every other slot, which still covers
        the line rate at W = 64. The least time between a die's wordlines grows
-       to 10,320 core cycles (7.3 us).
+       to 10,560 core cycles (7.5 us).
      - Bench runs ``errors`` and ``workload`` (readouts under load). The
        throughput run keeps readouts out of its measuring window.
    * - C2

@@ -57,14 +57,14 @@ resets have been released.
 reset              clears                                      minimum length
 =================  ==========================================  ================
 ``core_rst_n``     all core logic of the top and every lane,   20 ns, with
-                   both rx FIFOs of every lane, the core side   every clock
-                   of every ring transfer and snapshot          running
-``rx_rst_n[N]``    both rx FIFOs of lane N (both sides) and     20 ns, with
-                   lane N's FIFO drop counters                   every clock
-                                                                running
+                   both rx FIFOs of every lane, the core side  every clock
+                   of every ring transfer and snapshot         running
+``rx_rst_n[N]``    both rx FIFOs of lane N (both sides) and    20 ns, with
+                   lane N's FIFO drop counters                 every clock
+                                                               running
 ``ring_rst_n``     the ring head and every ring node, every    20 ns, with
-                   pending set, every ring transfer and         every clock
-                   snapshot (both sides)                        running
+                   pending set, every ring transfer and        every clock
+                   snapshot (both sides)                       running
 =================  ==========================================  ================
 
 The minimum length is two periods of ``ring_clk``, the slowest clock of any
@@ -206,12 +206,12 @@ rx port
 
 In each ``rx_clk`` cycle with ``rx_valid`` high the lane takes one word with its
 tags. The word goes into die ``rx_die``'s FIFO (8 entries). If that FIFO is full
-the word is dropped and counted in the die's FIFO drop counter. If a dropped
-word carries ``rx_last``, the die gets a *pending last* flag. In the first
-rx_clk cycle after that in which the die's FIFO is not full, a tag-only entry
-(the step and column of the dropped word, and ``rx_last``) is written in place
-of whatever arrives for that die, and a word of that die arriving in the same
-cycle is dropped and counted.
+the word is dropped and counted in the die's FIFO drop counter. Each dropped word
+that carries ``rx_last`` adds one *pending last* to the die (up to three). While
+the die has a pending last, every word of that die is dropped and counted, and
+in each rx_clk cycle in which the die's FIFO is not full one tag-only entry
+(``rx_last`` with the step and column of a dropped last word) is written in
+its place, so that every wordline ends even when its last word was lost.
 
 Whether a FIFO reads full in a given rx cycle depends on the synchronizer delay
 of the read pointer, so the exact words dropped from a backed-up FIFO are not
@@ -337,7 +337,9 @@ entry as it reads it, so the die's next wordline starts from zero bins. The
 record's beats follow the valid/ready rules: a beat is taken in a cycle in which
 ``ro_valid`` and ``ro_ready`` are both high; ``ro_valid`` and the beat are held
 until taken. With ``ro_ready`` held high a record leaves the lane in at most
-4 cycles per code entry and 2 cycles per histogram beat, 641 cycles in all.
+4 cycles per code entry and 2 cycles per histogram beat, 641 cycles in all,
+and the top's arbiter adds at most 15 cycles before a record's last beat is at
+the top port.
 
 While a readout reads code entries it takes every other bank read edge, and a
 pop waits in those slots. The pipeline therefore keeps at least every other
@@ -357,9 +359,9 @@ lane.
 **Least time between wordlines of a die.** A die's next word must not reach its
 FIFO before its readout has ended, or it waits there, and words that then find
 the FIFO full are dropped and counted. The worst case is all 16 records waiting
-for the port, each record taking at most 641 cycles to leave its lane. With
+for the port, each record taking at most 656 cycles at the top port. With
 ``ro_ready`` held high, the least time from a die's ``rx_last`` to its next word
-is 16 x 641 + 64 core cycles = 10,320 cycles (7.3 us at 0.709 ns).
+is 16 x 656 + 64 core cycles = 10,560 cycles (7.5 us at 0.709 ns).
 
 Gating
 ------
@@ -469,8 +471,8 @@ ends                                          overflow is dropped and counted
                                               work is done
 ring write during a transfer                  carried by the next transfer
 ring write while the lane is gated            stored; copied after ungating
-``rx_last`` on a full FIFO                    tag-only entry in the next free
-                                              place
+``rx_last`` on a full FIFO, once or more      one tag-only entry for each, in
+                                              the next free places
 ``rx_last`` outside the window                tag-only entry; the readout
                                               follows
 two dies ending in one slot                   impossible (one pop a slot);

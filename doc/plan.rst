@@ -24,20 +24,20 @@ tagged with die, step, column and a last flag. A word lands in its die's
 8-entry asynchronous FIFO and is popped in the core clock domain at most once
 per slot of two core cycles, which gives 705 M entries per second per lane.
 
-================  =============================================================
-unit              job
-================  =============================================================
-``lane_rx_fifo``  one per die, rx_clk to core_clk, Gray pointers, drops counted
-``lane_window``   column to offset within the die's 128-column window
-``lane_pattern``  regenerates the three programmed page bits of each cell
-``lane_flip``     flip, first flip, flags and codes of the entry
-``lane_popcount`` eight popcounts of first flips, one per TLC state
-``lane_hist``     read-modify-write of the bins, with forwarding
-``lane_stream``   flip bitmap and tags to the ``fb_`` port
-``lane_readout``  code map and histograms to the ``ro_`` port at wordline end
-``lane_bank_sched`` pop choice, hazard hold and the bank bus schedule
-``lane_ring_node`` ring registers, pending sets and counter snapshots
-================  =============================================================
+===================  ==========================================================
+unit                 job
+===================  ==========================================================
+``lane_rx_fifo``     one per die, rx_clk to core_clk, Gray pointers, drops counted
+``lane_window``      column to offset within the die's 128-column window
+``lane_pattern``     regenerates the three programmed page bits of each cell
+``lane_flip``        flip, first flip, flags and codes of the entry
+``lane_popcount``    eight popcounts of first flips, one per TLC state
+``lane_hist``        read-modify-write of the bins, with forwarding
+``lane_stream``      flip bitmap and tags to the ``fb_`` port
+``lane_readout``     code map and histograms to the ``ro_`` port at wordline end
+``lane_bank_sched``  pop choice, hazard hold and the bank bus schedule
+``lane_ring_node``   ring registers, pending sets and counter snapshots
+===================  ==========================================================
 
 Pipeline
 --------
