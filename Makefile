@@ -11,7 +11,7 @@ include flow/lane.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: all test model cases unit bench bench-w32 quick-signoff mutants flow \
+.PHONY: all test model cases unit bench bench-w32 quick-signoff flow \
         check-floorplan early ci signoff clean
 
 all: test flow
@@ -40,12 +40,10 @@ bench-w32:
 	VERILATOR="$(SIM_VERILATE)" CELLS_PER_WORD=32 BUILD=build/sim/w32 tests/run_bench.sh
 
 # Sign-off's quick checks at both levels, each in its own folder
+# Sign-off's checks of the sources at both levels, each in its own folder
 quick-signoff:
-	$(SIGNOFF) run signoff/vtm_lane.toml --only lock,design,bench --out build/signoff-quick/vtm_lane
-	$(SIGNOFF) run signoff/vtm_top.toml --only lock,design,bench --out build/signoff-quick/vtm_top
-
-mutants:
-	$(SIGNOFF) run signoff/vtm_top.toml --only mutants --out build/signoff-quick/vtm_top-mutants
+	$(SIGNOFF) run signoff/vtm_lane.toml --only lock,design,bench,mutants --out build/signoff-quick/vtm_lane
+	$(SIGNOFF) run signoff/vtm_top.toml --only lock,design,bench,mutants --out build/signoff-quick/vtm_top
 
 # Layout at full size, as far as the flow goes today
 flow: place-lane abstract-lane place-top

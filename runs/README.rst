@@ -14,3 +14,4 @@ check's utilization less the memories and lanes).
    r01, RTL of 19:00, top, synthesis, not read, n/a, n/a, n/a, n/a, "4,930", r01-first-synthesis.rst
    r02, 6f41a61, lane, placement, +14.1, 0, +19.1, not run, n/a, "5,254", r02-placement-both-levels.rst
    r02, 6f41a61, top, placement, +121.6, 0, +18.1, 0 (trial), n/a, "about 9,400", r02-placement-both-levels.rst
+   r03, b929154, top, bench and mutants, n/a, n/a, n/a, n/a, n/a, n/a, r03-bench-and-mutants.rst
