@@ -24,3 +24,13 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 SIM_RUN = $(SIM_EXE) sim
 SIM_VERILATE = $(SIM_EXE) verilate
 EQUIV_RUN = $(EQUIV_EXE) --config
+
+# Equivalence of each level's last netlist with the RTL
+# tools/equiv/prepare.py writes the reference, the netlist copy and the job
+# file, and the checker then runs in the real path of the work folder.
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 900
+EQUIV_REFERENCE = $(SYNTH_EXE) ref
+EQUIV_PREPARE = python3 tools/equiv/prepare.py --reference-command "$(EQUIV_REFERENCE)" \
+    --template tools/equiv/job.yaml.in --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S)
+EQUIV_NETLIST_RUN = $(PNR_EXE) -exit -no_init -no_splash -threads $(EQUIV_THREADS) tools/equiv/write_netlist.tcl
