@@ -7,6 +7,7 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/lane.mk
 -include flow/top.mk
+-include flow/equiv.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -56,7 +57,7 @@ early: place-lane place-top
 	$(SIGNOFF) run signoff/vtm_lane.toml --early build/lane/place.def --out build/signoff-early/vtm_lane
 	$(SIGNOFF) run signoff/vtm_top.toml --early build/top/place.def --out build/signoff-early/vtm_top
 
-ci: test quick-signoff flow check-floorplan early
+ci: test quick-signoff flow check-floorplan early equiv
 
 # The whole sign-off, outside CI
 signoff: flow
