@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/lane.mk
 -include flow/top.mk
 -include flow/equiv.mk
+-include flow/checks.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -63,6 +64,7 @@ ci: test quick-signoff flow check-floorplan early equiv
 signoff: flow
 	$(SIGNOFF) run signoff/vtm_lane.toml
 	$(SIGNOFF) run signoff/vtm_top.toml
+	$(MAKE) project-checks
 
 clean:
 	rm -rf build/*

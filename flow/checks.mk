@@ -1,0 +1,154 @@
+# Project checks of the targets that sign-off does not measure
+
+CHECKS_BUILD := build/checks
+CHECK_THREADS ?= 4
+CHECK_PYTHON = $(or $(PYTHON),python3)
+
+# Inputs
+# The final views are named by their full paths, which no rule of the flows
+# makes, so that a check never starts a layout run. A missing view stops the
+# check.
+CHECK_LANE_FINAL := $(abspath build/lane/final)
+CHECK_TOP_FINAL := $(abspath build/top/final)
+CHECK_LANE_ABSTRACT := $(abspath build/lane/abstract)
+
+CHECK_DB_lane := $(CHECK_LANE_FINAL)/vtm_lane.odb
+CHECK_DB_top := $(CHECK_TOP_FINAL)/vtm_top.odb
+CHECK_NETLIST_lane := $(CHECK_LANE_FINAL)/vtm_lane.v
+CHECK_NETLIST_top := $(CHECK_TOP_FINAL)/vtm_top.v
+CHECK_DEF_lane := $(CHECK_LANE_FINAL)/vtm_lane.def
+CHECK_DEF_top := $(CHECK_TOP_FINAL)/vtm_top.def
+
+# A level's SPEF is the one its flow wrote, else our own extraction of its
+# final database
+CHECK_SPEF_lane ?= $(or $(wildcard $(CHECK_LANE_FINAL)/vtm_lane.spef),$(CHECKS_BUILD)/spef/vtm_lane.spef)
+CHECK_SPEF_top ?= $(or $(wildcard $(CHECK_TOP_FINAL)/vtm_top.spef),$(CHECKS_BUILD)/spef/vtm_top.spef)
+
+CHECK_LIBS_lane_SS = $(SLOW_LIBS)
+CHECK_LIBS_lane_FF = $(FAST_LIBS)
+CHECK_LIBS_top_SS = $(SLOW_LIBS) $(MEMORY_LIBS) $(CHECK_LANE_ABSTRACT)/vtm_lane_SS.lib
+CHECK_LIBS_top_FF = $(FAST_LIBS) $(MEMORY_LIBS) $(CHECK_LANE_ABSTRACT)/vtm_lane_FF.lib
+CHECK_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+CHECK_LEVELS := lane top
+CHECK_MODES := func shift
+CHECK_CORNERS := SS FF
+
+.PHONY: project-checks check-clocks check-slvt check-xprop check-flat checks-bad-inputs
+
+# The checks run beside the layout flows, so they take fewer threads
+project-checks check-clocks check-flat checks-bad-inputs $(CHECKS_BUILD)/spef/%.spef: TOOL_THREADS = $(CHECK_THREADS)
+
+# Every check runs, and the make fails at the end if any missed
+project-checks:
+	failed=0; \
+	for check in check-clocks check-slvt check-xprop check-flat; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=1; \
+	done; \
+	cat $(foreach report,clocks slvt xprop flat,$(CHECKS_BUILD)/$(report).txt) > $(CHECKS_BUILD)/project_checks.txt \
+	    || failed=1; \
+	test $$failed = 0
+
+# Parasitics of a final database
+define extract_spef
+	mkdir -p $(dir $@)
+	FLAT_EXTRACT_DATABASE=$< FLAT_EXTRACT_SPEF=$@.new \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(basename $@).log 2>&1
+	mv $@.new $@
+endef
+
+$(CHECKS_BUILD)/spef/vtm_lane.spef: $(CHECK_DB_lane) scripts/flat_timing.tcl
+	$(extract_spef)
+
+$(CHECKS_BUILD)/spef/vtm_top.spef: $(CHECK_DB_top) scripts/flat_timing.tcl
+	$(extract_spef)
+
+# Clock trees of each level, in each mode and at each corner, a session each
+clock_session = CLOCK_LEVEL=$(1) CLOCK_SDC=constraints/vtm_$(1).$(2).sdc CLOCK_CORNER=$(3) \
+    CLOCK_DATABASE=$(CHECK_DB_$(1)) CLOCK_PARASITICS=$(CHECK_SPEF_$(1)) CLOCK_LIBS="$(CHECK_LIBS_$(1)_$(3))" \
+    CLOCK_REPORT=$(CHECKS_BUILD)/clocks/$(1).$(2).$(3).txt \
+    $(PNR_RUN) scripts/check_clocks.tcl > $(CHECKS_BUILD)/clocks/$(1).$(2).$(3).log 2>&1 || failed=1;
+CHECK_CLOCK_REPORTS = $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),\
+    $(foreach corner,$(CHECK_CORNERS),$(CHECKS_BUILD)/clocks/$(level).$(mode).$(corner).txt)))
+
+check-clocks: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/check_clocks.tcl
+	mkdir -p $(CHECKS_BUILD)/clocks
+	rm -f $(CHECK_CLOCK_REPORTS)
+	@echo "clock trees of $(CHECK_LEVELS) in $(CHECK_MODES) at $(CHECK_CORNERS), reports in $(CHECKS_BUILD)/clocks"
+	@failed=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	    $(call clock_session,$(level),$(mode),$(corner))))) \
+	for report in $(CHECK_CLOCK_REPORTS); do \
+	    if [ -f $$report ]; then tail -n 1 $$report; grep -E '^(FAIL|none) ' $$report | sed 's/^/    /'; \
+	    else echo "FAIL  no report $$report"; failed=1; fi; \
+	done > $(CHECKS_BUILD)/clocks.txt; \
+	cat $(CHECKS_BUILD)/clocks.txt; \
+	test $$failed = 0
+
+# SLVT share from the final DEFs
+check-slvt:
+	mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/check_slvt.py --lane $(CHECK_DEF_lane) --top $(CHECK_DEF_top) \
+	    --report $(CHECKS_BUILD)/slvt.txt
+
+# Four-state reset simulation of the RTL top
+check-xprop:
+	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(CHECKS_BUILD)/xprop REPORT=$(CHECKS_BUILD)/xprop.txt scripts/xprop_sim.sh
+
+# Flat timing of the top with its lanes, in each mode and at each corner
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_SDC=constraints/vtm_top.$(1).sdc \
+    FLAT_LANE_SDC=constraints/vtm_lane.$(1).sdc FLAT_LANE_NETLIST=$(CHECK_NETLIST_lane) \
+    FLAT_TOP_NETLIST=$(CHECK_NETLIST_top) FLAT_TOP_SPEF=$(CHECK_SPEF_top) FLAT_LANE_SPEF=$(CHECK_SPEF_lane) \
+    FLAT_LEFS="$(CHECK_LEFS)" FLAT_LIBS="$(CHECK_LIBS_lane_$(2)) $(MEMORY_LIBS)" \
+    FLAT_REPORT=$(CHECKS_BUILD)/flat/$(1).$(2).txt FLAT_PATHS=$(CHECKS_BUILD)/flat/$(1).$(2).paths.txt \
+    $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat/$(1).$(2).log 2>&1 || failed=1;
+CHECK_FLAT_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+    $(CHECKS_BUILD)/flat/$(mode).$(corner).txt))
+
+check-flat: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/flat_timing.tcl scripts/check_clocks.tcl
+	mkdir -p $(CHECKS_BUILD)/flat
+	rm -f $(CHECK_FLAT_REPORTS) $(CHECK_FLAT_REPORTS:.txt=.clocks.txt)
+	@echo "flat timing in $(CHECK_MODES) at $(CHECK_CORNERS), reports in $(CHECKS_BUILD)/flat"
+	@failed=0; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+	for report in $(CHECK_FLAT_REPORTS); do \
+	    if [ -f $$report ]; then \
+	        grep -E '^(setup|hold) ' $$report | sed "s|^|$$(basename $$report .txt): |"; \
+	        grep -E '^(pass|FAIL)  ' $$report | sed "s|^|$$(basename $$report .txt): |"; \
+	    else echo "FAIL  no report $$report"; failed=1; fi; \
+	done > $(CHECKS_BUILD)/flat.txt; \
+	cat $(CHECKS_BUILD)/flat.txt; \
+	test $$failed = 0
+
+# Each check once on a bad input, where it must fail at the item that the
+# damage touches: tightened limits, a lane DEF with every RVT cell made SLVT,
+# RTL with the reset of the readout queue's fill flags taken out, and a lane
+# netlist whose clock root buffer is the weakest one.
+CHECK_BAD := $(CHECKS_BUILD)/bad
+
+checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top)
+	mkdir -p $(CHECK_BAD)/clocks
+	! CLOCK_LIMITS="rx_skew 5 clock_slew 40" CLOCK_LEVEL=lane CLOCK_SDC=constraints/vtm_lane.func.sdc \
+	    CLOCK_CORNER=SS CLOCK_DATABASE=$(CHECK_DB_lane) CLOCK_PARASITICS=$(CHECK_SPEF_lane) \
+	    CLOCK_LIBS="$(CHECK_LIBS_lane_SS)" CLOCK_REPORT=$(CHECK_BAD)/clocks/lane.func.SS.txt \
+	    $(PNR_RUN) scripts/check_clocks.tcl > $(CHECK_BAD)/clocks/lane.func.SS.log 2>&1
+	grep '^FAIL  rx_clk skew' $(CHECK_BAD)/clocks/lane.func.SS.txt
+	grep '^FAIL  clock-path slew' $(CHECK_BAD)/clocks/lane.func.SS.txt
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_DEF_lane) > $(CHECK_BAD)/vtm_lane.def
+	! $(CHECK_PYTHON) scripts/check_slvt.py --lane $(CHECK_BAD)/vtm_lane.def --top $(CHECK_DEF_top) \
+	    --report $(CHECK_BAD)/slvt.txt
+	grep -E '^vtm_lane .* FAIL$$' $(CHECK_BAD)/slvt.txt
+	rm -rf $(CHECK_BAD)/rtl && cp -r rtl $(CHECK_BAD)/rtl
+	sed -i "s/filled <= {DEPTH{1'b0}};/filled <= filled;/" $(CHECK_BAD)/rtl/top_ro_arbiter.v
+	! cmp -s rtl/top_ro_arbiter.v $(CHECK_BAD)/rtl/top_ro_arbiter.v
+	! SIM_RUN="$(SIM_RUN)" RTL_DIR=$(CHECK_BAD)/rtl BUILD_DIR=$(CHECK_BAD)/xprop REPORT=$(CHECK_BAD)/xprop.txt \
+	    scripts/xprop_sim.sh > /dev/null
+	grep -m 1 'ro_valid is unknown' $(CHECK_BAD)/xprop/xprop.log
+	sed 's/^ BUFx16f_ASAP7_75t_SL clkbuf_0_core_clk / BUFx2_ASAP7_75t_R clkbuf_0_core_clk /' \
+	    $(CHECK_NETLIST_lane) > $(CHECK_BAD)/vtm_lane.v
+	! cmp -s $(CHECK_NETLIST_lane) $(CHECK_BAD)/vtm_lane.v
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat CHECKS_BUILD=$(CHECK_BAD) \
+	    CHECK_NETLIST_lane=$(abspath $(CHECK_BAD)/vtm_lane.v) CHECK_MODES=func CHECK_CORNERS=SS \
+	    CHECK_SPEF_lane=$(CHECK_SPEF_lane) CHECK_SPEF_top=$(CHECK_SPEF_top) > /dev/null
+	grep '^FAIL  core_clk skew across the hierarchy' $(CHECK_BAD)/flat/func.SS.clocks.txt
+	@echo "every check failed on its bad input, at the item that the damage touches"
