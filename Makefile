@@ -61,10 +61,13 @@ early: place-lane place-top
 ci: test quick-signoff flow check-floorplan early equiv
 
 # The whole sign-off, outside CI
+# Every part runs even when an earlier one fails, and the target fails at the end
 signoff: flow
-	$(SIGNOFF) run signoff/vtm_lane.toml
-	$(SIGNOFF) run signoff/vtm_top.toml
-	$(MAKE) project-checks
+	status=0; \
+	$(SIGNOFF) run signoff/vtm_lane.toml || status=1; \
+	$(SIGNOFF) run signoff/vtm_top.toml || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
