@@ -80,11 +80,13 @@ set_output_delay {*}$ring_side -min 0 $ring_outputs
 # domains than its own. Its external delay is that of its port group (the
 # core reset takes that of the north ports), and the rest of its path is
 # bounded by the core period. Its release is synchronized, so it has no hold
-# check.
-set_input_delay {*}$core_side -max 320 [get_ports core_rst_n]
-set_input_delay {*}$core_side -min 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_side -max 5000 [get_ports ring_rst_n]
-set_input_delay {*}$ring_side -min 0 [get_ports ring_rst_n]
+# check. The bound ignores clock latency, so the external delay counts from
+# the clock's edge at its port and not from the registers' mean arrival,
+# which would take the tree's latency off the bound.
+set_input_delay -clock core_clk -max 320 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk -max 5000 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 set_max_delay 1029 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 2039 -ignore_clock_latency -from [get_ports rx_rst_n[*]]
 set_max_delay 5709 -ignore_clock_latency -from [get_ports ring_rst_n]
@@ -93,14 +95,22 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n[*] ring_rst_n}]
 # Scan ports
 # The chains carry data only in shift mode. Here scan_en keeps every flop on
 # its functional input, so scan_in reaches no flop, and scan_out is a flop's
-# output. scan_clk reaches only the clock muxes, which test_mode holds on the
-# functional clocks. They take the north ports' budget, so that no port is
-# left open.
-set scan_ports [get_ports {scan_clk scan_in[*]}]
-set_input_delay {*}$core_side -max 320 $scan_ports
-set_input_delay {*}$core_side -min 0 $scan_ports
+# output. They take the north ports' budget, so that no port is left open.
+set_input_delay {*}$core_side -max 320 [get_ports scan_in[*]]
+set_input_delay {*}$core_side -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core_side -max 320 [get_ports scan_out[*]]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out[*]]
+
+# scan_en holds every scan flop on its functional input, here and inside the
+# lanes, so the chains carry nothing in this mode. They enter the lanes at
+# flops of the rx clocks, and as crossings these paths keep a bound of one
+# core period, and no hold check.
+set_max_delay 709 -ignore_clock_latency -to [get_pins u_lane*/scan_in*]
+set_false_path -hold -to [get_pins u_lane*/scan_in*]
+
+# scan_clk stays low outside shift mode. test_mode already blocks it at
+# every clock mux, and holding the port too leaves it no data budget.
+set_case_analysis 0 [get_ports scan_clk]
 
 # Clock crossings
 # The ring head hands gate requests to the core clock and gate status back

@@ -58,8 +58,9 @@ set_output_delay {*}$scan_side -min 0 $data_outputs
 
 # Resets
 # The resets stay asynchronous in shift mode, so their release is bounded by
-# the scan period, counted from the pin, and has no hold check.
+# the scan period, counted from the pin, and has no hold check. The bound
+# ignores clock latency, so the delay counts from the clock's edge at its port.
 set resets [get_ports {core_rst_n rx_rst_n[*] ring_rst_n}]
-set_input_delay {*}$scan_side 0 $resets
+set_input_delay -clock scan_clk 0 $resets
 set_max_delay 10000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -26,6 +26,9 @@ lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x128.lib
 lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 lappend slow_libs $::env(LANE_LIB_SS)
 
+set fast_libs [string map {_SS_ _FF_} [lrange $slow_libs 0 end-1]]
+lappend fast_libs $::env(LANE_LIB_FF)
+
 set netlist $::env(TOP_NETLIST)
 set sdc_file $::env(TOP_SDC)
 
@@ -34,11 +37,24 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # Floorplan
 set top_utilization 0.62
+
+# The floorplan counts the netlist's cells with the memories and lanes at 62%.
+# Placement then adds port buffers and the buffers of timing-driven repair,
+# about 3,400 um2 or 1.9 points. The blocks are 95% of the instance area and
+# only the top's own cells grow, so we allow 1 point under and 3 over.
+set utilization_tolerance {1 3}
+
 set south_strip 4.0
 set gate_strip 8.0
 set north_strip 6.6
 set lane_channel 10.0
-set ram_channel 8.0
+
+# The memories' pin channels are 11 um wide. At 8 the rows there had no room
+# for the hold buffers that the memories' inputs need at the fast corner, and
+# the histogram memories' pins could not be reached without router
+# violations. The lane pitch has room for 11.
+set ram_channel 11.0
+
 set ram_row_gap 2.0
 set core_margin 0.54
 
@@ -49,8 +65,12 @@ set ram_grid_halo {1.0 0.0 1.0 0.0}
 set lane_halo 1.0
 
 # Pins
-set pin_hor_layers {M4 M6}
-set pin_ver_layer M5
+set pin_sides {
+  south {rx_* core_clk core_rst_n scan_clk}
+  north {fb_* ro_*}
+  west {ring_* test_mode scan_en scan_in* scan_out*}
+}
+set pin_layers {south M5 north M5 west {M4 M6}}
 set ro_pin_span 120.0
 
 # Taps
@@ -74,11 +94,53 @@ set ring_head_density 0.5
 set gate_strip_density 20
 set margin_density 1
 
+# Clock trunk
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set leaf_buffer BUFx4_ASAP7_75t_SL
+set lane_clock_buffer BUFx12f_ASAP7_75t_SL
+set channel_stages 1
+set trunk_span 160.0
+set trunk_layers M6-M7
+
+# Trunk wires keep double spacing. Wider ones would have to be 0.16 um, the
+# next width that the M6 and M7 tables allow.
+set trunk_spacing {M6:M7 *2}
+
+# Trees
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_skew 40
+set balance_buffer BUFx4_ASAP7_75t_SL
+set balance_step 20
+set balance_rounds 4
+
+# Repair behind the tree
+set setup_margin 5
+set hold_margin 5
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustment 0.25
+# At 0.25 the global route overflowed at the lanes' corners by the strip.
+set layer_adjustment 0.10
+
+# Global route passes on to detailed route at this worst setup slack or better
+set groute_setup_limit -20
+
+# Detailed route, stopped after an hour if it has not closed
+set droute_iterations 64
+set droute_time_limit 3600
+
+# Fill, in each threshold, since a filler takes the implant of its neighbours
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # Placement
 set place_density 0.55
+set test_buffer BUFx4_ASAP7_75t_R
 set worst_setup_goal -0.035

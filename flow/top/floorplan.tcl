@@ -1,6 +1,7 @@
 # vtm_top floorplan
 
 source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/checks.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $memory_lefs [list $lane_lef]] {
@@ -11,7 +12,7 @@ foreach lib $slow_libs {
 }
 read_verilog $netlist
 link_design vtm_top
-read_sdc $sdc_file
+read_constraints $sdc_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -125,6 +126,8 @@ dict for {index inst} $lanes {
     place_macro -macro_name [$ram getName] -location [list $rf_x $y] -orientation MY
   }
 }
+
+check_macros
 
 # Keep-outs around blocks
 foreach inst [$block getInsts] {

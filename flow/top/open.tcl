@@ -1,12 +1,25 @@
 # Load a saved stage of vtm_top with its timing views
 
 source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/checks.tcl
 
-foreach lib $slow_libs {
-  read_liberty $lib
+# Slow corner alone up to placement, fast corner too from the clock tree on
+set corners $::env(TOP_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  set libs [expr {$corner eq "ss" ? $slow_libs : $fast_libs}]
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $build_dir/$::env(TOP_FROM).odb
-read_sdc $sdc_file
+
+# Port budgets count from the tree once it is built
+set ::clock_tree_built [expr {$::env(TOP_FROM) ni {floorplan scan pins power gates place}}]
+read_constraints $sdc_file
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 source $hooks_dir/top_estimates.tcl
 set_dont_use $dont_use_cells

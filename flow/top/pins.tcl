@@ -6,6 +6,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set edges {south bottom north top west left east right}
 
 foreach inst [$block getInsts] {
   if {[regexp {^u_lane(\d+)$} [$inst getName] -> index]} {
@@ -17,15 +19,26 @@ foreach inst [$block getInsts] {
 
 # Bus widths, to split the lane buses eight ways
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set base [regsub {\[\d+\]$} $name ""]
+  set base [regsub {\[\d+\]$} [$bterm getName] ""]
   dict incr width $base
 }
 
+# Ports by edge, then by group within the edge
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^(\w+?)(?:\[(\d+)\])?$} $name -> base bit]} {
     error "port $name has an unexpected name"
+  }
+  set side ""
+  dict for {candidate patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set side $candidate
+      }
+    }
+  }
+  if {$side eq ""} {
+    error "port $name has no side in the settings"
   }
   if {$bit eq ""} {
     set bit 0
@@ -33,54 +46,63 @@ foreach bterm [$block getBTerms] {
   switch -glob -- $base {
     rx_* - fb_* {
       set lane [expr {$bit / ([dict get $width $base] / 8)}]
-      dict lappend lane_pins [string range $base 0 1]$lane $name
+      set group lane$lane
     }
     ro_* {
-      lappend ro_pins $name
+      set group readout
     }
     core_clk - core_rst_n - scan_clk {
-      lappend clock_pins $name
+      set group root
     }
     ring_out_* {
-      lappend ring_out_pins $name
+      set group ring_return
     }
     ring_* {
-      lappend ring_in_pins $name
-    }
-    scan_* - test_mode {
-      lappend scan_pins $name
+      set group ring_entry
     }
     default {
-      error "port $name has no place on the die edge"
+      set group test
     }
   }
+  dict lappend groups [list $side $group] $name
 }
 
-# rx under each lane, fb above its column
-dict for {index span} $lane_span {
-  lassign $span west east
-  set_io_pin_constraint -pin_names [dict get $lane_pins rx$index] -region bottom:$west-$east
-  set_io_pin_constraint -pin_names [dict get $lane_pins fb$index] -region top:$west-$east
-}
-
-# Clock and reset in the channel between lanes 3 and 4
+# Each group's stretch of its edge
 set channel_west [lindex [dict get $lane_span 3] 1]
 set channel_east [lindex [dict get $lane_span 4] 0]
-set_io_pin_constraint -pin_names $clock_pins -region bottom:$channel_west-$channel_east
-
-set ro_west [expr {$die_width / 2 - $ro_pin_span / 2}]
-set ro_east [expr {$die_width / 2 + $ro_pin_span / 2}]
-set_io_pin_constraint -pin_names $ro_pins -region top:$ro_west-$ro_east
-
-# West edge: scan and test ports at the gate strip, whose rows their wires
-# follow east, ring entry just above it, ring return at the north strip
 set lane_row_top [dict get $lane_top 0]
-set die_height [expr {double([$die yMax]) / $dbu}]
-set_io_pin_constraint -pin_names $scan_pins -region left:$lane_row_top-[expr {$lane_row_top + $gate_strip}]
-set_io_pin_constraint -pin_names $ring_in_pins -region left:[expr {$lane_row_top + $gate_strip}]-[expr {$lane_row_top + $gate_strip + 40}]
-set_io_pin_constraint -pin_names $ring_out_pins -region left:[expr {$die_height - 60}]-$die_height
+dict for {key names} $groups {
+  lassign $key side group
+  switch -glob -- $group {
+    lane* {
+      lassign [dict get $lane_span [string range $group 4 end]] low high
+    }
+    readout {
+      set low [expr {$die_width / 2 - $ro_pin_span / 2}]
+      set high [expr {$die_width / 2 + $ro_pin_span / 2}]
+    }
+    root {
+      set low $channel_west
+      set high $channel_east
+    }
+    test {
+      # Scan and test ports face the gate strip, whose rows their wires follow east
+      set low $lane_row_top
+      set high [expr {$lane_row_top + $gate_strip}]
+    }
+    ring_entry {
+      set low [expr {$lane_row_top + $gate_strip}]
+      set high [expr {$low + 40}]
+    }
+    ring_return {
+      set low [expr {$die_height - 60}]
+      set high $die_height
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region [dict get $edges $side]:$low-$high
+}
 
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layer
+place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north]
 
 write_db $build_dir/pins.odb
 write_def $build_dir/pins.def

@@ -4,14 +4,89 @@ source [file dirname [info script]]/open.tcl
 
 global_placement -timing_driven -density $place_density
 
+# Scan chains, stitched by location once the flops have their places
+source $::env(SCAN_STITCH_TCL)
+
 # The thin areas of the gate strip and the margins only steer global placement
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# The gates and enable flops placed by hand keep dont_touch, and the repair
+# leaves their test pins on the ports' own wires, which run the length of the
+# strip. Each lane's group gets a buffer of its own beside its gates, and the
+# buffers form a chain from the west edge, where the ports are. The chain is
+# slow, but these ports hold still while the clocks run.
+set block [ord::get_db_block]
+foreach port {test_mode scan_en} {
+  set groups {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && [regexp {(\d+)\.} [$inst getName] -> lane]} {
+      dict lappend groups $lane $iterm
+    }
+  }
+  dict for {lane pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + [$block dbuToMicrons $pin_x] / [llength $pins]}]
+      set y [expr {$y + [$block dbuToMicrons $pin_y] / [llength $pins]}]
+    }
+    set held [lmap iterm $pins {$iterm getInst}]
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
+    set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $test_buffer -load_pins [get_pins $names] -location [list $x $y] \
+      -buffer_name ${port}_lane$lane -net_name ${port}_lane$lane
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+  }
+  set previous ""
+  foreach lane [lsort -integer [dict keys $groups]] {
+    set buffer [[lindex [dict get $groups $lane] 0] getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$previous ne ""} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [[$previous findITerm Y] getNet]
+    }
+    set previous $buffer
+  }
+}
+
+# Test ports are held by case analysis in the functional mode, and repairs
+# leave such nets alone unless told, so scan_en, test_mode and scan_clk
+# would keep all their loads on one wire. Later repairs see no timing on
+# these nets and would take the buffers out again, so the trees are held.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+set test_buffers {}
+foreach port {test_mode scan_en scan_clk} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend test_buffers [$inst getName]
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+set_dont_touch $test_buffers
+puts "test port trees: [llength $test_buffers] buffers held"
 detailed_placement
 repair_timing -setup
 detailed_placement
@@ -55,6 +130,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -sort_by
 }
 close $report
 puts [read [open $build_dir/place.txt]]
+
+check_layout
+check_constraints
 
 write_db $build_dir/place.odb
 write_def $build_dir/place.def

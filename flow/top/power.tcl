@@ -12,11 +12,18 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails, M5 and M6 over the cell areas, M7 to M9 over the die
+# Core grid: rails, M5 and M6 over the cell areas, M7 to M9 over the die.
+# M5 and M6 end at the core, since the edge pins lie on M5 and M6 and
+# straps reaching the die's edge shorted them.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap] {
+  lassign $strap width spacing pitch
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset [expr {$pitch / 4}]
+}
+foreach {layer strap} [list M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
   lassign $strap width spacing pitch
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset [expr {$pitch / 4}] -extend_to_boundary
@@ -45,6 +52,9 @@ add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen -failed_via_report $build_dir/power_vias.rpt
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 write_db $build_dir/power.odb
 write_def $build_dir/power.def

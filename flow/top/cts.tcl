@@ -1,0 +1,405 @@
+# vtm_top clock trunk and trees
+
+source [file dirname [info script]]/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Puts a cell on the row and site nearest to its centre at (x, y) in um.
+# Detailed placement later makes it legal, and the cell is then held there.
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {round($x * $dbu - $width / 2.0)}]
+  set y [expr {round($y * $dbu)}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no row for [$inst getName] at ([um $x], [um $y])"
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  lappend ::clock_cells $inst
+}
+
+proc add_clock_cell {name master_name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock cell $master_name is not in the libraries"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  place_near $inst $x $y
+  return $inst
+}
+
+# Pins of cells placed by hand carry dont_touch, which would refuse the move
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer at (x, y) driven by net, with a new net on its output
+proc add_clock_buffer {name master_name x y net} {
+  set inst [add_clock_cell $name $master_name $x $y]
+  [$inst findITerm A] connect $net
+  set out [clock_net $name]
+  [$inst findITerm Y] connect $out
+  return $out
+}
+
+proc sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {![$iterm isOutputSignal]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set clock_cells {}
+
+# Lanes, west to east
+foreach inst [$block getInsts] {
+  if {[regexp {^u_lane(\d+)$} [$inst getName] -> index]} {
+    dict set lane_box $index [$inst getBBox]
+  }
+}
+set lane_indices [lsort -integer [dict keys $lane_box]]
+foreach index $lane_indices {
+  set box [dict get $lane_box $index]
+  dict set lane_centre $index [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# Gate strip between the lane row and the lowest memories
+set strip_low 0
+foreach box [dict values $lane_box] {
+  set strip_low [expr {max($strip_low, [$box yMax])}]
+}
+set strip_high [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] >= $strip_low} {
+    set strip_high [expr {min($strip_high, [$box yMin])}]
+  }
+}
+set strip_middle [um [expr {($strip_low + $strip_high) / 2}]]
+
+# Gates by lane: the partition gate drives the lane's clock pin and the
+# SRAM-group gate the memories
+set root_net ""
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || $gclk eq ""} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$root_net eq ""} {
+    set root_net $net
+  } elseif {$net ne $root_net} {
+    error "clock gates hang on more than one clock net"
+  }
+  foreach load [[$gclk getNet] getITerms] {
+    set name [[$load getInst] getName]
+    if {[regexp {^u_lane(\d+)$} $name -> index]} {
+      dict set gates $index partition $inst
+    } elseif {[regexp {^u_mem(\d+)\\?[./]} $name -> index]} {
+      dict set gates $index sram $inst
+    }
+  }
+}
+foreach index $lane_indices {
+  if {![dict exists $gates $index partition] || ![dict exists $gates $index sram]} {
+    error "lane $index lacks a partition gate or an SRAM-group gate"
+  }
+}
+set root_mux [[driver $root_net] getInst]
+puts "core_clk root: [$root_mux getName] ([[$root_mux getMaster] getName]), [llength [sinks $root_net]] sinks"
+
+# Root in the channel between the middle lanes, at the south strip
+set middle [expr {[llength $lane_indices] / 2}]
+set channel_west [um [[dict get $lane_box [lindex $lane_indices [expr {$middle - 1}]]] xMax]]
+set channel_east [um [[dict get $lane_box [lindex $lane_indices $middle]] xMin]]
+set channel_x [expr {($channel_west + $channel_east) / 2}]
+set lane_bottom [um [[dict get $lane_box [lindex $lane_indices 0]] yMin]]
+set root_y [expr {$lane_bottom / 2}]
+$root_mux setDoNotTouch 0
+place_near $root_mux $channel_x $root_y
+
+# Trunk up the channel to the middle of the gate strip
+# Every flop and gate on the root net moves to the taps, so the mux drives
+# the trunk alone.
+set loads [sinks $root_net]
+set net [add_clock_buffer core_trunk_channel0 $trunk_buffer $channel_x $root_y $root_net]
+for {set stage 1} {$stage < $channel_stages} {incr stage} {
+  set y [expr {$root_y + ($strip_middle - $root_y) * $stage / $channel_stages}]
+  set net [add_clock_buffer core_trunk_channel$stage $trunk_buffer $channel_x $y $net]
+}
+
+# Binary trunk along the strip. Each node over the middle of a group of
+# lanes has one buffer for each of its two branches, so that no buffer
+# drives more than one long wire, and branches longer than the trunk span get
+# repeaters. All branches of one level have the same length, so each tap sees
+# the same cells and wire. The nodes of single lanes are the taps.
+set trunk_row_y [expr {$strip_middle + 0.27}]
+set tap_row_y [expr {$strip_middle - 0.27}]
+proc trunk_branch {name lanes x net} {
+  upvar #0 lane_centre lane_centre trunk_buffer trunk_buffer tap_buffer tap_buffer trunk_row_y trunk_row_y \
+    tap_row_y tap_row_y trunk_span trunk_span
+  if {[llength $lanes] == 1} {
+    set lane [lindex $lanes 0]
+    dict set ::tap_nets $lane [add_clock_buffer core_tap$lane $tap_buffer $x $tap_row_y $net]
+    return
+  }
+  set half [expr {[llength $lanes] / 2}]
+  foreach side {west east} group [list [lrange $lanes 0 $half-1] [lrange $lanes $half end]] {
+    set centre 0.0
+    foreach lane $group {
+      set centre [expr {$centre + [dict get $lane_centre $lane]}]
+    }
+    set centre [expr {$centre / [llength $group]}]
+    set branch_net [add_clock_buffer ${name}_$side $trunk_buffer $x $trunk_row_y $net]
+    set repeaters [expr {int(ceil(abs($centre - $x) / $trunk_span)) - 1}]
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set at [expr {$x + ($centre - $x) * $step / ($repeaters + 1)}]
+      set branch_net [add_clock_buffer ${name}_${side}_repeater$step $trunk_buffer $at $trunk_row_y $branch_net]
+    }
+    trunk_branch ${name}_$side $group $centre $branch_net
+  }
+}
+trunk_branch core_trunk $lane_indices $channel_x $net
+
+# Each tap feeds the lane's two gates and the leaf buffer of the top's own
+# flops in the lane's column
+foreach index $lane_indices {
+  set tap [dict get $tap_nets $index]
+  foreach kind {partition sram} {
+    move_pin [[dict get $gates $index $kind] findITerm CLK] $tap
+  }
+  set leaf [add_clock_buffer core_leaf$index $leaf_buffer [dict get $lane_centre $index] \
+    [expr {$tap_row_y - 0.27}] $tap]
+  dict set leaf_nets $index $leaf
+}
+
+# A lane's clock pin is a load of about 10 fF, more than a gate should
+# drive, so the partition gate and each rx mux reach it through a buffer.
+# The lockup latch behind the lane's scan chain moves with the lane's pin.
+foreach index $lane_indices {
+  set gclk [[dict get $gates $index partition] findITerm GCLK]
+  set lane_loads [sinks [$gclk getNet]]
+  set net [add_clock_buffer core_lane_clock$index $lane_clock_buffer [dict get $lane_centre $index] \
+    [expr {$tap_row_y - 0.54}] [$gclk getNet]]
+  foreach pin $lane_loads {
+    move_pin $pin $net
+  }
+}
+foreach port [get_ports rx_clk*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getMaster] eq [$root_mux getMaster]} {
+      set mux [$iterm getInst]
+    }
+  }
+  set mux_net [[$mux findITerm Y] getNet]
+  set pin [lindex [sinks $mux_net] 0]
+  lassign [$pin getAvgXY] found x
+  regexp {\[(\d+)\]} [$bterm getName] -> index
+  set net [add_clock_buffer rx_lane_clock$index $lane_clock_buffer [um $x] [um [[$mux getBBox] yMin]] $mux_net]
+  move_pin $pin $net
+}
+
+# The top's own flops go to the leaf net of the nearest lane column
+set moved 0
+foreach iterm $loads {
+  if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [um $x]
+  set nearest [lindex $lane_indices 0]
+  foreach index $lane_indices {
+    if {abs([dict get $lane_centre $index] - $x) < abs([dict get $lane_centre $nearest] - $x)} {
+      set nearest $index
+    }
+  }
+  move_pin $iterm [dict get $leaf_nets $nearest]
+  incr moved
+}
+puts "trunk: [llength $clock_cells] cells, $moved top sinks moved to the leaf nets"
+if {[llength [sinks $root_net]] != 1} {
+  error "the root net keeps [llength [sinks $root_net]] sinks"
+}
+
+global_connect
+detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [concat [lmap inst $clock_cells {$inst getName}]]
+
+# Trunk wires, from the root to the taps
+set trunk_nets [list [$root_net getName]]
+foreach inst $clock_cells {
+  if {[string match core_trunk* [$inst getName]]} {
+    lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+create_ndr -name clock_trunk -spacing $trunk_spacing
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+source $hooks_dir/top_trunk_layers.tcl
+
+# Trees below the taps
+# The tree builder gets the SRAM-group nets behind the gates, the leaf nets of
+# the top's flops, and the ring clock behind its mux. The trunk above the taps
+# and the buffers at the lanes' pins are ours and stay as they are.
+set tree_nets {}
+foreach index $lane_indices {
+  lappend tree_nets [[[dict get $gates $index sram] findITerm GCLK] getNet]
+  lappend tree_nets [dict get $leaf_nets $index]
+}
+set ring_port [$block findBTerm ring_clk]
+foreach iterm [[$ring_port getNet] getITerms] {
+  lappend tree_nets [[[$iterm getInst] findITerm Y] getNet]
+}
+set tree_nets [lsort -unique [lmap net $tree_nets {$net getName}]]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $tree_skew -buf_list $tree_buffers
+
+# Port budgets and the other clock-relative constraints follow the tree
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance of the trees below the taps
+# The tree builder balances each net on its own. We delay the roots of the
+# trees that come early, by buffers behind the gate or the leaf buffer,
+# until each lies within the balance step of the latest at the slow corner.
+proc slow_arrival {iterm} {
+  sta::redirect_string_begin
+  report_arrival -scene ss "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no core_clk edge reaches [[$iterm getInst] getName]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [sinks $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set found [concat $found [sinks_below [[$inst findITerm Y] getNet]]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+set tree_roots {}
+foreach index $lane_indices {
+  lappend tree_roots [[dict get $gates $index sram] findITerm GCLK] \
+    [[$block findInst core_leaf$index] findITerm Y]
+}
+set balance_cells {}
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set means {}
+  foreach root $tree_roots {
+    set total 0.0
+    set sinks [sinks_below [$root getNet]]
+    foreach sink $sinks {
+      set total [expr {$total + [slow_arrival $sink]}]
+    }
+    dict set means $root [expr {$total / [llength $sinks]}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early {}
+  dict for {root mean} $means {
+    if {$latest - $mean > $balance_step} {
+      lappend early $root
+    }
+  }
+  puts [format "balance round %d: latest tree %.1f ps, %d trees early" $round $latest [llength $early]]
+  if {![llength $early]} {
+    break
+  }
+  foreach root $early {
+    set name core_balance[llength $balance_cells]
+    set driver [$root getInst]
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    lappend balance_cells [insert_buffer -net [[$root getNet] getName] -buffer_cell $balance_buffer \
+      -buffer_name $name -net_name $name]
+    $driver setDoNotTouch $held
+  }
+  estimate_parasitics -placement
+}
+if {[llength $balance_cells]} {
+  set_dont_touch $balance_cells
+}
+
+# Timing repair behind the tree, then the rows made legal again
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+check_layout
+check_constraints
+
+# Timing at both corners
+set report [open $build_dir/cts.txt w]
+foreach corner $corners {
+  puts $report [format "%s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner]]
+}
+close $report
+puts [read [open $build_dir/cts.txt]]
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/cts_hold.txt
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
