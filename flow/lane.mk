@@ -90,73 +90,173 @@ $(TOP_SYNTH)/vtm_top.v: $(RTL_SOURCES) rtl/vtm_defs.vh constraints/vtm_top.func.
 LANE_WORK := $(abspath $(LANE_BUILD)/flow)
 LANE_RESULTS := $(LANE_WORK)/results/asap7/vtm_lane/base
 LANE_NETLIST := $(abspath $(LANE_BUILD)/synth/vtm_lane.v)
+LANE_FINAL := $(LANE_BUILD)/final
+LANE_ABSTRACT := $(LANE_BUILD)/abstract
 
 # The platform's list is replaced on the command line, since the platform
 # sets it after the design's configuration is read.
 LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(LANE_WORK) \
-    LANE_NETLIST=$(LANE_NETLIST) LANE_ROOT=$(CURDIR) \
+    LANE_NETLIST=$(LANE_NETLIST) LANE_ROOT=$(CURDIR) LANE_OUT=$(abspath $(LANE_BUILD)) \
     DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
     $(ORFS_TOOL_VARS) \
     -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 
-LANE_SCRIPTS := flow/lane/config.mk $(wildcard flow/lane/*.tcl) flow/scan_swap.tcl \
-    constraints/vtm_lane.func.sdc
+# From the clock tree on, the flow works at two corners, and each stage runs
+# alone from the database that our rules keep of the stage before it.
+LANE_TREE_FLOW = $(LANE_FLOW) LANE_TREE=1
 
-.PHONY: floorplan-lane place-lane abstract-lane
+LANE_PLACE_SCRIPTS := flow/lane/config.mk $(foreach step,floorplan pins tapcell pdn scan_ports place_repair,flow/lane/$(step).tcl) \
+    flow/lane/flow.sdc flow/scan_swap.tcl flow/scan_stitch.tcl constraints/vtm_lane.func.sdc
+
+.PHONY: floorplan-lane place-lane cts-lane grt-lane route-lane final-lane gds-lane abstract-lane
 floorplan-lane: $(LANE_BUILD)/floorplan.def
-place-lane: $(LANE_BUILD)/floorplan.def $(LANE_BUILD)/place.def $(LANE_BUILD)/WORST_PATHS.txt
-abstract-lane: $(LANE_BUILD)/abstract/vtm_lane.lef
+place-lane: $(LANE_BUILD)/floorplan.def $(LANE_BUILD)/place.def $(LANE_BUILD)/WORST_PATHS.txt \
+    $(LANE_BUILD)/place_checks.txt
+cts-lane: $(LANE_BUILD)/cts.odb $(LANE_BUILD)/cts_checks.txt $(LANE_BUILD)/timing_cts.txt
+grt-lane: $(LANE_BUILD)/grt.odb $(LANE_BUILD)/grt_checks.txt $(LANE_BUILD)/timing_grt.txt
+route-lane: $(LANE_BUILD)/route.odb $(LANE_BUILD)/route_checks.txt
+final-lane: $(LANE_FINAL)/vtm_lane.def $(LANE_FINAL)/vtm_lane_checks.txt \
+    $(foreach corner,SS FF,$(LANE_BUILD)/timing_final_$(corner).txt $(LANE_BUILD)/timing_final_shift_$(corner).txt)
+gds-lane: final-lane $(LANE_FINAL)/vtm_lane.gds
+abstract-lane: $(LANE_ABSTRACT)/vtm_lane.lef
 
 # The stock flow does not know our scripts, so each step clears its own
 # results and those after it before it runs.
-$(LANE_RESULTS)/1_2_yosys.v: $(LANE_BUILD)/synth/vtm_lane.v
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_BUILD)/synth/vtm_lane.v flow/lane/flow.sdc
 	mkdir -p $(LANE_RESULTS)
-	rm -f $(LANE_RESULTS)/1_synth.* $(LANE_RESULTS)/2_* $(LANE_RESULTS)/3_*
+	rm -f $(LANE_RESULTS)/1_synth.* $(LANE_RESULTS)/[2-6]_*
 	cp $< $@
-	cp constraints/vtm_lane.func.sdc $(LANE_RESULTS)/1_2_yosys.sdc
+	cp flow/lane/flow.sdc $(LANE_RESULTS)/1_2_yosys.sdc
 
 # A lock keeps two builds of one folder from running the flow at once.
 LANE_LOCK = mkdir -p $(LANE_BUILD) && flock $(LANE_BUILD)/.flow.lock
 
-$(LANE_BUILD)/floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_SCRIPTS)
-	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/2_* $(LANE_RESULTS)/3_* && \
+$(LANE_BUILD)/floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_PLACE_SCRIPTS)
+	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/[2-6]_* && \
 	    $(LANE_FLOW) floorplan && cp $(LANE_RESULTS)/2_floorplan.odb $@'
 
 $(LANE_BUILD)/place.odb: $(LANE_BUILD)/floorplan.odb
-	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/3_* && \
+	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/[3-6]_* && \
 	    $(LANE_FLOW) place_repair_timing && cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $@'
+
+# The tree starts from the repaired placement, which the stock flow would
+# skip, so it goes in under the name of the placed stage.
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/place.odb flow/lane/cts_pre.tcl flow/lane/cts_post.tcl
+	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/[4-6]_* && \
+	    cp $< $(LANE_RESULTS)/3_place.odb && \
+	    $(LANE_TREE_FLOW) do-cts && cp $(LANE_RESULTS)/4_cts.odb $@'
+
+# Global routing stops with an error where it overflows.
+$(LANE_BUILD)/grt.odb: $(LANE_BUILD)/cts.odb
+	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_* && \
+	    $(LANE_TREE_FLOW) do-5_1_grt && cp $(LANE_RESULTS)/5_1_grt.odb $@'
+
+# Detailed routing starts only once timing at global route is near met.
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/grt.odb $(LANE_BUILD)/timing_grt.txt
+	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/5_[2-9]_* $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_* && \
+	    $(LANE_TREE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    cp $(LANE_RESULTS)/5_route.odb $@'
+
+$(LANE_FINAL)/vtm_lane.odb $(LANE_FINAL)/vtm_lane.def $(LANE_FINAL)/vtm_lane.v &: $(LANE_BUILD)/route.odb
+	mkdir -p $(LANE_FINAL)
+	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/6_* && \
+	    $(LANE_TREE_FLOW) do-finish && \
+	    cp $(LANE_RESULTS)/6_final.odb $(LANE_FINAL)/vtm_lane.odb && \
+	    cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/vtm_lane.def && \
+	    cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/vtm_lane.v'
+
+$(LANE_FINAL)/vtm_lane.gds: $(LANE_FINAL)/vtm_lane.odb
+	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_1_merged.gds && \
+	    $(LANE_TREE_FLOW) do-gds && cp $(LANE_RESULTS)/6_final.gds $@'
 
 $(LANE_BUILD)/%.def: $(LANE_BUILD)/%.odb
 	DATABASE=$< DEF=$@ $(PNR_RUN) flow/lane/write_def.tcl > $(LANE_BUILD)/$*.def.log 2>&1
 
-# Timing at placement, slow corner
+# Checks of a saved stage
+# Each mode's SDC is read in a session of its own, and the layout is checked
+# with the first. A broken copy of an SDC or a database goes through the same
+# rule, as in make build/lane/checks/bad_checks.txt LANE_CHECK_SDCS=...
+LANE_CHECK_SDCS ?= constraints/vtm_lane.func.sdc constraints/vtm_lane.shift.sdc
+LANE_TREE_STAGES := cts grt route final/vtm_lane
+
+$(LANE_BUILD)/%_checks.txt: $(LANE_BUILD)/%.odb $(LANE_CHECK_SDCS) flow/lane/check_stage.tcl
+	rm -f $@
+	layout=1; failed=0; \
+	for sdc in $(LANE_CHECK_SDCS); do \
+	    mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; \
+	    DATABASE=$< SDC=$$sdc LEFS="$(CELL_LEFS)" LIBS="$(SLOW_LIBS)" \
+	        LAYOUT_CHECKS=$$layout CLOCK_TREE_BUILT=$(if $(filter $(LANE_TREE_STAGES),$*),1,0) \
+	        REPORT=$(LANE_BUILD)/$*_checks.$$mode.txt \
+	        $(PNR_RUN) flow/lane/check_stage.tcl > $(LANE_BUILD)/$*_checks.$$mode.log 2>&1 || failed=1; \
+	    cat $(LANE_BUILD)/$*_checks.$$mode.txt; \
+	    layout=0; \
+	done; \
+	test $$failed = 0
+	cat $(foreach sdc,$(LANE_CHECK_SDCS),$(LANE_BUILD)/$*_checks.$(lastword $(subst ., ,$(basename $(notdir $(sdc))))).txt) > $@
+
+# Timing of each stage
+# Placement and the tree are timed on estimated wires, global routing on its
+# routes, and the routed lane on extracted wires, at the slow corner. The
+# routed lane is also timed at the fast corner and in shift mode, each corner
+# and mode in a session of its own.
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+CORNER_LIBS = $(if $(filter FF,$(1)),$(FAST_LIBS),$(if $(filter TT,$(1)),$(TYPICAL_LIBS),$(SLOW_LIBS)))
+
+# Worst setup slack at global route, in ps, below which detailed routing
+# does not start. The report takes its name only when the floor is met.
+LANE_GRT_SETUP_FLOOR ?= -10
+
+LANE_TIMING = LEFS="$(CELL_LEFS)" $(PNR_RUN) flow/lane/report_timing.tcl
+
 $(LANE_BUILD)/WORST_PATHS.txt: $(LANE_BUILD)/place.odb constraints/vtm_lane.func.sdc flow/lane/report_timing.tcl
-	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(SLOW_LIBS)" LEFS="$(CELL_LEFS)" \
+	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(SLOW_LIBS)" PARASITICS=placement CLOCK_TREE_BUILT=0 \
 	    REPORT=$(LANE_BUILD)/timing_place.txt WORST_PATHS=$@ \
-	    $(PNR_RUN) flow/lane/report_timing.tcl > $(LANE_BUILD)/timing_place.log 2>&1
+	    $(LANE_TIMING) > $(LANE_BUILD)/timing_place.log 2>&1
+
+$(LANE_BUILD)/timing_cts.txt: $(LANE_BUILD)/cts.odb constraints/vtm_lane.func.sdc flow/lane/report_timing.tcl
+	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(SLOW_LIBS)" PARASITICS=placement CLOCK_TREE_BUILT=1 \
+	    REPORT=$@ WORST_PATHS=$(LANE_BUILD)/WORST_PATHS_cts.txt \
+	    $(LANE_TIMING) > $(LANE_BUILD)/timing_cts.log 2>&1
+
+$(LANE_BUILD)/timing_grt.txt: $(LANE_BUILD)/grt.odb constraints/vtm_lane.func.sdc flow/lane/report_timing.tcl
+	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(SLOW_LIBS)" PARASITICS=global_routing CLOCK_TREE_BUILT=1 \
+	    SETUP_FLOOR=$(LANE_GRT_SETUP_FLOOR) \
+	    REPORT=$@.new WORST_PATHS=$(LANE_BUILD)/WORST_PATHS_grt.txt \
+	    $(LANE_TIMING) > $(LANE_BUILD)/timing_grt.log 2>&1 || { tail -20 $(LANE_BUILD)/timing_grt.log; exit 1; }
+	mv $@.new $@
+
+$(LANE_BUILD)/timing_final_shift_%.txt: $(LANE_FINAL)/vtm_lane.odb constraints/vtm_lane.shift.sdc flow/lane/report_timing.tcl
+	DATABASE=$< SDC=constraints/vtm_lane.shift.sdc LIBS="$(call CORNER_LIBS,$*)" PARASITICS=extraction CLOCK_TREE_BUILT=1 \
+	    REPORT=$@ WORST_PATHS=$(LANE_BUILD)/WORST_PATHS_final_shift_$*.txt \
+	    $(LANE_TIMING) > $(LANE_BUILD)/timing_final_shift_$*.log 2>&1
+
+$(LANE_BUILD)/timing_final_%.txt: $(LANE_FINAL)/vtm_lane.odb constraints/vtm_lane.func.sdc flow/lane/report_timing.tcl
+	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(call CORNER_LIBS,$*)" PARASITICS=extraction CLOCK_TREE_BUILT=1 \
+	    REPORT=$@ WORST_PATHS=$(LANE_BUILD)/WORST_PATHS_final_$*.txt \
+	    $(LANE_TIMING) > $(LANE_BUILD)/timing_final_$*.log 2>&1
 
 # Abstract for the top
 # One timing view for each corner (slow, typical, fast), each written in a
 # session of its own from the lane's SDC less its set_driving_cell, so that
-# neither another corner nor the port's driver leaks into the arcs.
-FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
-TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
-LANE_ABSTRACT := $(LANE_BUILD)/abstract
+# neither another corner nor the port's driver leaks into the arcs. They come
+# from the routed lane, with extracted wires and the built tree.
+LANE_ABSTRACT_SOURCE ?= $(LANE_FINAL)/vtm_lane.odb
+LANE_ABSTRACT_PARASITICS = $(if $(filter $(LANE_FINAL)/%,$(LANE_ABSTRACT_SOURCE)),extraction,placement)
 
 $(LANE_ABSTRACT)/vtm_lane.sdc: constraints/vtm_lane.func.sdc
 	mkdir -p $(LANE_ABSTRACT)
 	grep -v '^set_driving_cell' $< > $@
 
-$(LANE_ABSTRACT)/vtm_lane_%.lib: $(LANE_BUILD)/place.odb $(LANE_ABSTRACT)/vtm_lane.sdc flow/lane/abstract.tcl
+$(LANE_ABSTRACT)/vtm_lane_%.lib: $(LANE_ABSTRACT_SOURCE) $(LANE_ABSTRACT)/vtm_lane.sdc flow/lane/abstract.tcl
 	DATABASE=$< SDC=$(LANE_ABSTRACT)/vtm_lane.sdc LEFS="$(CELL_LEFS)" \
-	    LIBS="$(if $(filter FF,$*),$(FAST_LIBS),$(if $(filter TT,$*),$(TYPICAL_LIBS),$(SLOW_LIBS)))" CORNER=$* \
-	    TIMING_VIEW=$@ \
+	    LIBS="$(call CORNER_LIBS,$*)" CORNER=$* PARASITICS=$(LANE_ABSTRACT_PARASITICS) TIMING_VIEW=$@ \
 	    $(PNR_RUN) flow/lane/abstract.tcl > $(LANE_ABSTRACT)/$*.log 2>&1
 
 # The views also answer to lower-case corner names, by hard links.
 $(LANE_ABSTRACT)/vtm_lane.lef: $(foreach corner,SS TT FF,$(LANE_ABSTRACT)/vtm_lane_$(corner).lib) flow/lane/abstract_lef.tcl
-	DATABASE=$(LANE_BUILD)/place.odb LEFS="$(CELL_LEFS)" ABSTRACT_LEF=$@ \
+	DATABASE=$(LANE_ABSTRACT_SOURCE) LEFS="$(CELL_LEFS)" ABSTRACT_LEF=$@ \
 	    $(PNR_RUN) flow/lane/abstract_lef.tcl > $(LANE_ABSTRACT)/lef.log 2>&1
 	for corner in SS TT FF; do \
 	    ln -f $(LANE_ABSTRACT)/vtm_lane_$$corner.lib $(LANE_ABSTRACT)/vtm_lane_$$(echo $$corner | tr A-Z a-z).lib; \

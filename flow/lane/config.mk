@@ -7,7 +7,8 @@ export PLATFORM = asap7
 # Netlist and constraints
 export VERILOG_FILES = $(LANE_NETLIST)
 export SYNTH_NETLIST_FILES = $(LANE_NETLIST)
-export SDC_FILE = $(LANE_ROOT)/constraints/vtm_lane.func.sdc
+export SDC_FILE = $(LANE_FLOW_DIR)/flow.sdc
+export LANE_ROOT
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
@@ -30,9 +31,26 @@ export PIN_LAYERS_WEST = M4
 export PIN_LAYERS_EAST = M4
 export SIDE_PIN_PITCH = 0.192
 
+# The histogram memories' channel above the lane, in lane coordinates: the
+# top centres the lane in its 74.88 um column, 5.44 um east of the column's
+# memories, and the channel lies 49.80 to 57.80 um into the column.
+export HIST_CHANNEL = 44.36 52.36
+export HIST_PIN_SPREAD = 1.25
+
 # Scan flops
 export POST_FLOORPLAN_TCL = $(LANE_ROOT)/flow/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
+
+# Scan chains
+# Two chains, stitched by location once the first global placement has put
+# the flops in place. Each ends on core_clk flops, since the top's lockup
+# latch behind the lane hangs on the lane's core_clk net.
+export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/scan_stitch.tcl
+export SCAN_END_CLOCK = core_clk
+export SCAN_REPORT = $(LANE_OUT)/scan_chains.txt
+export SCAN_MAP = $(LANE_OUT)/scan_map.tsv
+export PRE_RESIZE_TCL = $(LANE_FLOW_DIR)/scan_ports.tcl
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Taps
 export TAPCELL_TCL = $(LANE_FLOW_DIR)/tapcell.tcl
@@ -50,7 +68,9 @@ export GRID_M6_SPACING = 0.096
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY_LB_ADDON = 0.08
+# A density target close to the lower bound spreads the cells evenly, which
+# leaves the global route room under the dense north pins.
+export PLACE_DENSITY_LB_ADDON = 0.04
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LANE_FLOW_DIR)/place_repair.tcl
 
@@ -59,3 +79,28 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LANE_FLOW_DIR)/place_repair.tcl
 # each of the 1,721 ports and sizes cells up, which adds about 4 points on the
 # lane, so a placed lane may lie 1 point under the target and 5 over it.
 export FLOORPLAN_UTILIZATION_TOLERANCE = 1 5
+
+# Corners
+# Up to placement the flow times the slow corner alone. From the clock tree
+# on it repairs setup and hold at the slow and the fast corner together.
+ifeq ($(LANE_TREE),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+endif
+
+# Clock tree
+# The tree step leaves timing repair to our hook, which first reads the SDC
+# again so that the port delays count from the built tree. The tree is built
+# of super-low threshold buffers, which bring the core clock to its
+# registers in about 145 ps at the slow corner, where low threshold ones took
+# about 155.
+export LANE_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = $(foreach drive,4f 6f 8 10 12f 16f 24,BUFx$(drive)_ASAP7_75t_SL)
+export PRE_CTS_TCL = $(LANE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold repair aims 5 ps past each check, in ps like the libraries, to cover
+# the difference between the repair's timing and an extraction per corner.
+export HOLD_SLACK_MARGIN = 5

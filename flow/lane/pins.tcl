@@ -42,67 +42,112 @@ proc edge_tracks {layer_name low high} {
     return $free
 }
 
-# Spreads the pins of the north or south edge evenly over the free tracks of
-# the edge's layers together, so that neighbouring pins alternate between the
-# layers.
-proc spread_pins {names side layers low high} {
+# Free tracks of the edge's layers together, sorted west to east, so that
+# neighbouring pins alternate between the layers
+proc edge_slots {layers low high} {
     set slots {}
     foreach layer $layers {
         lappend slots {*}[edge_tracks $layer $low $high]
     }
-    set slots [lsort -integer -index 0 $slots]
+    return [lsort -integer -index 0 $slots]
+}
+
+# Spreads pins evenly over a run of slots along the north or south edge
+proc spread_pins {names side slots} {
     set count [llength $names]
+    if {$count == 0} {
+        return
+    }
     if {$count > [llength $slots]} {
-        error "$count pins need more than the [llength $slots] tracks of the $side edge"
+        error "$count pins need more than the [llength $slots] tracks given on the $side edge"
     }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
+    if {$side eq "north"} {
+        set y [expr {double([$die yMax]) / $dbu}]
+    } else {
+        set y [expr {double([$die yMin]) / $dbu}]
+    }
     set index 0
     foreach name $names {
-        set slot [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]]
-        lassign $slot position layer
-        set position [expr {double($position) / $dbu}]
-        if {$side eq "north"} {
-            set location [list $position [expr {double([$die yMax]) / $dbu}]]
-        } else {
-            set location [list $position [expr {double([$die yMin]) / $dbu}]]
-        }
-        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]] position layer
+        place_pin -pin_name $name -layer $layer -location [list [expr {double($position) / $dbu}] $y] \
+            -force_to_die_boundary
         incr index
     }
 }
 
-# North edge
-# The memories sit north of the lane with their pins on their side edges,
-# from bottom to top read data, write data, address and enables. We keep that
-# order, bank by bank and bit by bit from west to east, then the histogram
-# memories, then the stream and readout ports that go to the north strip.
-set north {}
-for {set bank 0} {$bank < 4} {incr bank} {
-    lappend north {*}[bits bk_rdata [expr {128 * $bank}] [expr {128 * $bank + 127}]]
-    lappend north {*}[bits bk_wdata [expr {128 * $bank}] [expr {128 * $bank + 127}]]
-    lappend north "bk_we\[$bank\]" "bk_ce\[$bank\]"
-    if {$bank == 1} {
-        lappend north {*}[bits bk_addr 0 7]
+# Index of the first slot at or east of a position
+proc slot_index {slots position} {
+    set index 0
+    foreach slot $slots {
+        if {[lindex $slot 0] >= $position} {
+            break
+        }
+        incr index
     }
+    return $index
 }
-for {set memory 0} {$memory < 2} {incr memory} {
-    lappend north {*}[bits hs_rdata [expr {64 * $memory}] [expr {64 * $memory + 63}]]
-    lappend north {*}[bits hs_wdata [expr {64 * $memory}] [expr {64 * $memory + 63}]]
-    lappend north "hs_wen\[$memory\]" "hs_ren\[$memory\]"
-    if {$memory == 0} {
-        lappend north {*}[bits hs_raddr 0 6] {*}[bits hs_waddr 0 6]
-    }
-}
-lappend north fb_valid {*}[bits fb_data 0 63] fb_die {*}[bits fb_step 0 5] {*}[bits fb_col 0 11] fb_last
-lappend north ro_valid ro_ready {*}[bits ro_data 0 127] ro_die ro_kind ro_last {*}[bits ro_pending 0 1]
-lappend north gate_req gate_idle
 
-# The core clock and its reset come down from the gate strip at the lane's
-# centre, so they take the middle of the edge.
-set middle [expr {[llength $north] / 2}]
-set north [linsert $north $middle core_clk core_rst_n]
+# North edge
+# Each memory column above the lane faces its pins into two channels. Banks
+# 0 and 2 (mirrored, west) and banks 1 and 3 (east) face the bank channel
+# from both sides, and both histogram memories face the histogram channel.
+# So the bank bus takes the west of the edge, with the lower banks 0 and 1
+# nearest the channel and the upper banks 2 and 3 outside them, and the
+# histogram bus sits under its channel. The stream and readout ports rise
+# past the memories to the north strip, east of the histogram channel, where
+# the column leaves a gap to the next one.
+proc bank_bits {bank} {
+    set low [expr {128 * $bank}]
+    set high [expr {$low + 127}]
+    return [list {*}[bits bk_rdata $low $high] {*}[bits bk_wdata $low $high] "bk_we\[$bank\]" "bk_ce\[$bank\]"]
+}
+set bank_bus [list {*}[bank_bits 2] {*}[bank_bits 0] {*}[bits bk_addr 0 7] {*}[bank_bits 1] {*}[bank_bits 3]]
+
+set hist_bus {}
+foreach memory {0 1} {
+    set low [expr {64 * $memory}]
+    lappend hist_bus {*}[bits hs_rdata $low [expr {$low + 63}]] {*}[bits hs_wdata $low [expr {$low + 63}]]
+    lappend hist_bus "hs_wen\[$memory\]" "hs_ren\[$memory\]"
+    if {$memory == 0} {
+        lappend hist_bus {*}[bits hs_raddr 0 6] {*}[bits hs_waddr 0 6]
+    }
+}
+
+set stream_bus [list fb_valid {*}[bits fb_data 0 63] fb_die {*}[bits fb_step 0 5] {*}[bits fb_col 0 11] fb_last \
+    ro_valid ro_ready {*}[bits ro_data 0 127] ro_die ro_kind ro_last {*}[bits ro_pending 0 1]]
+
+# The core clock, its reset and the gate handshake come from the gate strip
+# above the lane's centre.
+set centre_pins [list gate_req core_clk core_rst_n gate_idle]
+
+set north_slots [edge_slots $::env(PIN_LAYERS_NORTH) [$core xMin] [$core xMax]]
+set north_count [expr {[llength $bank_bus] + [llength $hist_bus] + [llength $stream_bus] + [llength $centre_pins]}]
+set slots_per_pin [expr {double([llength $north_slots]) / $north_count}]
+
+# The histogram bus centred on its channel, a little sparser than the rest
+# of the edge, since its read and write nets cross the bank bus's registers
+# on their way into the lane.
+lassign $::env(HIST_CHANNEL) channel_west channel_east
+set channel_centre [expr {round(($channel_west + $channel_east) / 2 * $dbu) + [$die xMin]}]
+set hist_slots [expr {int(ceil([llength $hist_bus] * $slots_per_pin * $::env(HIST_PIN_SPREAD)))}]
+set hist_first [expr {[slot_index $north_slots $channel_centre] - $hist_slots / 2}]
+set hist_first [expr {max(0, min($hist_first, [llength $north_slots] - $hist_slots))}]
+set hist_last [expr {$hist_first + $hist_slots - 1}]
+
+# The bank bus and the centre pins west of it, the stream bus east of it
+set west_slots [lrange $north_slots 0 [expr {$hist_first - 1}]]
+set lane_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_index [expr {int(double([slot_index $west_slots $lane_centre]) / [llength $west_slots] \
+    * ([llength $bank_bus] + [llength $centre_pins]))}]
+set west_bus [linsert $bank_bus [expr {$centre_index - [llength $centre_pins] / 2}] {*}$centre_pins]
+
+spread_pins $west_bus north $west_slots
+spread_pins $hist_bus north [lrange $north_slots $hist_first $hist_last]
+spread_pins $stream_bus north [lrange $north_slots [expr {$hist_last + 1}] end]
+set north [concat $west_bus $hist_bus $stream_bus]
 
 # South edge
 # The rx port comes up from the top's port buffers under the lane, with its
@@ -135,11 +180,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# North and south pins span the core's width
-set low [$core xMin]
-set high [$core xMax]
-spread_pins $north north $::env(PIN_LAYERS_NORTH) $low $high
-spread_pins $south south $::env(PIN_LAYERS_SOUTH) $low $high
+# South pins span the core's width
+spread_pins $south south [edge_slots $::env(PIN_LAYERS_SOUTH) [$core xMin] [$core xMax]]
 
 # West and east pins run down from 2 um under the core's north edge, since
 # the ring enters the row of lanes from the gate strip above them.

@@ -1,4 +1,4 @@
-# Timing of a saved lane stage at the slow corner
+# Timing of a saved lane stage at one corner
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
@@ -6,17 +6,61 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_db $::env(DATABASE)
-read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
 
-# Summary and the worst paths in full
+# Behind the tree the port delays count from the registers' mean arrival
+if {$::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$::env(CLOCK_TREE_BUILT)} {
+    set_propagated_clock [all_clocks]
+}
+
+# Wires
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source $platform_dir/setRC.tcl
+switch $::env(PARASITICS) {
+    placement {
+        estimate_parasitics -placement
+    }
+    global_routing {
+        estimate_parasitics -global_routing
+    }
+    extraction {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        # The timer takes the extraction only through a SPEF file
+        set spef [file rootname $::env(REPORT)].spef
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
+    }
+}
+
+# Summary
 set report $::env(REPORT)
-report_tns > $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
+proc puts_to_report {text} {
+    set out [open $::env(REPORT) a]
+    puts $out "\n$text"
+    close $out
+}
+proc worst_slack {side} {
+    return [get_property [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0] slack]
+}
+set setup [worst_slack max]
+set hold [worst_slack min]
+set out [open $report w]
+puts $out [format "setup worst %.1f ps, hold worst %.1f ps" $setup $hold]
+close $out
+report_tns >> $report
+report_tns -min >> $report
+report_clock_latency >> $report
+report_clock_skew >> $report
+report_clock_skew -hold >> $report
+
+# Worst paths in full
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # Ten worst endpoints, with the cells of logic between the registers
@@ -41,3 +85,13 @@ foreach path $paths {
         [get_full_name [get_property $path startpoint]] $end]
 }
 close $out
+
+# Clock insertion and skew of the tree itself, without the derates
+puts_to_report "Clock latency without derates"
+unset_timing_derate
+report_clock_latency >> $report
+
+if {[info exists ::env(SETUP_FLOOR)] && $setup < $::env(SETUP_FLOOR)} {
+    puts "Worst setup slack [format %.1f $setup] ps is below the floor of $::env(SETUP_FLOOR) ps"
+    exit 1
+}
