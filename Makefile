@@ -47,8 +47,8 @@ quick-signoff:
 	$(SIGNOFF) run signoff/vtm_lane.toml --only lock,design,bench,mutants --out build/signoff-quick/vtm_lane
 	$(SIGNOFF) run signoff/vtm_top.toml --only lock,design,bench,mutants --out build/signoff-quick/vtm_top
 
-# Layout at full size, as far as the flow goes today
-flow: place-lane abstract-lane place-top
+# Layout at full size, both levels to GDS
+flow: gds-lane abstract-lane gds-top
 
 check-floorplan: place-lane place-top
 	$(PYTHON) scripts/check_floorplan.py --level lane --def build/lane/place.def

@@ -15,3 +15,5 @@ check's utilization less the memories and lanes).
    r02, 6f41a61, lane, placement, +14.1, 0, +19.1, not run, n/a, "5,254", r02-placement-both-levels.rst
    r02, 6f41a61, top, placement, +121.6, 0, +18.1, 0 (trial), n/a, "about 9,400", r02-placement-both-levels.rst
    r03, b929154, top, bench and mutants, n/a, n/a, n/a, n/a, n/a, n/a, r03-bench-and-mutants.rst
+   r04, 941d1a0, lane, GDS, +13.5, 0, +6.7 (FF), 2 edges at derated capacity, 0, n/a, r04-first-routing-both-levels.rst
+   r04, by hand past the gate, top, GDS, -133.3, "-1,841", -8.0 (FF), 3 edges, 0, n/a, r04-first-routing-both-levels.rst
