@@ -44,8 +44,8 @@ bench-w32:
 # Sign-off's quick checks at both levels, each in its own folder
 # Sign-off's checks of the sources at both levels, each in its own folder
 quick-signoff:
-	$(SIGNOFF) run signoff/vtm_lane.toml --only lock,design,bench,mutants --out build/signoff-quick/vtm_lane
-	$(SIGNOFF) run signoff/vtm_top.toml --only lock,design,bench,mutants --out build/signoff-quick/vtm_top
+	$(SIGNOFF) run signoff/vtm_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff-quick/vtm_lane
+	$(SIGNOFF) run signoff/vtm_top.toml --only lock,design,bench,mutants,coverage --out build/signoff-quick/vtm_top
 
 # Layout at full size, both levels to GDS
 flow: gds-lane abstract-lane gds-top
