@@ -58,7 +58,7 @@ export TAP_DISTANCE = 25
 
 # Power grid
 export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
-export GRID_M5_PITCH = 5.4
+export GRID_M5_PITCH = 2.7
 export GRID_M5_OFFSET = 1.2
 export GRID_M6_PITCH = 5.4
 export GRID_M6_OFFSET = 2.7
