@@ -270,6 +270,55 @@ proc scan_stitch::um {value dbu} {
     return [format %.2f [expr {double($value) / $dbu}]]
 }
 
+# The net behind a clock port that first reaches a register's clock pin,
+# through buffers and clock muxes
+proc scan_stitch::port_tree_net {port} {
+    set pending [list [$port getNet]]
+    set seen {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[is_sequential $master]} {
+                return $net
+            }
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+            }
+        }
+        lappend pending {*}$next
+    }
+    return ""
+}
+
+# A flop of our own on a clock net, at a place in DBU that detailed
+# placement makes legal
+proc scan_stitch::add_flop {name master clock_net enable_net place} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    attach [$inst findITerm CLK] $clock_net
+    attach [$inst findITerm SE] $enable_net
+    set core [$block getCoreArea]
+    lassign $place x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
@@ -287,6 +336,7 @@ set cone_depth [scan_stitch::option SCAN_CONE_DEPTH 3]
 set scan_stitch::test_ports [scan_stitch::option SCAN_TEST_PORTS "scan_clk test_mode"]
 set report_file [scan_stitch::option SCAN_REPORT ""]
 set map_file [scan_stitch::option SCAN_MAP ""]
+set stage_name [scan_stitch::option SCAN_STAGE_CELL ""]
 
 set latch_master [$db findMaster $latch_name]
 if {$latch_master eq "NULL"} {
@@ -295,6 +345,36 @@ if {$latch_master eq "NULL"} {
 foreach inst [$block getInsts] {
     if {[string match scan_lockup_* [$inst getName]]} {
         error "the design already holds lockup latches ([$inst getName]): it is stitched"
+    }
+}
+
+# Port stages
+# With SCAN_STAGE_CELL each chain starts and ends at a scan flop of that cell
+# beside its ports, on the tree behind the end clock's port. The wires of the
+# ports then end at flops, and the long hops between the ports and the
+# chain's share of the die become paths of a whole cycle between flops. The
+# chain drives both data inputs of a stage, so it shifts whatever scan_en is.
+set stage_master ""
+if {$stage_name ne ""} {
+    set stage_master [$db findMaster $stage_name]
+    if {$stage_master eq "NULL"} {
+        error "port stage flop $stage_name is not loaded"
+    }
+    foreach pin {D SI SE QN} {
+        if {[$stage_master findMTerm $pin] eq "NULL"} {
+            error "port stage flop $stage_name has no pin $pin"
+        }
+    }
+    if {$end_clock eq ""} {
+        error "SCAN_STAGE_CELL needs SCAN_END_CLOCK, whose tree clocks the stages"
+    }
+    set clock_port [$block findBTerm $end_clock]
+    if {$clock_port eq "NULL"} {
+        error "no clock port $end_clock for the port stages"
+    }
+    set stage_net [scan_stitch::port_tree_net $clock_port]
+    if {$stage_net eq ""} {
+        error "clock port $end_clock reaches no register"
     }
 }
 
@@ -627,6 +707,8 @@ set latches {}
 set report_chains {}
 set map_lines {}
 set sweep {}
+set stage_count 0
+set relay_count 0
 for {set k 0} {$k < $chain_count} {incr k} {
     set sequence [dict get $sequences $k]
     set in_port [lindex $in_ports $k]
@@ -670,6 +752,24 @@ for {set k 0} {$k < $chain_count} {incr k} {
         }
     }
 
+    # A chain that ends on another tree than the stages' gets a relay flop
+    # of the stages' tree beside its last element, behind the lockup latch.
+    # The latch itself would otherwise stand beside the output stage and hang
+    # on a tree from far across the die.
+    if {$stage_master ne ""} {
+        lassign [lindex $elements end] kind inst
+        if {$kind eq "flop"} {
+            set last_tree [dict get $tree_of [$inst getName]]
+        } else {
+            set last_tree [scan_stitch::clock_root [[$inst findITerm $end_clock] getNet]]
+        }
+        set elements [linsert $elements 0 [list stage $in_port]]
+        if {$last_tree ne [scan_stitch::clock_root $stage_net]} {
+            lappend elements [list relay]
+        }
+        lappend elements [list stage $out_port]
+    }
+
     set source_net [$in_port getNet]
     if {$source_net eq "NULL"} {
         set source_net [odb::dbNet_create $block [$in_port getName]]
@@ -678,6 +778,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set launch_tree ""
     set launch_clock ""
     set launch_place [lrange [$in_port getFirstPinLocation] 1 2]
+    set launch_stage 0
     set trail $launch_place
     set wire 0
     set flop_count 0
@@ -689,15 +790,39 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
     foreach element $elements {
         set kind [lindex $element 0]
-        if {$kind eq "flop"} {
-            set inst [lindex $element 1]
-            set capture_tree [dict get $tree_of [$inst getName]]
-        } else {
-            lassign $element kind inst in_pin out_pin macro_chain
-            set capture_tree "partition [$inst getName]"
+        switch -- $kind {
+            flop {
+                set inst [lindex $element 1]
+                set capture_tree [dict get $tree_of [$inst getName]]
+                set capture_place [$inst getLocation]
+            }
+            stage {
+                set port [lindex $element 1]
+                set side [expr {$port eq $in_port ? "in" : "out"}]
+                set inst [scan_stitch::add_flop scan_stage_${side}_$k $stage_master $stage_net $enable_net \
+                    [lrange [$port getFirstPinLocation] 1 2]]
+                set capture_tree [scan_stitch::clock_root $stage_net]
+                set capture_place [$inst getLocation]
+                incr stage_count
+            }
+            relay {
+                set inst [scan_stitch::add_flop scan_relay_$k $stage_master $stage_net $enable_net $launch_place]
+                set capture_tree [scan_stitch::clock_root $stage_net]
+                set capture_place [$inst getLocation]
+                incr relay_count
+            }
+            macro {
+                lassign $element kind inst in_pin out_pin macro_chain
+                set capture_tree "partition [$inst getName]"
+                set capture_place [lrange [[$inst findITerm $in_pin] getAvgXY] 1 2]
+            }
         }
 
         # Lockup latch on the launching tree
+        # Behind the input stage it stands beside the element that it feeds.
+        # It hangs on the stages' tree, which has leaves all over the die, and
+        # the long hop from the port then ends at the latch within a whole
+        # cycle rather than leaving it with half of one.
         if {$launch_tree ne "" && $launch_tree ne $capture_tree} {
             incr latch_count
             set name "scan_lockup_${k}_$latch_count"
@@ -706,19 +831,27 @@ for {set k 0} {$k < $chain_count} {incr k} {
             scan_stitch::attach [$latch findITerm D] $source_net
             scan_stitch::attach [$latch findITerm CLK] $launch_clock
             scan_stitch::attach [$latch findITerm Q] $latch_out
-            $latch setLocation {*}$launch_place
+            set latch_place $launch_place
+            if {$launch_stage} {
+                set latch_place $capture_place
+            }
+            $latch setLocation {*}$latch_place
             $latch setPlacementStatus PLACED
             set source_net $latch_out
-            set wire [expr {$wire + [scan_stitch::distance $trail $launch_place]}]
-            set trail $launch_place
+            set wire [expr {$wire + [scan_stitch::distance $trail $latch_place]}]
+            set trail $latch_place
             incr position
-            lappend latches [list $name $k $position $launch_tree $capture_tree {*}$launch_place]
+            lappend latches [list $name $k $position $launch_tree $capture_tree {*}$latch_place]
             lappend map_lines [list $k $position latch $name $launch_tree]
         }
+        set launch_stage [expr {$kind eq "stage" && $side eq "in"}]
 
         incr position
-        if {$kind eq "flop"} {
+        if {$kind ne "macro"} {
             scan_stitch::attach [$inst findITerm SI] $source_net
+            if {$kind ne "flop"} {
+                scan_stitch::attach [$inst findITerm D] $source_net
+            }
             set source_net [[$inst findITerm QN] getNet]
             if {$source_net eq "NULL"} {
                 incr link
@@ -732,7 +865,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
             set trail $launch_place
             incr flop_count
             lappend map_lines [list $k $position flop [$inst getName] $capture_tree]
-            if {[llength $segments] > 0 && [lindex $segments end 0] eq $capture_tree} {
+            if {$kind ne "flop"} {
+                lappend segments [list [expr {$kind eq "relay" ? "relay" : "$side stage"}] 0]
+            } elseif {[llength $segments] > 0 && [lindex $segments end 0] eq $capture_tree} {
                 lset segments end 1 [expr {[lindex $segments end 1] + 1}]
             } else {
                 lappend segments [list $capture_tree 1]
@@ -841,6 +976,10 @@ if {[llength $macro_links] > 0} {
 }
 lappend lines "$enable_moved scan enable pins moved onto $enable_name, $removed tie cells and buffers removed, $traded flops traded between chains"
 lappend lines "$unstitched flops without a scan twin stay out of the chains"
+if {$stage_master ne ""} {
+    lappend lines "$stage_count port stages and $relay_count relays ($stage_name) on\
+[scan_stitch::clock_root $stage_net] are counted with the flops"
+}
 lappend lines ""
 lappend lines "Lockup latches"
 lappend lines [format "%-20s %5s %8s %9s %9s  %s" latch chain position "x (um)" "y (um)" "from tree -> to tree"]

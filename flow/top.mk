@@ -34,8 +34,8 @@ PICTURE_EXE ?= openroad
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init
 
 .PHONY: floorplan-top scan-top pins-top power-top gates-top place-top cts-top groute-top droute-top \
-    final-top gds-top
-floorplan-top: $(TOP_BUILD)/floorplan.def
+    final-top gds-top pictures-top
+floorplan-top: $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/floorplan.png
 scan-top: $(TOP_BUILD)/scan.def
 pins-top: $(TOP_BUILD)/pins.def
 power-top: $(TOP_BUILD)/power.def $(TOP_BUILD)/power.png
@@ -48,6 +48,7 @@ droute-top: $(TOP_BUILD)/droute.def $(TOP_BUILD)/droute.png
 final-top: $(TOP_BUILD)/final/vtm_top.def $(TOP_BUILD)/final_trunk_SS.txt $(TOP_BUILD)/final_trunk_FF.txt \
     $(TOP_BUILD)/final_shift.txt $(TOP_BUILD)/final/vtm_top.png
 gds-top: $(TOP_BUILD)/final/vtm_top.gds
+pictures-top: $(foreach stage,floorplan power place cts groute droute final/vtm_top,$(TOP_BUILD)/$(stage).png)
 
 $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.def &: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) \
     $(TOP_NETLIST) $(LANE_LEF)
@@ -67,24 +68,30 @@ $(TOP_BUILD)/gates.odb $(TOP_BUILD)/gates.def &: $(TOP_FLOW)/gates.tcl $(TOP_BUI
 	$(TOP_ENV) TOP_FROM=power $(PNR_RUN) $(TOP_FLOW)/gates.tcl > $(TOP_BUILD)/gates.log 2>&1
 
 # Placement also writes its timing at the slow corner, the ten worst paths
-# and a congestion report.
-$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/WORST_PATHS.txt &: $(TOP_FLOW)/place.tcl \
-    tools/hooks/top_congestion.tcl flow/scan_stitch.tcl $(TOP_BUILD)/gates.odb
+# and a congestion report. Each scan chain starts and ends at a flop beside
+# its ports, since the chains reach across the die and the west edge's scan
+# ports have the north ports' budget.
+TOP_SCAN_STAGE_CELL := SDFHx1_ASAP7_75t_R
+
+$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/WORST_PATHS.txt $(TOP_BUILD)/scan_map.tsv &: \
+    $(TOP_FLOW)/place.tcl tools/hooks/top_congestion.tcl flow/scan_stitch.tcl $(TOP_BUILD)/gates.odb
 	$(TOP_ENV) TOP_FROM=gates SCAN_STITCH_TCL=$(abspath flow/scan_stitch.tcl) SCAN_END_CLOCK=core_clk \
-	    SCAN_REPORT=$(abspath $(TOP_BUILD)/scan_chains.txt) SCAN_MAP=$(abspath $(TOP_BUILD)/scan_map.tsv) \
-	    $(PNR_RUN) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1
+	    SCAN_STAGE_CELL=$(TOP_SCAN_STAGE_CELL) SCAN_REPORT=$(abspath $(TOP_BUILD)/scan_chains.txt) \
+	    SCAN_MAP=$(abspath $(TOP_BUILD)/scan_map.tsv) $(PNR_RUN) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
 # The shift mode's constraints, held to the same checks on the placed top
 $(TOP_BUILD)/place_shift.txt: $(TOP_BUILD)/place.odb $(TOP_FLOW)/modes.tcl constraints/vtm_top.shift.sdc
 	$(TOP_ENV) TOP_FROM=place TOP_SDC=$(abspath constraints/vtm_top.shift.sdc) TOP_MODE_REPORT=$(abspath $@) \
 	    $(PNR_RUN) $(TOP_FLOW)/modes.tcl > $(TOP_BUILD)/place_shift.log 2>&1
 
-# Clock trunk, trees and repair behind them
+# Clock trunk, trees and repair behind them, then the shift mode's clock
+# balance and hold repair
 $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_FLOW)/cts.tcl tools/hooks/top_trunk_layers.tcl \
-    $(TOP_BUILD)/place.odb $(TOP_BUILD)/place_shift.txt $(LANE_LIB_FF)
+    $(TOP_BUILD)/place.odb $(TOP_BUILD)/place_shift.txt $(LANE_LIB_FF) constraints/vtm_top.shift.sdc
 	$(TOP_TREE_ENV) TOP_FROM=place $(PNR_RUN) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 
-# Global route, with repair on its wires. It stops on overflow.
+# Global route, with repair on its wires. Overflow and slack go into its
+# report, and detailed routing follows in any case.
 $(TOP_BUILD)/groute.odb $(TOP_BUILD)/groute.def &: $(TOP_FLOW)/groute.tcl $(TOP_BUILD)/cts.odb
 	$(TOP_TREE_ENV) TOP_FROM=cts $(PNR_RUN) $(TOP_FLOW)/groute.tcl > $(TOP_BUILD)/groute.log 2>&1
 
@@ -92,14 +99,16 @@ $(TOP_BUILD)/droute.odb $(TOP_BUILD)/droute.def &: $(TOP_FLOW)/droute.tcl $(TOP_
 	$(TOP_TREE_ENV) TOP_FROM=groute $(PNR_RUN) $(TOP_FLOW)/droute.tcl > $(TOP_BUILD)/droute.log 2>&1
 
 # Fill, the final database, netlist and DEF, and timing on extracted wires
-$(TOP_BUILD)/final/vtm_top.odb $(TOP_BUILD)/final/vtm_top.def &: $(TOP_FLOW)/final.tcl \
-    $(TOP_BUILD)/droute.odb
+$(TOP_BUILD)/final/vtm_top.odb $(TOP_BUILD)/final/vtm_top.def $(TOP_BUILD)/final/vtm_top.spef \
+    $(TOP_BUILD)/final.txt &: $(TOP_FLOW)/final.tcl $(TOP_BUILD)/droute.odb
 	mkdir -p $(TOP_BUILD)/final
 	$(TOP_TREE_ENV) TOP_FROM=droute $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
+# The shift mode's timing on the extracted wires of the routed top
 $(TOP_BUILD)/final_shift.txt: $(TOP_BUILD)/final/vtm_top.odb $(TOP_FLOW)/modes.tcl constraints/vtm_top.shift.sdc
 	$(TOP_TREE_ENV) TOP_FROM=final/vtm_top TOP_SDC=$(abspath constraints/vtm_top.shift.sdc) \
-	    TOP_MODE_REPORT=$(abspath $@) $(PNR_RUN) $(TOP_FLOW)/modes.tcl > $(TOP_BUILD)/final_shift.log 2>&1
+	    TOP_MODE_SPEF=$(abspath $(TOP_BUILD)/final/vtm_top.spef) TOP_MODE_REPORT=$(abspath $@) \
+	    $(PNR_RUN) $(TOP_FLOW)/modes.tcl > $(TOP_BUILD)/final_shift.log 2>&1
 
 # Trunk reports, one corner a session
 TRUNK_LIBS_SS = $(SLOW_LIBS) $(MEMORY_LIBS) $(LANE_LIB_SS)
@@ -142,7 +151,8 @@ $(TOP_BUILD)/power.png: $(TOP_BUILD)/power.def $(TOP_FLOW)/picture.tcl
 	$(TOP_ENV) TOP_FROM=power PICTURE_LAYERS="M5 M6 M7 M8 M9" \
 	    $(PICTURE_RUN) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/power_picture.log 2>&1
 
-$(TOP_BUILD)/place.png $(TOP_BUILD)/cts.png: $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def $(TOP_FLOW)/picture.tcl
+$(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png $(TOP_BUILD)/cts.png: $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def \
+    $(TOP_FLOW)/picture.tcl
 	$(TOP_ENV) TOP_FROM=$* PICTURE_LAYERS="" \
 	    $(PICTURE_RUN) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/$(subst /,_,$*)_picture.log 2>&1
 
@@ -150,3 +160,13 @@ $(TOP_BUILD)/groute.png $(TOP_BUILD)/droute.png $(TOP_BUILD)/final/vtm_top.png: 
     $(TOP_BUILD)/%.def $(TOP_FLOW)/picture.tcl
 	$(TOP_ENV) TOP_FROM=$* PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
 	    $(PICTURE_RUN) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/$(subst /,_,$*)_picture.log 2>&1
+
+# Judge of the routed levels
+# It holds the final figures of both levels against the open items of
+# signoff/pending, and reads what the flows left without building anything.
+TOP_LANE_BUILD ?= build/lane
+TOP_PENDING ?= signoff/pending
+
+.PHONY: ci-judge
+ci-judge:
+	$(or $(PYTHON),python3) scripts/ci_judge.py --pending $(TOP_PENDING) --top $(TOP_BUILD) --lane $(TOP_LANE_BUILD)

@@ -176,7 +176,7 @@ dict for {lane kinds} [lsort -stride 2 -integer -index 0 $gates] {
 # Leaf trees of the top's own flops, one for each lane column
 set leaf_lines {}
 foreach inst [$block getInsts] {
-  if {![regexp {^core_leaf(\d+)$} [$inst getName] -> lane]} {
+  if {![regexp {^core_leaf(?:_north)?(\d+)$} [$inst getName] -> lane]} {
     continue
   }
   set arrivals {}
@@ -186,7 +186,7 @@ foreach inst [$block getInsts] {
     lappend top_arrivals $at
   }
   lassign [stats $arrivals] low mean high
-  dict set leaf_lines $lane [format "%-26s %4d  %9.1f  %9.1f  %9.1f  %7.1f  %6d" [$inst getName] $lane \
+  dict set leaf_lines [$inst getName] [format "%-26s %4d  %9.1f  %9.1f  %9.1f  %7.1f  %6d" [$inst getName] $lane \
     [arrival [$inst getName]/A] $mean $high [expr {$high - $low}] [llength $arrivals]]
 }
 
@@ -202,7 +202,7 @@ puts $report [format "%-26s %4s  %9s  %9s  %9s  %7s  %6s" gate lane input "mean 
 puts $report [join $lines \n]
 puts $report ""
 puts $report "Leaf trees of the top's own flops"
-puts $report [join [dict values [lsort -stride 2 -integer -index 0 $leaf_lines]] \n]
+puts $report [join [dict values [lsort -stride 2 -dictionary -index 0 $leaf_lines]] \n]
 puts $report ""
 puts $report [format "arrival spread at the %d gate inputs  %6.1f  (%.1f to %.1f, limit 20)" \
   [llength $gate_inputs] [expr {$gate_high - $gate_low}] $gate_low $gate_high]

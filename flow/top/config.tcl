@@ -31,6 +31,7 @@ lappend fast_libs $::env(LANE_LIB_FF)
 
 set netlist $::env(TOP_NETLIST)
 set sdc_file $::env(TOP_SDC)
+set shift_sdc_file [file normalize [file dirname [info script]]/../../constraints/vtm_top.shift.sdc]
 
 # Cells that repairs must not pick
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
@@ -95,16 +96,20 @@ set gate_strip_density 20
 set margin_density 1
 
 # Clock trunk
+set root_mux_cell AO22x2_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set leaf_buffer BUFx4_ASAP7_75t_SL
 set lane_clock_buffer BUFx12f_ASAP7_75t_SL
+set scan_clock_buffer BUFx12f_ASAP7_75t_SL
 set channel_stages 1
 set trunk_span 160.0
 set trunk_layers M6-M7
 
-# Trunk wires keep double spacing. Wider ones would have to be 0.16 um, the
-# next width that the M6 and M7 tables allow.
+# Trunk wires are 0.16 um wide, the next width that the M6 and M7 tables
+# allow, and keep double spacing. At the least width the wire to each node
+# took as long as the buffer that drove it.
+set trunk_width {M6:M7 0.16}
 set trunk_spacing {M6:M7 *2}
 
 # Trees
@@ -113,20 +118,19 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx
 set tree_skew 40
 set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_step 20
-set balance_rounds 4
+set balance_rounds 8
 
 # Repair behind the tree
+# Hold at the fast corner lost up to 8 ps between the global and the
+# detailed route, so hold repairs keep 10 ps in hand.
 set setup_margin 5
-set hold_margin 5
+set hold_margin 10
 
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 # At 0.25 the global route overflowed at the lanes' corners by the strip.
 set layer_adjustment 0.10
-
-# Global route passes on to detailed route at this worst setup slack or better
-set groute_setup_limit -20
 
 # Detailed route, stopped after an hour if it has not closed
 set droute_iterations 64

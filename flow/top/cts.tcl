@@ -208,16 +208,19 @@ proc trunk_branch {name lanes x net} {
 }
 trunk_branch core_trunk $lane_indices $channel_x $net
 
-# Each tap feeds the lane's two gates and the leaf buffer of the top's own
-# flops in the lane's column
+# Each tap feeds the lane's two gates and two leaf buffers of the top's own
+# flops in the lane's column. One takes those by the strip and the lanes, the
+# other those above the strip, among the memories and in the north strip. As
+# one tree they spanned 200 um, and once routed its skew grew from 5 to 27 ps.
 foreach index $lane_indices {
   set tap [dict get $tap_nets $index]
   foreach kind {partition sram} {
     move_pin [[dict get $gates $index $kind] findITerm CLK] $tap
   }
-  set leaf [add_clock_buffer core_leaf$index $leaf_buffer [dict get $lane_centre $index] \
-    [expr {$tap_row_y - 0.27}] $tap]
-  dict set leaf_nets $index $leaf
+  foreach leaf [list core_leaf$index core_leaf_north$index] {
+    dict set leaf_nets $leaf [add_clock_buffer $leaf $leaf_buffer [dict get $lane_centre $index] \
+      [expr {$tap_row_y - 0.27}] $tap]
+  }
 }
 
 # A lane's clock pin is a load of about 10 fF, more than a gate should
@@ -247,7 +250,58 @@ foreach port [get_ports rx_clk*] {
   move_pin $pin $net
 }
 
-# The top's own flops go to the leaf net of the nearest lane column
+# The core clock's mux in the fastest threshold, once the rx muxes are found
+# by its master
+$root_mux swapMaster [[ord::get_db] findMaster $root_mux_cell]
+
+# scan_clk to the clock muxes
+# The port's wire runs to the muxes of all ten trees, and repairs leave it
+# alone because the functional mode holds it still. Routed, it broke the slew
+# limit at the far muxes. A buffer at the port drives one buffer for the
+# muxes west of it and one for those east of it, on the south strip.
+set scan_port [$block findBTerm scan_clk]
+lassign [$scan_port getFirstPinLocation] found port_x
+set port_x [um $port_x]
+set mux_pins {}
+set old_buffers {}
+set nets [list [$scan_port getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [sinks $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend mux_pins $iterm
+    }
+  }
+}
+set scan_root [add_clock_buffer scan_clk_root $scan_clock_buffer $port_x $root_y [$scan_port getNet]]
+foreach side {west east} {
+  set pins [lmap pin $mux_pins {
+    set x [um [lindex [$pin getAvgXY] 1]]
+    if {($side eq "west") != ($x < $port_x)} continue
+    set pin
+  }]
+  set xs [lsort -real [lmap pin $pins {um [lindex [$pin getAvgXY] 1]}]]
+  set net [add_clock_buffer scan_clk_$side $scan_clock_buffer [lindex $xs [expr {[llength $xs] / 2}]] $root_y \
+    $scan_root]
+  foreach pin $pins {
+    move_pin $pin $net
+  }
+}
+
+# Buffers that placement put on the port's wire now drive nothing
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# The top's own flops go to a leaf net of the nearest lane column
 set moved 0
 foreach iterm $loads {
   if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
@@ -261,8 +315,20 @@ foreach iterm $loads {
       set nearest $index
     }
   }
-  move_pin $iterm [dict get $leaf_nets $nearest]
+  set leaf [expr {$y > $strip_high ? "core_leaf_north$nearest" : "core_leaf$nearest"}]
+  move_pin $iterm [dict get $leaf_nets $leaf]
   incr moved
+}
+
+# A leaf without sinks goes again
+dict for {leaf net} $leaf_nets {
+  if {![llength [sinks $net]]} {
+    set inst [$block findInst $leaf]
+    set clock_cells [lsearch -all -inline -not -exact $clock_cells $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict unset leaf_nets $leaf
+  }
 }
 puts "trunk: [llength $clock_cells] cells, $moved top sinks moved to the leaf nets"
 if {[llength [sinks $root_net]] != 1} {
@@ -283,7 +349,7 @@ foreach inst $clock_cells {
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
   }
 }
-create_ndr -name clock_trunk -spacing $trunk_spacing
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
@@ -296,8 +362,8 @@ source $hooks_dir/top_trunk_layers.tcl
 set tree_nets {}
 foreach index $lane_indices {
   lappend tree_nets [[[dict get $gates $index sram] findITerm GCLK] getNet]
-  lappend tree_nets [dict get $leaf_nets $index]
 }
+lappend tree_nets {*}[dict values $leaf_nets]
 set ring_port [$block findBTerm ring_clk]
 foreach iterm [[$ring_port getNet] getITerms] {
   lappend tree_nets [[[$iterm getInst] findITerm Y] getNet]
@@ -316,12 +382,14 @@ estimate_parasitics -placement
 # The tree builder balances each net on its own. We delay the roots of the
 # trees that come early, by buffers behind the gate or the leaf buffer,
 # until each lies within the balance step of the latest at the slow corner.
-proc slow_arrival {iterm} {
+# Trees are timed on a global route, since on placement estimates single
+# trees came out up to 30 ps off against the routed top.
+proc arrival {iterm {scene ss} {clock core_clk}} {
   sta::redirect_string_begin
-  report_arrival -scene ss "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  report_arrival -scene $scene "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set text [sta::redirect_string_end]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no core_clk edge reaches [[$iterm getInst] getName]"
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no $clock edge reaches [[$iterm getInst] getName]"
   }
   return [expr {($early + $late) / 2}]
 }
@@ -341,17 +409,21 @@ proc sinks_below {net} {
 
 set tree_roots {}
 foreach index $lane_indices {
-  lappend tree_roots [[dict get $gates $index sram] findITerm GCLK] \
-    [[$block findInst core_leaf$index] findITerm Y]
+  lappend tree_roots [[dict get $gates $index sram] findITerm GCLK]
+}
+foreach leaf [dict keys $leaf_nets] {
+  lappend tree_roots [[$block findInst $leaf] findITerm Y]
 }
 set balance_cells {}
+global_route -allow_congestion
+estimate_parasitics -global_routing
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set means {}
   foreach root $tree_roots {
     set total 0.0
     set sinks [sinks_below [$root getNet]]
     foreach sink $sinks {
-      set total [expr {$total + [slow_arrival $sink]}]
+      set total [expr {$total + [arrival $sink]}]
     }
     dict set means $root [expr {$total / [llength $sinks]}]
   }
@@ -366,6 +438,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {![llength $early]} {
     break
   }
+  global_route -start_incremental
   foreach root $early {
     set name core_balance[llength $balance_cells]
     set driver [$root getInst]
@@ -375,11 +448,13 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       -buffer_name $name -net_name $name]
     $driver setDoNotTouch $held
   }
-  estimate_parasitics -placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
 }
 if {[llength $balance_cells]} {
   set_dont_touch $balance_cells
 }
+estimate_parasitics -placement
 
 # Timing repair behind the tree, then the rows made legal again
 repair_timing -setup -setup_margin $setup_margin
@@ -400,6 +475,72 @@ close $report
 puts [read [open $build_dir/cts.txt]]
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/cts_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/cts_hold.txt
+
+# Shift mode
+# The shift mode's constraints take the place of the functional ones from
+# here on.
+set_mode shift
+read_constraints $shift_sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The ring clock's tree reaches across the die to the lanes' pins and takes
+# scan_clk from the far end of the south strip, so in shift mode it came 50
+# to 65 ps after the core clock's trees at the fast corner. The ring inputs,
+# whose budget counts from the mean of all trees, then missed hold by 30 ps.
+# We delay scan_clk into the core clock's mux until the core trees come half
+# a balance step after the ring's. A hold repair in this mode instead added
+# buffers by the ring head beyond what its rows could take.
+proc registers_below {net} {
+  set found {}
+  foreach iterm [sinks $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^(BUF|INV)} [$master getName]]} {
+      lappend found {*}[registers_below [[$inst findITerm Y] getNet]]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      lappend found {*}[registers_below [[$inst findITerm GCLK] getNet]]
+    } elseif {![$master isBlock] && [$inst findITerm D] ne "NULL" && ![string match scan_lockup_* [$inst getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc fast_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival $pin ff scan_clk]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set ring_mux [[lindex [sinks [$ring_port getNet]] 0] getInst]
+set ring_registers [registers_below [[$ring_mux findITerm Y] getNet]]
+set core_registers [registers_below [[$root_mux findITerm Y] getNet]]
+foreach pin $mux_pins {
+  if {[$pin getInst] eq $root_mux} {
+    set core_scan_pin "[$root_mux getName]/[[$pin getMTerm] getName]"
+  }
+}
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set gap [expr {[fast_mean $ring_registers] - [fast_mean $core_registers]}]
+  puts [format "shift balance round %d: ring tree %.1f ps after the core trees" $round $gap]
+  if {$gap <= -$balance_step / 2} {
+    break
+  }
+  $root_mux setDoNotTouch 0
+  lappend balance_cells [insert_buffer -load_pins [get_pins $core_scan_pin] -buffer_cell $balance_buffer \
+    -buffer_name scan_balance$round -net_name scan_balance$round]
+  $root_mux setDoNotTouch 1
+  estimate_parasitics -placement
+}
+if {[llength $balance_cells]} {
+  set_dont_touch $balance_cells
+}
+detailed_placement
+check_layout
+set report [open $build_dir/cts.txt a]
+puts $report [format "shift mode, ff: worst hold slack %.1f ps" [worst_slack -min -corner ff]]
+close $report
 
 write_db $build_dir/cts.odb
 write_def $build_dir/cts.def

@@ -22,6 +22,11 @@ write_spef $final_dir/vtm_top.spef
 foreach corner $corners {
   read_spef -corner $corner $final_dir/vtm_top.spef
 }
+
+# Port budgets count from the mean clock arrival, which the constraints
+# take when they are read, so they are read again on the extracted wires
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
 set report [open $build_dir/final.txt w]
 foreach corner $corners {
   puts $report [format "%s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $corner \

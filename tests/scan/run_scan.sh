@@ -5,16 +5,21 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-level=${1:?usage: tests/scan/run_scan.sh lane|top [PLACED_ODB]}
+level=${1:?usage: tests/scan/run_scan.sh lane|top [PLACED_ODB [CHAIN_MAP]]}
 case $level in
     lane)
         top=vtm_lane
         database=${2:-build/lane/place.odb}
+        flow_map=${3:-build/lane/scan_map.tsv}
+        stage_cell=
         sim_options=(--clock core_clk --clock rx_clk --clock ring_clk)
         ;;
     top)
         top=vtm_top
         database=${2:-build/top/place.odb}
+        flow_map=${3:-build/top/scan_map.tsv}
+        # The top's chains start and end at flops beside their ports, as in its flow.
+        stage_cell=$(make -s -f flow/top.mk --eval 'show: ; @echo $(TOP_SCAN_STAGE_CELL)' show)
         # The lane's own run gives its stitched netlist and chain map.
         lane=build/scan/lane
         sim_options=(--clock scan_clk
@@ -50,20 +55,29 @@ result() {
     fi
 }
 
-# Stitch
+# Stitch, unless the level's flow has stitched the database already. Its
+# chain map then comes from the flow.
+rm -f "$build/scan_map.tsv" "$build/scan_chains.txt"
 start=$(date +%s.%N)
 SCAN_DATABASE=$root/$build/place.odb SCAN_OUT_DIR=$root/$build SCAN_END_CLOCK=core_clk \
-    SCAN_REPORT=$root/$build/scan_chains.txt SCAN_MAP=$root/$build/scan_map.tsv \
+    SCAN_STAGE_CELL=$stage_cell SCAN_REPORT=$root/$build/scan_chains.txt SCAN_MAP=$root/$build/scan_map.tsv \
     $pnr_run tests/scan/stitch.tcl > "$build/stitch.log" 2>&1
 status=$?
 printf 'stitch %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
-result $status "stitch $level ($build/stitch.log)"
+if grep -q '^stitched by its flow' "$build/stitch.log"; then
+    cp "$flow_map" "$build/scan_map.tsv" || status=1
+    result $status "netlist of $database, stitched by its flow, with $flow_map"
+else
+    result $status "stitch $level ($build/stitch.log)"
+fi
 if [ $status -ne 0 ]; then
     tail -n 5 "$build/stitch.log"
     echo "scan: $passed passed, $failed failed"
     exit 1
 fi
-sed -n '/^chain /,/^$/p' "$build/scan_chains.txt" | cut -c1-120
+if [ -f "$build/scan_chains.txt" ]; then
+    sed -n '/^chain /,/^$/p' "$build/scan_chains.txt" | cut -c1-120
+fi
 
 # No synchronizer's first stage may drive a latch, a partition or a port.
 awk -F'\t' '
