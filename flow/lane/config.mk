@@ -58,10 +58,8 @@ export TAP_DISTANCE = 25
 
 # Power grid
 export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
-export GRID_M5_PITCH = 2.7
-export GRID_M5_OFFSET = 1.2
-export GRID_M6_PITCH = 5.4
-export GRID_M6_OFFSET = 2.7
+export GRID_STRAP_PITCH = 5.4
+export GRID_STRAP_OFFSET = 2.7
 export GRID_M5_WIDTH = 0.12
 export GRID_M5_SPACING = 0.072
 export GRID_M6_WIDTH = 0.288

@@ -10,19 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The cells' rails run on M1 and M2. Vertical M5 straps collect them and
 # horizontal M6 straps, which are the lane's supply pins, join the M5 straps.
 # The top reaches the M6 straps from its M7 straps, anywhere across the lane.
-# The M5 straps are centred on the core and stand twice as dense as the M6
-# ones. With the first strap half a pitch in, the rails beyond the last strap
-# hung out 5 um, and at 5.4 um the drop under the clock buffers stayed over
-# the lane's share.
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M5 \
     -width $::env(GRID_M5_WIDTH) -spacing $::env(GRID_M5_SPACING) \
-    -pitch $::env(GRID_M5_PITCH) -offset $::env(GRID_M5_OFFSET)
+    -pitch $::env(GRID_STRAP_PITCH) -offset $::env(GRID_STRAP_OFFSET)
 add_pdn_stripe -grid lane -layer M6 \
     -width $::env(GRID_M6_WIDTH) -spacing $::env(GRID_M6_SPACING) \
-    -pitch $::env(GRID_M6_PITCH) -offset $::env(GRID_M6_OFFSET)
+    -pitch $::env(GRID_STRAP_PITCH) -offset $::env(GRID_STRAP_OFFSET)
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}

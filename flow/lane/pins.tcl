@@ -25,10 +25,10 @@ proc edge_tracks {layer_name low high} {
         set positions [$grid getGridY]
     }
     set dbu [$block getDbUnitsPerMicron]
-    set pitch [expr {round($::env(GRID_M5_PITCH) * $dbu)}]
+    set pitch [expr {round($::env(GRID_STRAP_PITCH) * $dbu)}]
     set width [expr {round($::env(GRID_M5_WIDTH) * $dbu)}]
     set spacing [expr {round($::env(GRID_M5_SPACING) * $dbu)}]
-    set first [expr {[[$block getCoreArea] xMin] + round($::env(GRID_M5_OFFSET) * $dbu) - $width / 2}]
+    set first [expr {[[$block getCoreArea] xMin] + round($::env(GRID_STRAP_OFFSET) * $dbu) - $width / 2}]
     set pair [expr {2 * $width + $spacing}]
     set free {}
     foreach position $positions {
