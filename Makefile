@@ -13,7 +13,7 @@ include flow/lane.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: all test model cases unit bench bench-w32 quick-signoff flow \
+.PHONY: all test model cases unit bench bench-w32 quick-signoff flow handoff \
         check-floorplan early ci signoff clean
 
 all: test flow
@@ -58,7 +58,22 @@ early: place-lane place-top
 	$(SIGNOFF) run signoff/vtm_lane.toml --early build/lane/place.def --out build/signoff-early/vtm_lane
 	$(SIGNOFF) run signoff/vtm_top.toml --early build/top/place.def --out build/signoff-early/vtm_top
 
-ci: test quick-signoff flow check-floorplan early equiv
+CI_STEPS := test quick-signoff flow check-floorplan early equiv ci-judge
+
+# make stops at the first failing step, so the closing line counts only passes
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Hand-off views for chip integration
+HANDOFF := build/handoff
+
+handoff: flow
+	mkdir -p $(HANDOFF)
+	cp build/top/final/vtm_top.gds build/top/final/vtm_top.v build/top/final/vtm_top.spef $(HANDOFF)/
+	cp build/lane/final/vtm_lane.gds build/lane/final/vtm_lane.v $(HANDOFF)/
+	cp build/lane/abstract/vtm_lane.lef build/lane/abstract/vtm_lane_SS.lib \
+	    build/lane/abstract/vtm_lane_TT.lib build/lane/abstract/vtm_lane_FF.lib $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
 
 # The whole sign-off, outside CI
 # Every part runs even when an earlier one fails, and the target fails at the end

@@ -34,6 +34,11 @@ power       16.8 mW       16.9 mW       17.1 mW
 ==========  ============  ============  ============
 
 The last two columns come from ``--only power,ir`` (and ``slack,routing`` for
-the last) on a clean clone, so the rest of the whole run has yet to be
-repeated on this grid. The record row is written once the last whole run of
-the session is in.
+the last) on a clean clone. Both grids moved the lane's M5 north pins, since
+those keep clear of the straps. With the 2.7 um grid the top then routed with
+144 violations, almost all at the lanes' north edges (end-of-line keep-outs,
+spacing and shorts on V3 to V5 around the pins), -29.5 ps setup at SS and
+-1.8 ps hold at FF. The lane went back to the first grid, which the top routes
+cleanly, and the drop stays open in the pending list at 0.61% with this cause.
+A next grid has to keep the M5 pin tracks where they are, for example by
+adding the extra straps only away from the north edge.
