@@ -18,3 +18,4 @@ check's utilization less the memories and lanes).
    r04, 941d1a0, lane, GDS, +13.5, 0, +6.7 (FF), 2 edges at derated capacity, 0, n/a, r04-first-routing-both-levels.rst
    r04, by hand past the gate, top, GDS, -133.3, "-1,841", -8.0 (FF), 3 edges, 0, n/a, r04-first-routing-both-levels.rst
    r05, 941d1a0 and ddba58f, lane, sign-off, +13.5 then +32.6, 0, +5.8, n/a, 0, "5,445", r05-lane-signoff.rst
+   r06, 231753d, top, GDS, 0.0, 0, +9.6 (FF); shift -1.7 (FF), 0, 0, n/a, r06-top-closure.rst
