@@ -11,18 +11,14 @@ Hand-off views
 ``make signoff`` builds every view from a clean checkout. The views are not
 committed.
 
-================================  ===============================================
-view                              where it is built
-================================  ===============================================
-netlist after synthesis           ``build/synth/vtm_top/vtm_top.v`` (top cells),
-                                  ``build/synth/vtm_lane_w64/vtm_lane.v``
-placed layouts                    ``build/top/place.def``, ``build/lane/place.def``
-lane abstract                     ``build/lane/abstract/vtm_lane.lef`` and one
-                                  Liberty per corner (SS, TT, FF)
-constraints                       ``constraints/vtm_top.func.sdc``,
-                                  ``constraints/vtm_top.shift.sdc``
-routed layouts, GDS, SPEF         not built yet
-================================  ===============================================
+.. csv-table::
+   :header: view, where ``make handoff`` puts it from
+
+   "GDS of the top with the lanes merged, and of the lane", "``build/top/final/vtm_top.gds``, ``build/lane/final/vtm_lane.gds``"
+   "netlists after routing", "``build/top/final/vtm_top.v``, ``build/lane/final/vtm_lane.v``"
+   "parasitics of the top", "``build/top/final/vtm_top.spef`` (the lane's come from sign-off's own extraction)"
+   "lane abstract", "``build/lane/abstract/vtm_lane.lef`` and one Liberty per corner (SS, TT, FF)"
+   "constraints of both modes", "``constraints/vtm_top.func.sdc``, ``constraints/vtm_top.shift.sdc``"
 
 Clocks and resets
 -----------------
@@ -55,5 +51,6 @@ Power
 
 The top carries VDD and VSS on M8 and M9 and joins them to each lane's M6
 straps through M7. The IR-drop budget is 1.5% in the top and 0.5% in the lanes.
-The supply feed points of the package are not known yet, so the drop has not
-been analysed.
+The supply feed points of the package are not known yet. Sign-off feeds each
+level over its own supply pins, so its drop figures leave out the package and
+the bumps.
