@@ -48,7 +48,7 @@ quick-signoff:
 	$(SIGNOFF) run signoff/vtm_top.toml --only lock,design,bench,mutants,coverage --out build/signoff-quick/vtm_top
 
 # Layout at full size, both levels to GDS
-flow: gds-lane abstract-lane gds-top
+flow: gds-lane abstract-lane final-top gds-top
 
 check-floorplan: place-lane place-top
 	$(PYTHON) scripts/check_floorplan.py --level lane --def build/lane/place.def
