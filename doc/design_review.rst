@@ -5,8 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. The table
 keeps each fault they could show, what was done about it, and the run or check
 that shows the fix holds. Bench runs are named as in the testbench document
-(``+test=NAME``). "Open" in the last column means that the run or check does not
-exist yet or has not passed; the README's status table says which.
+(``+test=NAME``), and run records by their number in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -94,16 +93,16 @@ exist yet or has not passed; the README's status table says which.
      - serious
      - The enable flops sit beside their gates at the top's leaf level. The
        enable-to-gate path loses about 130 ps but is a few microns long.
-     - The trunk report and the skew script at both corners, and sign-off's
-       gating, setup and hold checks in both modes (after clock tree
-       synthesis; open).
+     - The trunk report and the clock check at both corners (r06: 37.3 ps
+       of skew in the top, 4.9 ps of spread at the gates), and sign-off's
+       gating, setup and hold checks in both modes.
    * - R8
      - The lane's north edge carries about 1,530 pins, more than the 1,330 M5
        tracks of a 64 um edge.
      - serious
      - North pins on M3 and M5 together, in the memories' pin order.
      - The floorplan check in CI (pin sides and layers), and global-route
-       overflow at the lane's north edge (open until global routing).
+       overflow at the lane's north edge (none after routing, r04).
    * - R9
      - No measure in the plan reached the top's 62%. Cells and memories over
        the top's own area came to about 40%.
@@ -130,8 +129,7 @@ exist yet or has not passed; the README's status table says which.
      - minor
      - Bands are derived from their list, and every register of both levels
        aims at 330 ps.
-     - The floorplan script and check, and the skew script (after clock tree
-       synthesis; open).
+     - The floorplan script and check, and the clock check (r06).
 
 One finding was not taken. The north output budget of 320 ps, read against the
 clock at the port, seemed a few picoseconds short at 320 ps of insertion delay.
