@@ -13,7 +13,7 @@ include flow/lane.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: all test model cases unit bench bench-w32 quick-signoff flow handoff \
+.PHONY: all test model cases unit bench bench-w32 quick-signoff flow handoff check-scan \
         check-floorplan early ci signoff clean
 
 all: test flow
@@ -64,6 +64,11 @@ CI_STEPS := test quick-signoff flow check-floorplan early equiv ci-judge
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
+# Shift simulation through every chain of both levels' final layouts
+check-scan:
+	TOOL_THREADS=4 tests/scan/run_scan.sh lane
+	TOOL_THREADS=4 tests/scan/run_scan.sh top build/top/final/vtm_top.odb
+
 # Hand-off views for chip integration
 HANDOFF := build/handoff
 
@@ -82,6 +87,7 @@ signoff: flow
 	$(SIGNOFF) run signoff/vtm_lane.toml || status=1; \
 	$(SIGNOFF) run signoff/vtm_top.toml || status=1; \
 	$(MAKE) -k project-checks || status=1; \
+	$(MAKE) check-scan || status=1; \
 	exit $$status
 
 clean:
