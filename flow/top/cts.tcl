@@ -60,8 +60,10 @@ proc move_pin {iterm net} {
   $inst setDoNotTouch $held
 }
 
+# The net takes the cell's name with _clock added, since a netlist that names
+# a cell and a net alike cannot be read back.
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
   $net setSigType CLOCK
   return $net
 }
