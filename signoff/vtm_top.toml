@@ -55,6 +55,31 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Clock-domain crossings of the top's own logic
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "the top's own regions take each reset through a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gate_ctl*.gated", "u_ring_head.gate_req_register"]
+reason = "gate request and gate status levels between the ring head and each lane's gate control"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "rx_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.ring_rst_n", "u_lane*.rx_rst_n"]
+reason = "raw resets handed to the partitions, which release them through their own reset synchronizers in each region; the partition's crossing check holds those"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_*"]
+to = ["u_lane*.scan_in"]
+reason = "scan data behind a lockup latch, read only in shift mode, where every flop runs on scan_clk"
