@@ -19,3 +19,5 @@ check's utilization less the memories and lanes).
    r04, by hand past the gate, top, GDS, -133.3, "-1,841", -8.0 (FF), 3 edges, 0, n/a, r04-first-routing-both-levels.rst
    r05, 941d1a0 and ddba58f, lane, sign-off, +13.5 then +32.6, 0, +5.8, n/a, 0, "5,445", r05-lane-signoff.rst
    r06, 231753d, top, GDS, 0.0, 0, +9.6 (FF); shift -1.7 (FF), 0, 0, n/a, r06-top-closure.rst
+   r07, f3ef4f2, lane, whole sign-off, +13.5, 0, +5.8, 0, 0, "5,445", r07-whole-signoff-both-levels.rst
+   r07, f3ef4f2, top, whole sign-off, 0.0, 0, -9.1 (shift FF), 0, 0, "9,735", r07-whole-signoff-both-levels.rst

@@ -13,3 +13,17 @@ vtm_lane,setup_slack_ns,0.013457
 vtm_lane,synth_cells,28800
 vtm_lane,timed_endpoints,35178
 vtm_lane,wire_length_um,168680
+vtm_top,bench_core_cycles_per_word,2
+vtm_top,cell_area_um2,9734.72
+vtm_top,core_area_um2,176313
+vtm_top,die_area_um2,177279
+vtm_top,excepted_endpoints,214
+vtm_top,exceptions,17
+vtm_top,hold_slack_ns,-0.009099
+vtm_top,max_delays_ns,19.486
+vtm_top,period_ns,0.709
+vtm_top,power_mw,589.931
+vtm_top,setup_slack_ns,0
+vtm_top,synth_cells,29136
+vtm_top,timed_endpoints,80680
+vtm_top,wire_length_um,1.51197e+06
