@@ -51,7 +51,23 @@ The crossings are reset as a unit. The rx FIFOs of lane N (rx_clk to core_clk)
 are cleared by ``rx_rst_n[N]`` or ``core_rst_n``. The ring-to-core transfers and
 the counter snapshots are cleared by ``ring_rst_n`` or by the reset of the other
 side. Each side of a crossing leaves reset two of its own clock edges after both
-resets have been released.
+resets have been released, and the rx side of a FIFO also waits for the core
+side's acknowledge (below).
+
+A reset reaches the logic of another clock domain only through a two-flop
+synchronizer in that domain. The domain that keeps running therefore sees the
+other domain's reset arrive and leave on one of its own edges, and every flop
+behind it takes the reset on the same edge. Only a domain's own reset is
+asserted asynchronously in it, and then the whole domain is in reset.
+
+For the rx FIFOs this is a request and acknowledge. ``rx_rst_n[N]`` sets a clear
+request on the rx side, which is held until the core side has acknowledged it.
+The core side stops popping both FIFOs in the core cycle in which the request
+arrives, clears its pointers and FIFO heads on the next edge, and returns the
+acknowledge. Once ``rx_rst_n[N]`` is released and the acknowledge has arrived,
+the rx side drops the request, and it leaves reset when the acknowledge has
+fallen again. A lane whose core clock is gated takes the request once it is
+ungated, and its rx port accepts no word before that.
 
 =================  ==========================================  ================
 reset              clears                                      minimum length
@@ -59,9 +75,9 @@ reset              clears                                      minimum length
 ``core_rst_n``     all core logic of the top and every lane,   20 ns, with
                    both rx FIFOs of every lane, the core side  every clock
                    of every ring transfer and snapshot         running
-``rx_rst_n[N]``    both rx FIFOs of lane N (both sides) and    20 ns, with
-                   lane N's FIFO drop counters                 every clock
-                                                               running
+``rx_rst_n[N]``    both rx FIFOs of lane N (both sides),       20 ns, with
+                   lane N's FIFO drop counters, and the open   every clock
+                   wordline of each die of lane N              running
 ``ring_rst_n``     the ring head and every ring node, every    20 ns, with
                    pending set, every ring transfer and        every clock
                    snapshot (both sides)                       running
@@ -74,17 +90,28 @@ order and from any state.
 
 After ``core_rst_n`` is released each lane writes zero into all 128 entries of
 both histogram memories (128 core cycles) and takes one full copy of both dies'
-pending sets from the ring (see `Ring transfers`_). Until both are done the lane
+committed sets from the ring (see `Ring transfers`_). Until both are done the lane
 is *not ready*: its rx port accepts no word. A word that arrives at an rx port
 whose FIFO is in reset, or whose lane is not ready, is discarded and not counted.
 The first word accepted after the lane becomes ready is processed normally, even
 in the first rx cycle after the ready state reaches the rx side.
 
-``rx_rst_n[N]`` alone empties both FIFOs of lane N. Entries in the FIFO are lost,
-words already popped finish normally, and the die's wordline state (written
-mask, active set, readout) is unchanged. ``ring_rst_n`` alone returns every ring
-register to its reset value and makes one full copy of each lane's pending sets
-(now the reset values) into the core shadows. Active sets change only at a
+``rx_rst_n[N]`` alone empties both FIFOs of lane N and abandons each die's open
+wordline. Entries in the FIFO are lost and words already popped finish
+normally. A die's wordline is open from its first pop until the pop of the
+entry that carries its ``rx_last``. When the core side takes the clear request
+the lane stops popping, lets the entries in its pipeline finish, and then, for
+each die with an open wordline, writes zero into the die's 64 histogram
+entries (at most 256 core cycles in all) and marks the die so that its next pop
+starts a wordline. No record is sent for an abandoned wordline. A record that
+was already pending or being sent is not affected, and neither is the active
+set of a die whose wordline had ended. The lane is not ready until this is
+done, so the rx port accepts no word before it. The rx port accepts words again
+at most 10 rx cycles after the later of the release of ``rx_rst_n[N]`` and the
+end of the histogram clear, with every clock running.
+``ring_rst_n`` alone returns every ring
+register to its reset value and makes one full copy of each lane's committed
+sets (now the reset values) into the core shadows. Active sets change only at a
 wordline start, so a ring reset never changes a wordline in progress.
 
 Ports of ``vtm_top``
@@ -239,9 +266,10 @@ case it goes on as a tag-only entry. Tag-only entries (from the window or from
 the FIFO) read and write no bank, update no histogram and give no flip bitmap.
 
 **Wordline start.** The first pop of a die after its ``rx_last`` (or after a core
-reset) starts a wordline. At that pop the die's shadow set (window base and the
-three page seeds, see `Registers`_) becomes its active set and the die's
-written mask (128 bits) is cleared, before the word itself is processed.
+reset, or after an rx reset that abandoned the die's wordline) starts a
+wordline. At that pop the die's shadow set (window base and the three page
+seeds, see `Registers`_) becomes its active set and the die's written mask
+(128 bits) is cleared, before the word itself is processed.
 
 **Hazard.** An in-window entry whose bank entry equals that of an entry popped
 in either of the two previous slots is held at the FIFO head until the earlier
@@ -262,10 +290,13 @@ value                  definition
 ``prev'``              ``read``
 =====================  ========================================================
 
-If the entry's written-mask bit is clear (step 0 of this wordline has not
-written it), ``prev``, ``flag`` and ``code`` are taken as zero whatever the bank
-holds. A step-0 word sets the entry's written-mask bit. The entry is written
-back with ``prev'``, ``flag'`` and ``code'``.
+A step-0 word sets the entry's written-mask bit. A word at any other step whose
+entry's written-mask bit is clear (step 0 of this wordline has not written the
+entry, because its step-0 word was lost or the bank holds an earlier
+wordline's data) gives zero ``flip`` and ``first`` for every cell, and the entry
+is not written. It still gives its flip bitmap beat (all zero), and the readout
+sends zeros for the entry. Otherwise the entry is written back with ``prev'``,
+``flag'`` and ``code'``.
 
 **States.** The programmed state of cell c is a TLC state 0 to 7 made from the
 die's active page seeds and the word's column (see `Pattern`_).
@@ -379,9 +410,11 @@ ring head's ``GATE_REQ`` bit of a lane asks for both to close:
    ``gate_req`` falls on the next edge. The lane drops ``gate_idle`` and goes on.
 
 While a lane is gated its rx FIFOs keep filling from the rx side, and words
-that find them full are dropped and counted. The top masks the lane's
+that find them full are dropped and counted. An ``rx_rst_n[N]`` while the lane is
+gated empties the FIFOs at once on the rx side, and the core side takes it
+after ungating. Until then the rx port accepts no word. The top masks the lane's
 ``fb_valid`` and ``ro_pending`` with the lane's registered enable. The ring never
-waits on a gated lane: writes go into the pending sets, and the transfer to the
+waits on a gated lane: writes and commits are stored, and the transfer to the
 core side completes after ungating. In shift mode every gate passes the clock.
 
 Register ring
@@ -400,7 +433,8 @@ enters a node in reset is lost.
 Registers
 ---------
 
-Lane registers (hop 1 + N). Die d's set occupies registers ``8d`` to ``8d+4``.
+Lane registers (hop 1 + N). Die d's set occupies registers ``8d`` to ``8d+4``,
+and ``8d+5`` commits it.
 
 ========  ==================  =====  ====================================  =====
 reg       name                acc    contents                              reset
@@ -410,6 +444,8 @@ reg       name                acc    contents                              reset
 8d+2      ``SEED_MIDDLE_d``   RW     middle page seed                      0
 8d+3      ``SEED_UPPER_d``    RW     upper page seed                       0
 8d+4      ``TAG_d``           RW     set tag, bit [0]                      0
+8d+5      ``COMMIT_d``        WO     a write of any value commits die d's  —
+                                     pending set; reads return 0
 16        ``STATUS``          RO     [0] active tag of die 0, [1] active   0
                                      tag of die 1, [2] lane ready, [3]
                                      ``gate_idle``
@@ -441,15 +477,27 @@ Ring transfers
 --------------
 
 Registers 8d to 8d+4 are the die's *pending set*. The ring may write them at
-any time. After any write the node copies the whole pending set of both dies
-into the core shadows through a toggle handshake. A write during a copy is
-taken by the next copy, so the shadows always hold a set that the pending set
-held at one time. The *active set* of a die is loaded from its shadow at the
-die's wordline start, so a wordline never mixes two sets; ``STATUS`` shows the
-active set's tag. To change the seeds or base for wordline n+1, write them (and
-a new tag) at any time during wordline n, at least 16 ring cycles before
-wordline n+1's first word; the tag in ``STATUS`` then confirms the change once
-wordline n+1 has started.
+any time, and a write to them alone changes nothing on the core side. A write
+to ``COMMIT_d`` copies the die's whole pending set into its *committed set* on
+the ring side, and the node then sends the committed sets of both dies to the
+core shadows through a toggle handshake. A committed set stays unchanged from
+the commit until the core side has acknowledged its transfer. A commit that
+comes while a transfer is in flight is remembered, and the set is taken and
+sent once that transfer has ended. The shadows therefore always hold whole
+committed sets, however the writes and commits fall against a transfer.
+
+The *active set* of a die is loaded from its shadow at the die's wordline
+start, so a wordline never mixes two sets; ``STATUS`` shows the active set's
+tag. To change the seeds or base for wordline n+1, write them and a new tag at
+any time during wordline n, then write ``COMMIT_d`` at least 16 ring cycles
+before wordline n+1's first word. The tag in ``STATUS`` confirms the change
+once wordline n+1 has started. Until the commit, wordlines that start use the
+set committed before.
+
+After each reset of the transfer's crossing (a core or a ring reset) both
+committed sets are sent once. A ring reset returns the pending and the
+committed sets to their reset values, and a core reset alone leaves them as
+they are.
 
 When requests meet
 ------------------
@@ -469,8 +517,12 @@ die d's next wordline before its readout      its words wait in its FIFO;
 ends                                          overflow is dropped and counted
 ``GATE_REQ`` with work in flight              the gates close only after the
                                               work is done
-ring write during a transfer                  carried by the next transfer
-ring write while the lane is gated            stored; copied after ungating
+ring write to a pending set, no commit        stored; the core side keeps
+                                              the set committed before
+commit during a transfer                      the set is taken and sent once
+                                              the transfer has ended
+ring write while the lane is gated            stored; a commit is sent after
+                                              ungating
 ``rx_last`` on a full FIFO, once or more      one tag-only entry for each, in
                                               the next free places
 ``rx_last`` outside the window                tag-only entry; the readout
@@ -481,6 +533,12 @@ records of two lanes pending from the         lower lane first
 same cycle
 rx word while its lane's core side is in      discarded, not counted
 reset or not ready
+``rx_rst_n[N]`` with a die's wordline open    the wordline is abandoned, its
+                                              bins are cleared and no record
+                                              is sent; its next word starts a
+                                              wordline
+word at a step above 0 for an entry that      zero flips, entry not written,
+step 0 of the wordline did not write          zeros in the readout
 ring word while ``ring_rst_n`` is low         lost
 ============================================  ==================================
 
