@@ -50,9 +50,11 @@ the region's clock after release.
 The crossings are reset as a unit. The rx FIFOs of lane N (rx_clk to core_clk)
 are cleared by ``rx_rst_n[N]`` or ``core_rst_n``. The ring-to-core transfers and
 the counter snapshots are cleared by ``ring_rst_n`` or by the reset of the other
-side. Each side of a crossing leaves reset two of its own clock edges after both
-resets have been released, and the rx side of a FIFO also waits for the core
-side's acknowledge (below).
+side. Each side of a crossing leaves reset once its own reset is released and
+it has seen the other side's reset released through a two-flop synchronizer,
+that is two of its own clock edges after the later of the two (counting the
+other side's release on the other side's own reset synchronizer). The rx side
+of a FIFO also waits for the core side's acknowledge (below).
 
 A reset reaches the logic of another clock domain only through a two-flop
 synchronizer in that domain. The domain that keeps running therefore sees the
@@ -107,7 +109,7 @@ starts a wordline. No record is sent for an abandoned wordline. A record that
 was already pending or being sent is not affected, and neither is the active
 set of a die whose wordline had ended. The lane is not ready until this is
 done, so the rx port accepts no word before it. The rx port accepts words again
-at most 10 rx cycles after the later of the release of ``rx_rst_n[N]`` and the
+at most 12 rx cycles after the later of the release of ``rx_rst_n[N]`` and the
 end of the histogram clear, with every clock running.
 ``ring_rst_n`` alone returns every ring
 register to its reset value and makes one full copy of each lane's committed
@@ -478,13 +480,14 @@ Ring transfers
 
 Registers 8d to 8d+4 are the die's *pending set*. The ring may write them at
 any time, and a write to them alone changes nothing on the core side. A write
-to ``COMMIT_d`` copies the die's whole pending set into its *committed set* on
-the ring side, and the node then sends the committed sets of both dies to the
-core shadows through a toggle handshake. A committed set stays unchanged from
-the commit until the core side has acknowledged its transfer. A commit that
-comes while a transfer is in flight is remembered, and the set is taken and
-sent once that transfer has ended. The shadows therefore always hold whole
-committed sets, however the writes and commits fall against a transfer.
+to ``COMMIT_d`` copies the die's whole pending set into its *committed set* at
+once. The node then sends both dies' committed sets to the core shadows through
+a toggle handshake. A transfer takes a copy of both committed sets at its start
+into a holding register, which stays unchanged until the core side has
+acknowledged it. A commit that comes while a transfer is in flight updates the
+committed set and is sent by the next transfer, once that one has ended. The
+shadows therefore always hold whole committed sets, however the writes and
+commits fall against a transfer.
 
 The *active set* of a die is loaded from its shadow at the die's wordline
 start, so a wordline never mixes two sets; ``STATUS`` shows the active set's
@@ -519,8 +522,8 @@ ends                                          overflow is dropped and counted
                                               work is done
 ring write to a pending set, no commit        stored; the core side keeps
                                               the set committed before
-commit during a transfer                      the set is taken and sent once
-                                              the transfer has ended
+commit during a transfer                      committed at once, sent by the
+                                              next transfer
 ring write while the lane is gated            stored; a commit is sent after
                                               ungating
 ``rx_last`` on a full FIFO, once or more      one tag-only entry for each, in
