@@ -13,6 +13,9 @@ SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 SYNTH_THREADS ?= $(TOOL_THREADS)
 SYNTH_SDC_DIR := /opt/signoff
 
+# Netlist reader
+NETLIST_JSON = $(SYNTH_EXE) json --threads $(TOOL_THREADS) $(addprefix --lib ,$(1)) --top $(2) -o $(3) $(4)
+
 # Layout scripts of our own
 PNR_RUN = $(PNR_EXE) -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
