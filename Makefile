@@ -58,7 +58,7 @@ early: place-lane place-top
 	$(SIGNOFF) run signoff/vtm_lane.toml --early build/lane/place.def --out build/signoff-early/vtm_lane
 	$(SIGNOFF) run signoff/vtm_top.toml --early build/top/place.def --out build/signoff-early/vtm_top
 
-CI_STEPS := test quick-signoff flow check-floorplan early equiv ci-judge
+CI_STEPS := test quick-signoff flow check-floorplan check-resets early equiv ci-judge
 
 # make stops at the first failing step, so the closing line counts only passes
 ci: $(CI_STEPS)

@@ -42,10 +42,10 @@ project-checks check-clocks check-flat checks-bad-inputs $(CHECKS_BUILD)/spef/%.
 # Every check runs, and the make fails at the end if any missed
 project-checks:
 	failed=0; \
-	for check in check-clocks check-slvt check-xprop check-flat; do \
+	for check in check-clocks check-slvt check-xprop check-flat check-resets; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=1; \
 	done; \
-	cat $(foreach report,clocks slvt xprop flat,$(CHECKS_BUILD)/$(report).txt) > $(CHECKS_BUILD)/project_checks.txt \
+	cat $(foreach report,clocks slvt xprop flat resets,$(CHECKS_BUILD)/$(report).txt) > $(CHECKS_BUILD)/project_checks.txt \
 	    || failed=1; \
 	test $$failed = 0
 
@@ -126,7 +126,7 @@ check-flat: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/flat_timing.tcl scripts
 # netlist whose clock root buffer is the weakest one.
 CHECK_BAD := $(CHECKS_BUILD)/bad
 
-checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top)
+checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) check-resets-bad-inputs
 	mkdir -p $(CHECK_BAD)/clocks
 	! CLOCK_LIMITS="rx_skew 5 clock_slew 40" CLOCK_LEVEL=lane CLOCK_SDC=constraints/vtm_lane.func.sdc \
 	    CLOCK_CORNER=SS CLOCK_DATABASE=$(CHECK_DB_lane) CLOCK_PARASITICS=$(CHECK_SPEF_lane) \
@@ -152,3 +152,52 @@ checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top)
 	    CHECK_SPEF_lane=$(CHECK_SPEF_lane) CHECK_SPEF_top=$(CHECK_SPEF_top) > /dev/null
 	grep '^FAIL  core_clk skew across the hierarchy' $(CHECK_BAD)/flat/func.SS.clocks.txt
 	@echo "every check failed on its bad input, at the item that the damage touches"
+
+# Reset domains of both synthesized levels
+# The check reads the netlists as they stand and never starts a synthesis run.
+RESETS_BUILD := build/resets-check
+RESET_NETLIST_lane := $(abspath $(LANE_BUILD)/synth/vtm_lane.v)
+RESET_NETLIST_top := $(abspath $(TOP_SYNTH)/vtm_top.v)
+RESET_LIBS_lane = $(SLOW_LIBS)
+RESET_LIBS_top = $(SLOW_LIBS) $(MEMORY_LIBS)
+RESET_DOMAINS_lane := --domain core_clk=core_rst_n --domain rx_clk=rx_rst_n --domain ring_clk=ring_rst_n
+RESET_DOMAINS_top := $(RESET_DOMAINS_lane) --shift-clock scan_clk --black-box vtm_lane
+RESET_CHECK = $(CHECK_PYTHON) scripts/check_reset_domains.py
+
+.PHONY: check-resets check-resets-bad-inputs
+check-resets check-resets-bad-inputs: TOOL_THREADS = $(CHECK_THREADS)
+
+# A netlist that is not read leaves no JSON, and the check then fails on it
+reset_session = rm -f $(RESETS_BUILD)/$(1).json; \
+    $(call NETLIST_JSON,$(RESET_LIBS_$(1)),vtm_$(1),$(RESETS_BUILD)/$(1).json,$(RESET_NETLIST_$(1))) \
+        > $(RESETS_BUILD)/$(1).json.log 2>&1 || rm -f $(RESETS_BUILD)/$(1).json; \
+    $(RESET_CHECK) --json $(RESETS_BUILD)/$(1).json --top vtm_$(1) --lib $(RESET_LIBS_$(1)) $(RESET_DOMAINS_$(1)) \
+        --source $(RESET_NETLIST_$(1)) --report $(RESETS_BUILD)/$(1).txt > /dev/null || failed=1;
+
+check-resets:
+	mkdir -p $(RESETS_BUILD) $(CHECKS_BUILD)
+	@echo "reset domains of $(RESET_NETLIST_lane) and $(RESET_NETLIST_top)"
+	@failed=0; \
+	$(call reset_session,lane) \
+	$(call reset_session,top) \
+	cat $(RESETS_BUILD)/lane.txt $(RESETS_BUILD)/top.txt > $(CHECKS_BUILD)/resets.txt || failed=1; \
+	cat $(CHECKS_BUILD)/resets.txt; \
+	test $$failed = 0
+
+# Two netlists of a few kit cells. The check passes the good one, and on the
+# bad one it fails exactly the flops of tests/resets/bad_expected.txt.
+RESET_TESTS := $(RESETS_BUILD)/tests
+RESET_TEST_DOMAINS := --domain core_clk=core_rst_n --domain rx_clk=rx_rst_n --shift-clock scan_clk
+
+check-resets-bad-inputs:
+	mkdir -p $(RESET_TESTS)
+	@echo "reset check on tests/resets/good.v, which must pass"
+	@$(call NETLIST_JSON,$(SLOW_LIBS),reset_good,$(RESET_TESTS)/good.json,tests/resets/good.v) > $(RESET_TESTS)/good.json.log 2>&1
+	@$(RESET_CHECK) --json $(RESET_TESTS)/good.json --top reset_good --lib $(SLOW_LIBS) $(RESET_TEST_DOMAINS) \
+	    --source tests/resets/good.v --report $(RESET_TESTS)/good.txt
+	@echo "reset check on tests/resets/bad.v, which must fail"
+	@$(call NETLIST_JSON,$(SLOW_LIBS),reset_bad,$(RESET_TESTS)/bad.json,tests/resets/bad.v) > $(RESET_TESTS)/bad.json.log 2>&1
+	@$(RESET_CHECK) --json $(RESET_TESTS)/bad.json --top reset_bad --lib $(SLOW_LIBS) $(RESET_TEST_DOMAINS) \
+	    --source tests/resets/bad.v --report $(RESET_TESTS)/bad.txt; test $$? = 1
+	grep -v '^FAIL  resets ' $(RESET_TESTS)/bad.txt | diff - tests/resets/bad_expected.txt
+	@echo "the reset check passed the good netlist and failed the bad one at each faulty flop"
