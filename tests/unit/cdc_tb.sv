@@ -49,6 +49,7 @@ module cdc_tb;
     logic test_mode = 1'b0;
     wire  core_reset_n;
     wire  fifo_core_reset_n;
+    wire  rx_clear;
     wire  fifo_rx_reset_n;
     wire  rx_reset_n;
     wire  ring_reset_n;
@@ -67,6 +68,7 @@ module cdc_tb;
         .test_mode(test_mode),
         .core_reset_n(core_reset_n),
         .fifo_core_reset_n(fifo_core_reset_n),
+        .rx_clear(rx_clear),
         .fifo_rx_reset_n(fifo_rx_reset_n),
         .rx_reset_n(rx_reset_n),
         .ring_reset_n(ring_reset_n),
@@ -108,6 +110,7 @@ module cdc_tb;
         .drop_count(drop_count),
         .core_clk(core_clk),
         .fifo_core_reset_n(fifo_core_reset_n),
+        .rx_clear(rx_clear),
         .core_ready(core_ready),
         .head_valid(head_valid),
         .head_data(head_data),
@@ -413,6 +416,7 @@ module cdc_tb;
     logic [31:0]  model_middle[2];
     logic [31:0]  model_upper[2];
     logic         model_tag[2];
+    logic [108:0] committed[2];
     logic [217:0] set_history[$];
     int           history_match = 0;
     int           shadow_copies = 0;
@@ -421,9 +425,13 @@ module cdc_tb;
     assign shadow_sets = {shadow_tag1, shadow_seed_upper1, shadow_seed_middle1, shadow_seed_lower1, shadow_base1,
                           shadow_tag0, shadow_seed_upper0, shadow_seed_middle0, shadow_seed_lower0, shadow_base0};
 
+    function automatic logic [108:0] pending_set(input int die);
+        return {model_tag[die], model_upper[die], model_middle[die], model_lower[die], model_base[die]};
+    endfunction
+
+    // The shadows follow the committed sets
     function automatic logic [217:0] model_sets();
-        return {model_tag[1], model_upper[1], model_middle[1], model_lower[1], model_base[1],
-                model_tag[0], model_upper[0], model_middle[0], model_lower[0], model_base[0]};
+        return {committed[1], committed[0]};
     endfunction
 
     task automatic model_clear();
@@ -433,6 +441,7 @@ module cdc_tb;
             model_middle[die] = 32'd0;
             model_upper[die] = 32'd0;
             model_tag[die] = 1'b0;
+            committed[die] = 109'd0;
         end
         set_history.push_back(model_sets());
     endtask
@@ -459,6 +468,11 @@ module cdc_tb;
     task automatic model_write(input logic [5:0] number, input logic [31:0] value);
         int die;
         die = int'(number[3]);
+        if (number == 6'd5 || number == 6'd13) begin
+            committed[die] = pending_set(die);
+            set_history.push_back(model_sets());
+            return;
+        end
         if (!is_pending_register(number)) begin
             return;
         end
@@ -469,7 +483,6 @@ module cdc_tb;
             3'd3: model_upper[die] = value;
             default: model_tag[die] = value[0];
         endcase
-        set_history.push_back(model_sets());
     endtask
 
     logic [217:0] last_shadow_sets = 218'd0;
@@ -490,7 +503,7 @@ module cdc_tb;
                 end
             end
             if (!found) begin
-                fail("core shadows hold a set that the pending set never held");
+                fail("core shadows hold a set that was never committed");
             end
         end
         if (last_shadow_valid && !shadow_valid) begin
@@ -508,7 +521,7 @@ module cdc_tb;
             waited++;
         end
         if (!(shadow_valid && shadow_sets == model_sets())) begin
-            fail($sformatf("%s: shadows not equal to the pending sets after %0d ring cycles", phase, ring_cycles));
+            fail($sformatf("%s: shadows not equal to the committed sets after %0d ring cycles", phase, ring_cycles));
         end
     endtask
 
@@ -604,7 +617,10 @@ module cdc_tb;
         end
     endtask
 
-    // Reset release: each output follows its last source by two of its own edges
+    // Reset release
+    // An own reset leaves two of its domain's edges after its port. A crossing's side waits
+    // in addition for the other domain's reset to come through a two-flop synchronizer, and
+    // the rx FIFO's side for the clear handshake, so those get a window of their own edges.
     function automatic logic reset_source(input int which);
         case (which)
             0: return core_rst_n;
@@ -645,9 +661,22 @@ module cdc_tb;
     endtask
 
     int releases_checked = 0;
+    int release_seen[9];
+
+    function automatic int release_latest(input int which);
+        case (which)
+            0, 4, 6: return 2;
+            1: return 28;
+            2: return 31;
+            3: return 8;
+            5: return 9;
+            default: return 5;
+        endcase
+    endfunction
 
     task automatic watch_release(input int which);
         int edges;
+        bit gated;
         forever begin
             while (reset_source(which)) begin
                 @(core_rst_n or rx_rst_n or ring_rst_n);
@@ -655,16 +684,22 @@ module cdc_tb;
             while (!reset_source(which)) begin
                 @(core_rst_n or rx_rst_n or ring_rst_n);
             end
-            if (reset_output(which)) begin
+            gated = !core_enable;
+            if (reset_output(which) && !gated) begin
                 fail($sformatf("reset output %0d released with its source", which));
             end
             edges = 0;
-            while (!reset_output(which) && reset_source(which) && edges < 10) begin
+            while (!reset_output(which) && reset_source(which) && edges < 60) begin
                 wait_reset_edge(which);
+                gated |= !core_enable;
                 edges++;
             end
-            if (reset_source(which)) begin
-                if (edges != 2) begin
+            // A gated lane takes the clear only after ungating
+            if (reset_source(which) && !gated) begin
+                if (edges > release_seen[which]) begin
+                    release_seen[which] = edges;
+                end
+                if (edges < 2 || edges > release_latest(which)) begin
                     fail($sformatf("reset output %0d released after %0d edges", which, edges));
                 end
                 releases_checked++;
@@ -736,12 +771,22 @@ module cdc_tb;
 
         // Register access
         for (int n = 0; n < 40; n++) begin
-            number = 6'($urandom_range(12));
+            number = 6'($urandom_range(13));
             ring_write(number, $urandom());
             if ($urandom_range(3) == 0) begin
-                expect_shadows("copy after a write", 16);
+                expect_shadows("copy after a write or a commit", 16);
             end
         end
+        ring_write(6'd5, 32'd0);
+        ring_write(6'd13, 32'd0);
+        expect_shadows("copy after commits", 16);
+
+        // Writes without a commit reach no shadow
+        for (int n = 0; n < 10; n++) begin
+            ring_write(6'(8 * $urandom_range(1) + $urandom_range(4)), $urandom());
+        end
+        repeat (20) @(posedge ring_clk);
+        expect_shadows("writes without a commit", 1);
         check_pending("register readback");
         for (int n = 0; n < 12; n++) begin
             number = 6'($urandom_range(13, 63));
@@ -764,7 +809,7 @@ module cdc_tb;
 
         // Back-to-back writes during copies
         for (int n = 0; n < 60; n++) begin
-            number = 6'($urandom_range(12));
+            number = 6'($urandom_range(13));
             value = $urandom();
             @(negedge ring_clk);
             ring_in_valid <= 1'b1;
@@ -923,6 +968,7 @@ module cdc_tb;
         end
         rx_idle(10);
         ring_write(6'd9, $urandom());
+        ring_write(6'd13, 32'd0);
         repeat (20) @(posedge ring_clk);
         if (drop_count != 16'(drops_expected + 12)) begin
             fail($sformatf("gated lane: %0d drops, expected 12", drop_count - 16'(drops_expected)));
@@ -935,6 +981,7 @@ module cdc_tb;
         core_enable = 1'b0;
         #2;
         ring_write(6'd2, $urandom());
+        ring_write(6'd5, 32'd0);
         fifo_forget(1'b1);
         rx_rst_n = 1'b0;
         #25.0173;
@@ -958,6 +1005,7 @@ module cdc_tb;
         for (int die = 0; die < 2; die++) begin
             ring_write(6'(8 * die + 1), $urandom());
             ring_write(6'(8 * die + 4), 32'd1);
+            ring_write(6'(8 * die + 5), 32'd0);
         end
         expect_shadows("before the full reset", 16);
         pop_mode = 0;
@@ -991,6 +1039,7 @@ module cdc_tb;
         $display("FIGURE shadow_copies %0d", shadow_copies);
         $display("FIGURE ring_operations %0d", ring_operations);
         $display("FIGURE reset_releases %0d", releases_checked);
+        $display("FIGURE latest_release_edges %p", release_seen);
         if (releases_checked < 30) begin
             fail($sformatf("only %0d reset releases checked", releases_checked));
         end

@@ -252,15 +252,18 @@ module lane_pipe_tb;
 
         offset = col - active_base[die];
         if (!tag_only && offset < 128) begin
-            read_prev = written[die][offset] ? prev[die][offset] : 64'd0;
-            read_flag = written[die][offset] ? flag[die][offset] : 64'd0;
-            read_code = written[die][offset] ? code[die][offset] : 384'd0;
-            flip = (step == 0) ? 64'd0 : (data ^ read_prev);
+            read_prev = prev[die][offset];
+            read_flag = flag[die][offset];
+            read_code = code[die][offset];
+            // An entry that step 0 did not write gives no flips and keeps its contents
+            flip = (step == 0 || !written[die][offset]) ? 64'd0 : (data ^ read_prev);
             first = flip & ~read_flag;
-            prev[die][offset] = data;
-            flag[die][offset] = (step == 0) ? 64'd0 : (read_flag | flip);
-            for (int c = 0; c < 64; c++) begin
-                code[die][offset][6*c +: 6] = (step == 0) ? 6'd0 : (first[c] ? step : read_code[6*c +: 6]);
+            if (step == 0 || written[die][offset]) begin
+                prev[die][offset] = data;
+                flag[die][offset] = (step == 0) ? 64'd0 : (read_flag | flip);
+                for (int c = 0; c < 64; c++) begin
+                    code[die][offset][6*c +: 6] = (step == 0) ? 6'd0 : (first[c] ? step : read_code[6*c +: 6]);
+                end
             end
             if (step == 0) begin
                 written[die][offset] = 1'b1;
@@ -453,6 +456,7 @@ module lane_pipe_tb;
         ring_write({2'd0, die, 3'd2}, set_middle[die]);
         ring_write({2'd0, die, 3'd3}, set_upper[die]);
         ring_write({2'd0, die, 3'd4}, {31'd0, tag});
+        ring_write({2'd0, die, 3'd5}, 32'd0);
         // Let the copy reach the core shadows
         repeat (20) @(negedge ring_clk);
     endtask
