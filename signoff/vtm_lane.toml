@@ -76,20 +76,25 @@ reason = "scan chains are stitched after the first global placement"
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "rx_rst_n", "u_resets.u_fifo_core_reset.stage2"]
+from = ["core_rst_n", "ring_rst_n", "rx_rst_n"]
 modes = ["func"]
-reason = "each raw reset enters its regions only through reset synchronizers; the FIFO's core-side reset also clears the rx side of that crossing"
+reason = "each raw reset enters only its own domain, through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resets.u_core_reset.stage2", "u_resets.u_rx_reset.stage2", "u_resets.u_ring_reset.stage2", "u_resets.clear_idle", "u_resets.clear_ack"]
+reason = "each domain's released reset, and the FIFO clear request and acknowledge, reach the other domains through two-flop synchronizers, so a running domain takes them on one of its edges"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo0.read_gray", "u_fifo0.write_gray", "u_fifo1.read_gray", "u_fifo1.write_gray"]
-gated_by = ["u_resets.fifo_rx_reset_n", "u_resets.fifo_core_reset_n"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, cleared by the crossing's reset on each side"
+gated_by = ["u_resets.fifo_rx_reset_n", "u_resets.fifo_core_reset_n", "u_resets.clear_idle", "u_resets.u_clear_ack_rx.stage2", "u_resets.u_clear_idle_core.stage2"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, cleared by the crossing's reset on each side (on the rx side also while the clear request or its acknowledge is up)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo0.ready_core", "u_fifo1.ready_core"]
-gated_by = ["u_resets.fifo_rx_reset_n"]
+gated_by = ["u_resets.fifo_rx_reset_n", "u_resets.clear_idle", "u_resets.u_clear_ack_rx.stage2"]
 reason = "lane ready level, taken into the rx side before words are accepted"
 
 [[crossing]]
