@@ -83,7 +83,10 @@
       "+test=resets",
       "+test=errors",
       "+test=gating",
-      "+test=ring"
+      "+test=ring",
+      "+test=commit",
+      "+test=abandon",
+      "+test=nostep0"
     ],
     "instance": "dut.u_lane0"
   },

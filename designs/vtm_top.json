@@ -123,7 +123,10 @@
       "+test=resets",
       "+test=errors",
       "+test=gating",
-      "+test=ring"
+      "+test=ring",
+      "+test=commit",
+      "+test=abandon",
+      "+test=nostep0"
     ]
   },
   "spec": "doc/interface.rst",

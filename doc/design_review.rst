@@ -166,3 +166,65 @@ written. They have not been through a review of their own.
        ready, and a lane that holds two records presents only one.
      - The lane reports ``ro_pending`` per die, and the top stamps each rise.
      - Bench run ``workload``, and the arbiter's unit test.
+
+Second reading of the plan
+--------------------------
+
+A later reading of the plan against the requirements found four more cases.
+Each held for the plan and is fixed in the design and the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An rx reset asserts the core side's FIFO reset asynchronously, and that
+       reset feeds the synchronous reset logic of core flops that keep running.
+       Flops near the edge take it on different edges or go metastable, so the
+       pointers can disagree for a cycle and the lane can pop an entry that
+       was never written after the reset. Simulation resets them together and
+       timing does not judge an asynchronous assertion.
+     - serious
+     - A domain sees another domain's reset only through a two-flop
+       synchronizer, so its flops take it on one edge. The rx side raises a
+       clear request that it holds until the core side has stopped popping,
+       cleared its side and acknowledged, which also covers a gated lane.
+     - The project's reset-domain check on both levels' netlists (it flags the
+       earlier lane), the crossing unit test and bench run ``resets``.
+   * - S2
+     - Software writes a die's next set in four ring writes, and a transfer
+       after the second brings a new base and lower seed with old middle and
+       upper seeds. A wordline that starts then runs with a mixed set and its
+       histograms are wrong without any sign.
+     - serious
+     - A set takes effect only through a commit register per die. The commit
+       copies the pending set at once, and a transfer sends a copy held
+       unchanged until the core acknowledges it. A commit during a transfer is
+       sent by the next one.
+     - Bench run ``commit``, and the crossing unit test (writes without a
+       commit reach no shadow).
+   * - S3
+     - An rx reset discards a wordline's last word while the core side still
+       has the wordline open. The next wordline then adds to the old bins and
+       keeps the old set, and one record leaves with the sum of both.
+     - serious
+     - An rx reset abandons each open wordline: once the pipeline is empty the
+       lane clears the die's histogram entries, sends no record for it, and
+       starts a wordline at the die's next word. The rx port waits for this.
+     - Bench run ``abandon``.
+   * - S4
+     - A word at a later step reaches an entry whose step-0 word was lost. The
+       flip unit compared it with another wordline's read (or with zero), so
+       bin counts and flip bitmaps showed false flips while the readout sent
+       zeros for the entry.
+     - serious
+     - At a step above 0 an entry that step 0 did not write gives no flips and
+       is not written, so bitmaps, bins and the code map agree.
+     - Bench run ``nostep0``, and the lane pipeline unit test (a wordline that
+       starts mid-sweep).

@@ -104,8 +104,9 @@ normally. A die's wordline is open from its first pop until the pop of the
 entry that carries its ``rx_last``. When the core side takes the clear request
 the lane stops popping, lets the entries in its pipeline finish, and then, for
 each die with an open wordline, writes zero into the die's 64 histogram
-entries (at most 256 core cycles in all) and marks the die so that its next pop
-starts a wordline. No record is sent for an abandoned wordline. A record that
+entries (two core cycles an entry) and marks the die so that its next pop
+starts a wordline. The clear ends at most 300 core cycles after
+``rx_rst_n[N]`` falls, with every clock running. No record is sent for an abandoned wordline. A record that
 was already pending or being sent is not affected, and neither is the active
 set of a die whose wordline had ended. The lane is not ready until this is
 done, so the rx port accepts no word before it. The rx port accepts words again

@@ -36,7 +36,7 @@ unit                 job
 ``lane_stream``      flip bitmap and tags to the ``fb_`` port
 ``lane_readout``     code map and histograms to the ``ro_`` port at wordline end
 ``lane_bank_sched``  pop choice, hazard hold and the bank bus schedule
-``lane_ring_node``   ring registers, pending sets and counter snapshots
+``lane_ring_node``   ring registers, pending and committed sets, counter snapshots
 ===================  ==========================================================
 
 Pipeline
@@ -136,7 +136,12 @@ Resets, scan and modes
 Each clock domain has its own reset, asserted asynchronously and released
 through a synchronizer in each region. Logic behind the synchronizers uses
 synchronous resets, so every other flop is an ordinary scan flop. A crossing
-is reset as a unit by either side's reset. In shift mode ``test_mode`` and
+is reset as a unit by either side's reset. A domain sees another domain's
+reset only through a two-flop synchronizer, never on an asynchronous input,
+because its own logic keeps running and must take the reset on one edge. The
+rx FIFOs' core side is cleared by a request from the rx side that is held
+until the core acknowledges it, so a lane whose clock is gated takes the clear
+once it runs again, and the rx port waits for it. In shift mode ``test_mode`` and
 ``scan_en`` are high, the muxes put ``scan_clk`` on every clock root, every
 gate passes and the reset synchronizers' outputs are held inactive. Each lane
 has two chains, which the top stitches with its own flops into 16 chains on

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Reference model of the Paonia-VTM lane function: pattern, flips, codes,
-histograms, flip bitmaps and readout records of one die's wordlines."""
+histograms, flip bitmaps and readout records of one die's wordlines, and the
+pending and committed sets of a lane's ring registers."""
 
 import argparse
 import sys
@@ -50,6 +51,44 @@ class Config:
         self.tag = tag & 1
 
 
+class LaneRegisters:
+    """Ring side of a lane's sets. Writes go into the pending set, and a write
+    to COMMIT_d copies die d's whole pending set into its committed set, which
+    is the set that the die's next wordline start takes."""
+
+    FIELDS = 5
+    COMMIT = 5
+
+    def __init__(self):
+        self.pending = [[0] * self.FIELDS for _ in range(2)]
+        self.committed = [Config(), Config()]
+
+    def write(self, register, data):
+        die, field = divmod(register, 8)
+        if die > 1:
+            return
+        if field == self.COMMIT:
+            base, lower, middle, upper, tag = self.pending[die]
+            self.committed[die] = Config(base, (lower, middle, upper), tag)
+        elif field < self.FIELDS:
+            masks = (0xFFF, MASK32, MASK32, MASK32, 1)
+            self.pending[die][field] = data & masks[field]
+
+    def read(self, register):
+        die, field = divmod(register, 8)
+        if die > 1 or field >= self.FIELDS:
+            return 0
+        return self.pending[die][field]
+
+    def write_set(self, die, config, fields=range(FIELDS)):
+        values = (config.base,) + config.seeds + (config.tag,)
+        for field in fields:
+            self.write(8 * die + field, values[field])
+
+    def commit(self, die):
+        self.write(8 * die + self.COMMIT, 1)
+
+
 class Word:
     def __init__(self, die, step, column, last, data):
         self.die = die
@@ -60,8 +99,9 @@ class Word:
 
 
 class Die:
-    """State of one die of one lane. Bank contents survive a wordline end;
-    the written mask makes stale entries read as zero."""
+    """State of one die of one lane. Bank contents survive a wordline end, and
+    the written mask keeps a word from using an entry that step 0 of its own
+    wordline did not write."""
 
     def __init__(self, cells_per_word=64):
         assert cells_per_word in (32, 64)
@@ -96,11 +136,23 @@ class Die:
             self.records.append(self.readout())
             self.in_wordline = False
 
+    def abandon(self):
+        """rx reset: an open wordline ends with no record and zero bins. A die
+        whose wordline has ended keeps its bins for the record."""
+        if self.in_wordline:
+            self.hist = [[0] * 8 for _ in range(STEPS)]
+            self.in_wordline = False
+
     def process(self, word, offset):
-        written = self.written[offset]
-        prev = self.prev[offset] if written else 0
-        flag = self.flag[offset] if written else 0
-        codes = list(self.codes[offset]) if written else [0] * 64
+        # A later step on an entry that step 0 did not write gives no flips and
+        # leaves the entry as it is
+        if word.step != 0 and not self.written[offset]:
+            self.beats.append((word.step, word.column, int(word.last), 0))
+            return
+
+        prev = self.prev[offset]
+        flag = self.flag[offset]
+        codes = list(self.codes[offset])
         states = cell_states(self.active.seeds, word.column)
 
         # flip and codes, W cells at a time
@@ -212,11 +264,31 @@ def self_test():
     check("step 9 first flips", sum((record[384 + 9] >> (16 * s)) & 0xFFFF for s in range(8)), 0)
     check("step 12 first flips", sum((record[384 + 12] >> (16 * s)) & 0xFFFF for s in range(8)), 2)
 
-    # An entry that no step-0 word wrote reads prev, flag and code as zero
+    # An entry that no step-0 word wrote gives zero flips and no counts
     words = [Word(0, 3, 100, 0, 0x5), Word(0, 4, 100, 1, 0x5)]
     die = run_die([(config, words)])
-    check("flips of an unwritten entry", [beat[3] for beat in die.beats], [0x5, 0x5])
+    check("flips of an unwritten entry", [beat[3] for beat in die.beats], [0, 0])
     check("unwritten entry reads zero", die.records[0][0:3], [0, 0, 0])
+    check("no counts from an unwritten entry", sum(die.records[0][384:]), 0)
+
+    # The same holds when the bank still has an earlier wordline's data
+    first = [Word(0, 0, 120, 0, 0x00), Word(0, 0, 121, 0, 0x00),
+             Word(0, 6, 120, 0, 0xF0), Word(0, 6, 121, 1, 0x0F)]
+    second = [Word(0, 0, 121, 0, 0x0F), Word(0, 8, 120, 0, 0xFF),
+              Word(0, 8, 121, 1, 0xFF)]
+    die = run_die([(config, first), (config, second)])
+    check("flips over stale bank data", [beat[3] for beat in die.beats[4:]], [0, 0, 0xF0])
+    codes = die.records[1][3 * 21] | (die.records[1][3 * 21 + 1] << 128)
+    check("codes of the written entry, cells 0 to 7",
+          [(codes >> (6 * c)) & 63 for c in range(8)], [0, 0, 0, 0, 8, 8, 8, 8])
+    check("stale entry reads zero", die.records[1][3 * 20:3 * 20 + 3], [0, 0, 0])
+    check("step 8 first flips of the second wordline",
+          sum((die.records[1][384 + 8] >> (16 * s)) & 0xFFFF for s in range(8)), 4)
+
+    # A step-0 word that comes after a later step sets the mask from then on
+    words = [Word(0, 5, 110, 0, 0x3), Word(0, 0, 110, 0, 0x1), Word(0, 9, 110, 1, 0x7)]
+    die = run_die([(config, words)])
+    check("flips around a late step 0", [beat[3] for beat in die.beats], [0, 0, 0x6])
 
     # A last word outside the window is a tag-only entry and ends the wordline
     words = [Word(0, 0, 100, 0, 1), Word(0, 0, 99, 0, 1), Word(0, 0, 228, 1, 1)]
@@ -224,6 +296,49 @@ def self_test():
     check("beats with a tag-only last", len(die.beats), 1)
     check("records with a tag-only last", len(die.records), 1)
     check("window drops", die.window_drops, 1)
+
+    # An rx reset abandons the open wordline, and the next one starts from zero
+    # bins and an empty written mask
+    other = Config(base=30, seeds=(7, 8, 9), tag=1)
+    opened = [Word(0, 0, 105, 0, 0x0F), Word(0, 7, 105, 0, 0x3F)]
+    after = [Word(0, 0, 40, 0, 0x01), Word(0, 3, 40, 0, 0x07), Word(0, 5, 105, 1, 0xFF)]
+    die = Die()
+    for word in opened:
+        die.pop(word, config)
+    die.abandon()
+    for word in after:
+        die.pop(word, other)
+    alone = run_die([(other, after)])
+    check("records after an abandoned wordline", len(die.records), 1)
+    check("record after an abandoned wordline", die.records[0] == alone.records[0], True)
+    check("beats after an abandoned wordline", die.beats[2:], alone.beats)
+
+    # An rx reset after a wordline's end changes nothing
+    die = Die()
+    for word in words:
+        die.pop(word, config)
+    die.abandon()
+    for word in after:
+        die.pop(word, other)
+    plain = run_die([(config, words), (other, after)])
+    check("records with an rx reset between wordlines", die.records == plain.records, True)
+    check("beats with an rx reset between wordlines", die.beats == plain.beats, True)
+
+    # Writes change only the pending set, and COMMIT_d copies it whole
+    registers = LaneRegisters()
+    target = Config(base=0xABC, seeds=(0x11, 0x22, 0x33), tag=1)
+    registers.write_set(0, target, fields=(0, 1))
+    check("committed base before COMMIT_0", registers.committed[0].base, 0)
+    check("pending base read back", registers.read(0), 0xABC)
+    registers.write_set(0, target, fields=(2, 3, 4))
+    registers.commit(0)
+    check("committed set after COMMIT_0",
+          vars(registers.committed[0]), vars(target))
+    check("COMMIT_0 reads zero", registers.read(5), 0)
+    check("die 1 keeps its set", vars(registers.committed[1]), vars(Config()))
+    registers.write(8, 0x1FFF)
+    registers.write(13, 0)
+    check("BASE_1 keeps 12 bits", registers.committed[1].base, 0xFFF)
 
     # Both widths give the same beats and records
     config = Config(base=4090, seeds=(0x12345678, 0x9ABCDEF0, 0x0F1E2D3C), tag=1)

@@ -39,7 +39,10 @@ for run in \
     "+test=resets +verilator+rand+reset+2 +verilator+seed+5" \
     "+test=errors" \
     "+test=gating" \
-    "+test=ring"
+    "+test=ring" \
+    "+test=commit" \
+    "+test=abandon" \
+    "+test=nostep0"
 do
     name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
     log="$BUILD/$(echo "$run" | sed 's/^+test=//; s/ .*//').log"
