@@ -240,7 +240,7 @@ the word is dropped and counted in the die's FIFO drop counter. Each dropped wor
 that carries ``rx_last`` adds one *pending last* to the die (up to three). While
 the die has a pending last, every word of that die is dropped and counted, and
 in each rx_clk cycle in which the die's FIFO is not full one tag-only entry
-(``rx_last`` with the step and column of a dropped last word) is written in
+(an entry that carries ``rx_last`` and no data) is written in
 its place, so that every wordline ends even when its last word was lost.
 
 Whether a FIFO reads full in a given rx cycle depends on the synchronizer delay

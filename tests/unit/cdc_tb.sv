@@ -259,9 +259,8 @@ module cdc_tb;
                 if (index >= sent.size()) begin
                     fail("tag-only entry without a dropped last word");
                 end else begin
-                    if (!head_last || head_step != sent[index].step || head_col != sent[index].col) begin
-                        fail($sformatf("tag-only entry step %0d col %0d, expected step %0d col %0d",
-                                       head_step, head_col, sent[index].step, sent[index].col));
+                    if (!head_last) begin
+                        fail("tag-only entry without its last flag");
                     end
                     drops_expected += index - next_index + 1;
                     next_index = index + 1;
