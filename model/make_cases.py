@@ -101,7 +101,29 @@ def throughput_case(rng):
 
 
 def gating_case(rng):
-    return {lane: normal_lane(rng, 2, 12, 0, 16) for lane in range(LANES)}
+    """Lane 0 is gated on its own after the other lanes. An rx reset while it
+    is gated abandons wordline 0 of both dies. Wordline 1 of both dies has one
+    window base, so that a column can come back on the other die: die 1 starts
+    with columns C and D, and die 0 with two other columns and then C and D.
+    All of lane 0's wordlines keep off offsets 100 to 127, where the testbench
+    sends its probe words."""
+    case = {lane: normal_lane(rng, 2, 12, 0, 16) for lane in range(LANES)}
+
+    lane = {0: [], 1: []}
+    for die in (0, 1):
+        config = random_config(rng, 0)
+        lane[die].append(normal_wordline(rng, die, config, 12, 0, 16, range(100)))
+    base = rng.randrange(4096)
+    offsets = rng.sample(range(100), 14)
+    shared, others = offsets[:2], offsets[2:]
+    steps = spread_steps(rng, 16)
+    for die in (0, 1):
+        config = Config(base, tuple(rng.getrandbits(32) for _ in range(3)), 1)
+        chosen = others[:2] + shared + others[2:10] if die == 0 else shared + others[2:12]
+        columns = window_columns(config, chosen)
+        lane[die].append(Wordline(config, sweep(rng, die, config, columns, steps)))
+    case[0] = lane
+    return case
 
 
 def resets_case(rng):
@@ -242,12 +264,14 @@ def commit_case(rng):
 def abandon_case(rng):
     """Lanes 0 to 2 take an rx reset with wordlines open, lost or waiting for
     readout. Lane 0: die 0's wordline 1 is abandoned with its last word in the
-    FIFO, while die 1's wordline 0 waits for readout. Lane 1: die 1's wordline 1
-    is abandoned before its last word is sent, and die 0's wordline 1 lies
-    whole in the FIFO behind the waiting record of wordline 0. Lane 2: die 0's
-    wordline 1 is abandoned, and wordline 2 follows the reset at once, so that
-    its first words are discarded. The wordlines keep off offsets 100 to 127,
-    where the testbench sends its probe words."""
+    FIFO, while die 1's wordline 0 waits for readout, and later die 0's
+    wordline 3 and die 1's wordline 2 are abandoned together after their first
+    halves. Lane 1: die 1's wordline 1 is abandoned before its last word is
+    sent, and die 0's wordline 1 lies whole in the FIFO behind the waiting
+    record of wordline 0. Lane 2: die 0's wordline 1 is abandoned, and
+    wordline 2 follows the reset at once, so that its first words are
+    discarded. The wordlines keep off offsets 100 to 127, where the testbench
+    sends its probe words."""
     def wordline(die, in_window, step_count, abandoned=False):
         config = random_config(rng, rng.getrandbits(1))
         line = normal_wordline(rng, die, config, in_window, 0, step_count, range(100))
@@ -267,6 +291,13 @@ def abandon_case(rng):
                1: [wordline(1, 8, 6), wordline(1, 8, 6)]}
     for index in range(3, LANES):
         case[index] = normal_lane(rng, 2, 10, 1, 8)
+
+    # Lane 0 later abandons both dies at one rx reset, each with the first half
+    # of a wordline popped, and goes on with one more wordline a die
+    for die in (0, 1):
+        both = wordline(die, 10, 8)
+        both.popped = len(both.words) // 2
+        case[0][die] += [both, wordline(die, 10, 8)]
     return case
 
 
