@@ -75,7 +75,10 @@ set pin_layers {south M5 north M5 west {M4 M6}}
 set ro_pin_span 120.0
 
 # Taps
-set tap_cell TAPCELL_ASAP7_75t_R
+# The lane places the LVT tap, its first threshold, and we place the same one.
+# Sign-off's well check at the top credited the lanes' taps only when the
+# top's own taps were of that kind.
+set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Power grid
