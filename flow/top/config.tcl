@@ -150,4 +150,6 @@ foreach vt {R L SL} {
 # Placement
 set place_density 0.55
 set test_buffer BUFx4_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
+set buffered_ports {rx_* ring_in_*}
 set worst_setup_goal -0.035

@@ -100,6 +100,154 @@ puts "test port trees: [llength $test_buffers] buffers held"
 detailed_placement
 repair_timing -setup
 detailed_placement
+
+# Port buffers
+# Every data input that meets logic gets one buffer on free sites beside
+# its pin, in line with what it feeds, and held there. We add them after the
+# repairs, so that the placement before them stays as it was. The centre of
+# the gate strip routes only narrowly, and it changed with every change made
+# ahead of it.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports} {
+    continue
+  }
+  set wanted 0
+  foreach pattern $buffered_ports {
+    if {[string match $pattern $name]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend ports $bterm
+      break
+    }
+  }
+}
+
+# Sites taken so far
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site} {
+    dict set taken [$box yMin],$x 1
+  }
+}
+
+# Buffers of the south and north ports alternate between the first two rows
+# from the edge, so that each one has free tracks beside its pins.
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffer_width [$buffer_master getWidth]
+set buffer_sites [expr {$buffer_width / $site}]
+set along_edge {}
+foreach bterm $ports {
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  lappend along_edge [list $bterm $pin_x $pin_y]
+}
+set along_edge [lsort -integer -index 1 $along_edge]
+set parity {}
+set buffers {}
+foreach entry $along_edge {
+  lassign $entry bterm pin_x pin_y
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $buffer_width)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $row_height)}]
+  if {$pin_x >= [$core xMin] && $pin_x <= [$core xMax]} {
+    set edge [expr {$pin_y < [$core yMin] ? "south" : "north"}]
+    dict incr parity $edge
+    set inward [expr {[dict get $parity $edge] % 2 * $row_height}]
+    set y [expr {$edge eq "south" ? $y + $inward : $y - $inward}]
+    set x [expr {$pin_x - $buffer_width / 2}]
+  }
+
+  # Nearest free stretch of sites, rows taken in order of distance
+  set best ""
+  foreach row [lsort -integer -index 0 [lmap row $rows {list [expr {abs([lindex $row 0] - $y)}] {*}$row}]] {
+    lassign $row distance row_y row_west row_east orient
+    if {$best ne "" && $distance >= $best_cost} {
+      break
+    }
+    set first [expr {$row_west + round(double($x - $row_west) / $site) * $site}]
+    for {set step 0} {$step < 200} {incr step} {
+      set cost [expr {$distance + $step * $site}]
+      if {$best ne "" && $cost >= $best_cost} {
+        break
+      }
+      foreach candidate [list [expr {$first - $step * $site}] [expr {$first + $step * $site}]] {
+        if {$candidate < $row_west || $candidate + $buffer_width > $row_east} {
+          continue
+        }
+        set free 1
+        for {set k 0} {$k < $buffer_sites} {incr k} {
+          if {[dict exists $taken $row_y,[expr {$candidate + $k * $site}]]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $candidate $row_y $orient]
+          set best_cost $cost
+          break
+        }
+      }
+      if {$best ne "" && $best_cost == $cost} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free sites for the buffer of port [$bterm getName]"
+  }
+  lassign $best buffer_x buffer_y orient
+  for {set k 0} {$k < $buffer_sites} {incr k} {
+    dict set taken $buffer_y,[expr {$buffer_x + $k * $site}] 1
+  }
+
+  # The buffer takes over the port's loads. Cells placed by hand hold
+  # dont_touch, which would refuse the move.
+  set stem [string map {[ _ ] ""} [$bterm getName]]
+  set port_net [$bterm getNet]
+  set buffered [odb::dbNet_create $block ${stem}_buffered]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $buffered
+    $inst setDoNotTouch $held
+  }
+  set buffer [odb::dbInst_create $block $buffer_master ${stem}_buffer]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setOrient $orient
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus FIRM
+  lappend buffers [$buffer getName]
+}
+set_dont_touch $buffers
+puts "port buffers: [llength $buffers] placed by their pins"
+
 check_placement
 
 # Timing and congestion
@@ -129,6 +277,7 @@ set utilization [expr {100.0 * $instance_area / ([$core dx] * double([$core dy])
 
 set report [open $build_dir/place.txt w]
 puts $report [format "utilization %.1f %% with scan flops, taps and repairs" $utilization]
+puts $report "port buffers placed by their pins: [llength $buffers]"
 puts $report [format "worst setup slack %.1f ps (goal %.1f ps)" $worst [expr {$worst_setup_goal * 1000}]]
 puts $report [format "total negative setup slack %.1f ps" [total_negative_slack -max]]
 puts $report [format "worst hold slack %.1f ps" [worst_slack -min]]
