@@ -248,6 +248,7 @@ foreach port [get_ports rx_clk*] {
   set pin [lindex [sinks $mux_net] 0]
   lassign [$pin getAvgXY] found x
   regexp {\[(\d+)\]} [$bterm getName] -> index
+  dict set rx_muxes $index $mux
   set net [add_clock_buffer rx_lane_clock$index $lane_clock_buffer [um $x] [um [[$mux getBBox] yMin]] $mux_net]
   move_pin $pin $net
 }
@@ -490,8 +491,12 @@ estimate_parasitics -placement
 # scan_clk from the far end of the south strip, so in shift mode it came 50
 # to 65 ps after the core clock's trees at the fast corner. The ring inputs,
 # whose budget counts from the mean of all trees, then missed hold by 30 ps.
-# We delay scan_clk into the core clock's mux until the core trees come half
-# a balance step after the ring's. A hold repair in this mode instead added
+# We delay scan_clk into the core clock's mux until the core trees come no
+# earlier than the ring's. Sign-off times the core trunk about 35 ps slower
+# than the flow at the fast corner, and with the core trees half a balance
+# step later still, the ring head's gate requests missed hold into their
+# synchronizers by 9 ps there. Inputs that still meet late registers get
+# their delay after global routing. A hold repair in this mode instead added
 # buffers by the ring head beyond what its rows could take.
 proc registers_below {net} {
   set found {}
@@ -526,7 +531,7 @@ foreach pin $mux_pins {
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set gap [expr {[fast_mean $ring_registers] - [fast_mean $core_registers]}]
   puts [format "shift balance round %d: ring tree %.1f ps after the core trees" $round $gap]
-  if {$gap <= -$balance_step / 2} {
+  if {$gap <= 0} {
     break
   }
   $root_mux setDoNotTouch 0
@@ -538,6 +543,133 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 if {[llength $balance_cells]} {
   set_dont_touch $balance_cells
 }
+
+# Clock pins of each lane
+# A lane is closed with scan_clk at its three clock pins at once. Here the rx
+# pins took it through their muxes alone, about 250 ps before the core pins,
+# and the ring pins through the ring tree about 60 ps before them, so the
+# lanes' crossings missed hold by up to 250 ps in flat timing. We delay
+# scan_clk into each rx mux, which leaves the functional rx clocks as they
+# are, and put delay cells before each lane's ring pin, until the registers
+# behind each pin come within the pin tolerance of those behind the core pin.
+# The ring pins' cells delay the lanes' ring registers in the functional mode
+# too, where the ring clock has no target, and the repair after global
+# routing sees them. Arrivals come from a global route.
+#
+# The rx delay cells gain 1.7 times their fast delay at the slow corner and
+# the core pin's path 1.5 times, so balanced at the fast corner the rx
+# registers came 20 to 35 ps late at the slow one. We balance the rx pins on
+# the mean of both corners' gaps. The ring pins' crossings are tightest at
+# the fast corner, in both directions, so those are balanced there.
+
+# Clock latency behind each pin of the lane, midway between the earliest and
+# the latest register that its timing view gives for the sharpest edge
+proc view_latencies {lib} {
+  set handle [open $lib]
+  set found {}
+  set pin ""
+  set side ""
+  while {[gets $handle line] >= 0} {
+    regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+    regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side
+    if {$side ne "" && [regexp {values\("([-0-9.]+)} $line -> value]} {
+      dict lappend found $pin $value
+      set side ""
+    }
+  }
+  close $handle
+  return [dict map {pin values} $found {
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+  }]
+}
+
+set lane_latency [dict create ss [view_latencies $::env(LANE_LIB_SS)] ff [view_latencies $::env(LANE_LIB_FF)]]
+proc lane_registers {lane pin scene} {
+  set iterm [[[ord::get_db_block] findInst u_lane$lane] findITerm $pin]
+  return [expr {[arrival $iterm $scene scan_clk] + [dict get $::lane_latency $scene $pin]}]
+}
+
+# How far the registers behind a pin come before those behind the core pin
+proc pin_gap {lane pin scenes} {
+  set total 0.0
+  foreach scene $scenes {
+    set total [expr {$total + [lane_registers $lane core_clk $scene] - [lane_registers $lane $pin $scene]}]
+  }
+  return [expr {$total / [llength $scenes]}]
+}
+
+set legs {}
+foreach index $lane_indices {
+  set mux [dict get $rx_muxes $index]
+  foreach pin $mux_pins {
+    if {[$pin getInst] eq $mux} {
+      dict set legs $index rx_clk "[$mux getName]/[[$pin getMTerm] getName]"
+    }
+  }
+  dict set legs $index ring_clk u_lane$index/ring_clk
+}
+set balance_scenes {rx_clk {ss ff} ring_clk ff}
+
+# A buffer before a load pin, also on a cell that is held by hand
+proc insert_held {load cell name} {
+  set inst [sta::sta_to_db_inst [[get_pins $load] instance]]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set buffer [insert_buffer -load_pins [get_pins $load] -buffer_cell $cell -buffer_name $name -net_name $name]
+  $inst setDoNotTouch $held
+  return $buffer
+}
+
+# The delay cell gives about 30 ps at the fast corner and 50 ps at the slow
+# one, 40 ps on the mean. Gaps under one and a half of that take the balance
+# buffer.
+set delay_cell HB4xp67_ASAP7_75t_SL
+set delay_cell_mean 40
+set pin_tolerance 8
+set pin_rounds 16
+set delay_cells {}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+for {set round 1} {$round <= $pin_rounds} {incr round} {
+  set early {}
+  dict for {index pins} $legs {
+    dict for {pin load} $pins {
+      set gap [pin_gap $index $pin [dict get $balance_scenes $pin]]
+      if {$gap > $pin_tolerance} {
+        lappend early [list $index $load $gap]
+      }
+    }
+  }
+  puts [format "lane pin round %d: %d pins early, by up to %.1f ps" $round [llength $early] \
+    [tcl::mathfunc::max 0 {*}[lmap leg $early {lindex $leg 2}]]]
+  if {![llength $early]} {
+    break
+  }
+  global_route -start_incremental
+  foreach leg $early {
+    lassign $leg index load gap
+    set cell [expr {$gap > 1.5 * $delay_cell_mean ? $delay_cell : $balance_buffer}]
+    lappend delay_cells [insert_held $load $cell lane_pin_delay[llength $delay_cells]]
+  }
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+if {[llength $delay_cells]} {
+  set_dont_touch $delay_cells
+}
+
+set report [open $build_dir/cts.txt a]
+foreach index $lane_indices {
+  set line "shift mode, lane $index: registers after the core pin's,"
+  foreach scene $corners {
+    set core [lane_registers $index core_clk $scene]
+    append line [format " %s rx %.1f ring %.1f ps" $scene [expr {[lane_registers $index rx_clk $scene] - $core}] \
+      [expr {[lane_registers $index ring_clk $scene] - $core}]]
+  }
+  puts $report $line
+}
+close $report
+
 detailed_placement
 check_layout
 set report [open $build_dir/cts.txt a]
