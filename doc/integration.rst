@@ -28,7 +28,18 @@ lanes 3 and 4, because the trunk rises from there. Each ``rx_clk[N]`` enters
 under its lane. ``ring_clk`` enters on the west edge. The four clocks are
 asynchronous to each other, and the constraints bound every crossing between
 them. Each reset is active low, may be asserted at any time, and must stay low
-for at least 20 ns with every clock running.
+for at least 20 ns with every clock running. An ``rx_rst_n[N]`` pulse abandons
+the open wordlines of lane N, so software that resets an rx domain should send
+each die's next wordline from its first step. Lane N's rx port takes words
+again at most 300 core cycles plus 12 rx cycles after the pulse began, or
+after ungating if the lane was gated.
+
+Software
+--------
+
+A die's window base, seeds and tag take effect only when its ``COMMIT_d``
+register is written. Write the whole set, then the commit, at least 16 ring
+cycles before the wordline's first word.
 
 Modes
 -----
