@@ -31,8 +31,8 @@ them. Each reset is active low, may be asserted at any time, and must stay low
 for at least 20 ns with every clock running. An ``rx_rst_n[N]`` pulse abandons
 the open wordlines of lane N, so software that resets an rx domain should send
 each die's next wordline from its first step. Lane N's rx port takes words
-again at most 300 core cycles plus 12 rx cycles after the pulse began, or
-after ungating if the lane was gated.
+again at most 12 rx cycles after the later of the pulse's end and 300 core
+cycles after its start, or after ungating if the lane was gated.
 
 Software
 --------
