@@ -64,6 +64,9 @@ export GRID_M5_WIDTH = 0.12
 export GRID_M5_SPACING = 0.072
 export GRID_M6_WIDTH = 0.288
 export GRID_M6_SPACING = 0.096
+# The inner M5 straps end this far under the core's north edge, which leaves
+# the north pins on their tracks room to turn into the lane.
+export GRID_INNER_CLEARANCE = 2.0
 
 # Placement
 export GPL_TIMING_DRIVEN = 1
