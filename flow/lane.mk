@@ -261,3 +261,9 @@ $(LANE_ABSTRACT)/vtm_lane.lef: $(foreach corner,SS TT FF,$(LANE_ABSTRACT)/vtm_la
 	for corner in SS TT FF; do \
 	    ln -f $(LANE_ABSTRACT)/vtm_lane_$$corner.lib $(LANE_ABSTRACT)/vtm_lane_$$(echo $$corner | tr A-Z a-z).lib; \
 	done
+
+# Picture of the routed lane
+LANE_PICTURE_EXE ?= openroad
+$(LANE_FINAL)/vtm_lane.png: $(LANE_FINAL)/vtm_lane.def flow/lane/picture.tcl
+	LEFS="$(CELL_LEFS)" DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LANE_PICTURE_EXE) -exit -no_init flow/lane/picture.tcl > $(LANE_FINAL)/picture.log 2>&1

@@ -1,0 +1,7 @@
+# Picture of the routed lane, from its DEF
+
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+save_image -width 800 $::env(PICTURE)
