@@ -21,3 +21,5 @@ check's utilization less the memories and lanes).
    r06, 231753d, top, GDS, 0.0, 0, +9.6 (FF); shift -1.7 (FF), 0, 0, n/a, r06-top-closure.rst
    r07, f3ef4f2, lane, whole sign-off, +13.5, 0, +5.8, 0, 0, "5,445", r07-whole-signoff-both-levels.rst
    r07, f3ef4f2, top, whole sign-off, 0.0, 0, -9.1 (shift FF), 0, 0, "9,735", r07-whole-signoff-both-levels.rst
+   r08, e7f00dd, lane, whole sign-off, +33.2, 0, +3.3 (shift FF), 0, 0, "5,543", r08-second-reading.rst
+   r08, e7f00dd, top, whole sign-off, 0.0, 0, +6.6 (FF), 0, 0, "10,295", r08-second-reading.rst
