@@ -86,8 +86,8 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 10.8}
 set m6_strap {0.288 0.096 10.8}
 set m7_strap {0.544 0.4 10.8}
-set m8_strap {1.6 1.6 21.6}
-set m9_strap {1.6 1.6 21.6}
+set m8_strap {1.6 1.6 10.8}
+set m9_strap {1.6 1.6 10.8}
 set ram_m5_strap {0.12 0.072 5.4}
 set ram_m6_strap {0.288 0.096 5.4}
 set m6_m7_cut_pitch 0.078
