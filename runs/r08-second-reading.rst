@@ -151,6 +151,12 @@ Top, the whole run::
 
 The two failures are pending rows that no longer stood over a miss. They were
 removed after the run, and the top is then open on its static drop alone
-(``--only slack,levels,ir`` below). The register files' own grid took the drop
+(``--only slack,levels,ir`` with the corrected list)::
+
+    PASS  slack        42 of 42 items passed
+    OPEN  ir           drop/VDD 2.7724 %, drop/VSS 2.872 % (at most 1.5) at u_mem7.u_hist0.u_ram
+    PASS  levels       1 of 1 items passed
+
+The register files' own grid took the drop
 from 22.3% to 2.8%, but the register file of the easternmost column still
 drops almost twice the top's share, and why is not found yet.
