@@ -24,3 +24,4 @@ check's utilization less the memories and lanes).
    r08, e7f00dd, lane, whole sign-off, +33.2, 0, +3.3 (shift FF), 0, 0, "5,543", r08-second-reading.rst
    r08, e7f00dd, top, whole sign-off, 0.0, 0, +6.6 (FF), 0, 0, "10,295", r08-second-reading.rst
    r09, 2591a3d, top, whole sign-off, 0.0, 0, +0.8 (FF), 1 edge (cleared by the router), 0, "9,894", r09-top-grid.rst
+   r09, 2591a3d, top, "whole sign-off, second run: PASS", 0.0, 0, +0.8 (FF), 1 edge (cleared by the router), 0, "9,894", r09-top-grid.rst

@@ -71,5 +71,14 @@ passed on this layout, but not in one run, so the top is not signed off until
 a whole run gives SIGNOFF PASS. Functional hold at FF has only 0.8 ps left
 (``u_ro_arbiter.u_quad0`` scan hops), against 9.6 ps in the flow's own timing.
 
-Not run on this layout: a second whole sign-off with the corrected pending
-list.
+A second whole run on the same layout, with the corrected list::
+
+    PASS  ir           drop/VDD 1.2899 %, drop/VSS 0.89314 % (at most 1.5)
+    PASS  slack        42 of 42 (hold +0.8 ps at FF)
+    PASS  drc          3 of 3
+    PASS  levels       1 of 1
+    SIGNOFF PASS vtm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the lane's run of r08 (SIGNOFF PASS on the same lane layout), the command
+passes at both levels. The project's flat timing in shift mode and its clock
+check of the top's skew still miss, so the design is not signed off.
