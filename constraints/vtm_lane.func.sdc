@@ -15,6 +15,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# Clock slew
+# Every clock tree keeps its transitions within 100 ps, which the trees are
+# built to meet at the slow corner (see the plan's clocking section).
+set_max_transition 100 -clock_path [all_clocks]
+
 # Test controls
 # Functional mode holds test_mode and scan_en low, so the reset synchronizers
 # drive their regions and every scan flop takes its functional input.

@@ -17,6 +17,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# Clock slew
+# Every clock tree keeps its transitions within 100 ps, which the trees are
+# built to meet at the slow corner (see the plan's clocking section).
+set_max_transition 100 -clock_path [all_clocks]
+
 # Test controls
 # Functional mode holds test_mode low, so the clock muxes pass the functional
 # clocks, the gates follow their enables and the reset synchronizers drive
@@ -91,6 +96,15 @@ set_max_delay 1029 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 2039 -ignore_clock_latency -from [get_ports rx_rst_n[*]]
 set_max_delay 5709 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n[*] ring_rst_n}]
+
+# Each lane's own path behind its reset pins (the pin's buffer and the
+# synchronizer's recovery) takes up to 109 ps of those bounds, which its
+# timing view does not carry, so the top keeps its share to the lane pins
+# to the rest. Flat timing of the whole once found ring_rst_n 21 ps late at
+# the farthest lane without this.
+set_max_delay 920 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_lane*/core_rst_n]
+set_max_delay 1930 -ignore_clock_latency -from [get_ports rx_rst_n[*]] -to [get_pins u_lane*/rx_rst_n]
+set_max_delay 5600 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_lane*/ring_rst_n]
 
 # Scan ports
 # The chains carry data only in shift mode. Here scan_en keeps every flop on

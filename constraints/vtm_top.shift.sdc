@@ -5,6 +5,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# Clock slew
+# Every clock tree keeps its transitions within 100 ps, which the trees are
+# built to meet at the slow corner (see the plan's clocking section).
+set_max_transition 100 -clock_path [all_clocks]
+
 # Test controls
 # Shift mode holds test_mode high, so every clock mux selects scan_clk, every
 # gate passes it and the reset synchronizers hold their regions out of reset.

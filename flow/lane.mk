@@ -95,6 +95,13 @@ LANE_ABSTRACT := $(LANE_BUILD)/abstract
 
 # The platform's list is replaced on the command line, since the platform
 # sets it after the design's configuration is read.
+# Extraction as sign-off runs it
+# The router's own extraction takes no via resistance and reads the wires of
+# a non-default rule wider than sign-off does, so every SPEF of a routed
+# level comes from OpenROAD with the kit's via resistance.
+EXTRACT_EXE ?= openroad
+EXTRACT_RUN = $(EXTRACT_EXE) -exit -no_init -no_splash -threads $(TOOL_THREADS)
+
 LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(LANE_WORK) \
     LANE_NETLIST=$(LANE_NETLIST) LANE_ROOT=$(CURDIR) LANE_OUT=$(abspath $(LANE_BUILD)) \
@@ -142,10 +149,20 @@ $(LANE_BUILD)/place.odb: $(LANE_BUILD)/floorplan.odb
 
 # The tree starts from the repaired placement, which the stock flow would
 # skip, so it goes in under the name of the placed stage.
-$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/place.odb flow/lane/cts_pre.tcl flow/lane/cts_post.tcl
+# The shift mode's hold repair follows on the same database, with the same
+# margin as the flow's own, in ps.
+LANE_SHIFT_HOLD_MARGIN ?= 5
+
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/place.odb flow/lane/cts_pre.tcl flow/lane/cts_post.tcl \
+    flow/lane/shift_hold.tcl flow/lane/shift_repair.sdc constraints/vtm_lane.shift.sdc
 	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/[4-6]_* && \
 	    cp $< $(LANE_RESULTS)/3_place.odb && \
-	    $(LANE_TREE_FLOW) do-cts && cp $(LANE_RESULTS)/4_cts.odb $@'
+	    $(LANE_TREE_FLOW) do-cts && \
+	    DATABASE=$(LANE_RESULTS)/4_cts.odb SDC=flow/lane/shift_repair.sdc LANE_ROOT=$(CURDIR) \
+	        SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	        HOLD_MARGIN=$(LANE_SHIFT_HOLD_MARGIN) $(PNR_RUN) flow/lane/shift_hold.tcl \
+	        > $(LANE_BUILD)/shift_hold.log 2>&1 && \
+	    cp $(LANE_RESULTS)/4_cts.odb $@'
 
 # Global routing stops with an error where it overflows.
 $(LANE_BUILD)/grt.odb: $(LANE_BUILD)/cts.odb
@@ -165,6 +182,11 @@ $(LANE_FINAL)/vtm_lane.odb $(LANE_FINAL)/vtm_lane.def $(LANE_FINAL)/vtm_lane.v &
 	    cp $(LANE_RESULTS)/6_final.odb $(LANE_FINAL)/vtm_lane.odb && \
 	    cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/vtm_lane.def && \
 	    cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/vtm_lane.v'
+
+# Parasitics of the routed lane, extracted as sign-off extracts them
+$(LANE_FINAL)/vtm_lane.spef: $(LANE_FINAL)/vtm_lane.def flow/extract.tcl
+	SPEF_LEFS="$(CELL_LEFS)" SPEF_DEF=$< SPEF_OUT=$@.new $(EXTRACT_RUN) flow/extract.tcl > $(LANE_FINAL)/extract.log 2>&1
+	mv $@.new $@
 
 $(LANE_FINAL)/vtm_lane.gds: $(LANE_FINAL)/vtm_lane.odb
 	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_1_merged.gds && \
@@ -227,13 +249,15 @@ $(LANE_BUILD)/timing_grt.txt: $(LANE_BUILD)/grt.odb constraints/vtm_lane.func.sd
 	    $(LANE_TIMING) > $(LANE_BUILD)/timing_grt.log 2>&1 || { tail -20 $(LANE_BUILD)/timing_grt.log; exit 1; }
 	mv $@.new $@
 
-$(LANE_BUILD)/timing_final_shift_%.txt: $(LANE_FINAL)/vtm_lane.odb constraints/vtm_lane.shift.sdc flow/lane/report_timing.tcl
-	DATABASE=$< SDC=constraints/vtm_lane.shift.sdc LIBS="$(call CORNER_LIBS,$*)" PARASITICS=extraction CLOCK_TREE_BUILT=1 \
+$(LANE_BUILD)/timing_final_shift_%.txt: $(LANE_FINAL)/vtm_lane.odb $(LANE_FINAL)/vtm_lane.spef constraints/vtm_lane.shift.sdc \
+    flow/lane/report_timing.tcl
+	DATABASE=$< SDC=constraints/vtm_lane.shift.sdc LIBS="$(call CORNER_LIBS,$*)" PARASITICS=$(LANE_FINAL)/vtm_lane.spef CLOCK_TREE_BUILT=1 \
 	    REPORT=$@ WORST_PATHS=$(LANE_BUILD)/WORST_PATHS_final_shift_$*.txt \
 	    $(LANE_TIMING) > $(LANE_BUILD)/timing_final_shift_$*.log 2>&1
 
-$(LANE_BUILD)/timing_final_%.txt: $(LANE_FINAL)/vtm_lane.odb constraints/vtm_lane.func.sdc flow/lane/report_timing.tcl
-	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(call CORNER_LIBS,$*)" PARASITICS=extraction CLOCK_TREE_BUILT=1 \
+$(LANE_BUILD)/timing_final_%.txt: $(LANE_FINAL)/vtm_lane.odb $(LANE_FINAL)/vtm_lane.spef constraints/vtm_lane.func.sdc \
+    flow/lane/report_timing.tcl
+	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(call CORNER_LIBS,$*)" PARASITICS=$(LANE_FINAL)/vtm_lane.spef CLOCK_TREE_BUILT=1 \
 	    REPORT=$@ WORST_PATHS=$(LANE_BUILD)/WORST_PATHS_final_$*.txt \
 	    $(LANE_TIMING) > $(LANE_BUILD)/timing_final_$*.log 2>&1
 
@@ -243,13 +267,14 @@ $(LANE_BUILD)/timing_final_%.txt: $(LANE_FINAL)/vtm_lane.odb constraints/vtm_lan
 # neither another corner nor the port's driver leaks into the arcs. They come
 # from the routed lane, with extracted wires and the built tree.
 LANE_ABSTRACT_SOURCE ?= $(LANE_FINAL)/vtm_lane.odb
-LANE_ABSTRACT_PARASITICS = $(if $(filter $(LANE_FINAL)/%,$(LANE_ABSTRACT_SOURCE)),extraction,placement)
+LANE_ABSTRACT_PARASITICS = $(if $(filter $(LANE_FINAL)/%,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL)/vtm_lane.spef,placement)
 
 $(LANE_ABSTRACT)/vtm_lane.sdc: constraints/vtm_lane.func.sdc
 	mkdir -p $(LANE_ABSTRACT)
 	grep -v '^set_driving_cell' $< > $@
 
-$(LANE_ABSTRACT)/vtm_lane_%.lib: $(LANE_ABSTRACT_SOURCE) $(LANE_ABSTRACT)/vtm_lane.sdc flow/lane/abstract.tcl
+$(LANE_ABSTRACT)/vtm_lane_%.lib: $(LANE_ABSTRACT_SOURCE) $(filter %.spef,$(LANE_ABSTRACT_PARASITICS)) \
+    $(LANE_ABSTRACT)/vtm_lane.sdc flow/lane/abstract.tcl
 	DATABASE=$< SDC=$(LANE_ABSTRACT)/vtm_lane.sdc LEFS="$(CELL_LEFS)" \
 	    LIBS="$(call CORNER_LIBS,$*)" CORNER=$* PARASITICS=$(LANE_ABSTRACT_PARASITICS) TIMING_VIEW=$@ \
 	    $(PNR_RUN) flow/lane/abstract.tcl > $(LANE_ABSTRACT)/$*.log 2>&1

@@ -763,6 +763,21 @@ for {set k 0} {$k < $chain_count} {incr k} {
         } else {
             set last_tree [scan_stitch::clock_root [[$inst findITerm $end_clock] getNet]]
         }
+        # Likewise a chain that starts on another tree gets a relay flop of
+        # the stages' tree beside its first element, ahead of the lockup
+        # latch. The long hop from the input stage then ends at a flop with a
+        # whole cycle, and the latch borrows no time from the next half.
+        lassign [lindex $elements 0] kind inst in_pin
+        if {$kind eq "flop"} {
+            set first_tree [dict get $tree_of [$inst getName]]
+            set first_place [$inst getLocation]
+        } else {
+            set first_tree "partition [$inst getName]"
+            set first_place [lrange [[$inst findITerm $in_pin] getAvgXY] 1 2]
+        }
+        if {$first_tree ne [scan_stitch::clock_root $stage_net]} {
+            set elements [linsert $elements 0 [list relay $first_place]]
+        }
         set elements [linsert $elements 0 [list stage $in_port]]
         if {$last_tree ne [scan_stitch::clock_root $stage_net]} {
             lappend elements [list relay]
@@ -806,7 +821,12 @@ for {set k 0} {$k < $chain_count} {incr k} {
                 incr stage_count
             }
             relay {
-                set inst [scan_stitch::add_flop scan_relay_$k $stage_master $stage_net $enable_net $launch_place]
+                if {[llength $element] > 1} {
+                    set inst [scan_stitch::add_flop scan_relay_in_$k $stage_master $stage_net $enable_net \
+                        [lindex $element 1]]
+                } else {
+                    set inst [scan_stitch::add_flop scan_relay_$k $stage_master $stage_net $enable_net $launch_place]
+                }
                 set capture_tree [scan_stitch::clock_root $stage_net]
                 set capture_place [$inst getLocation]
                 incr relay_count

@@ -45,7 +45,7 @@ cts-top: $(TOP_BUILD)/cts.def $(TOP_BUILD)/cts_trunk_SS.txt $(TOP_BUILD)/cts_tru
 groute-top: $(TOP_BUILD)/groute.def $(TOP_BUILD)/groute_trunk_SS.txt $(TOP_BUILD)/groute_trunk_FF.txt \
     $(TOP_BUILD)/groute.png
 droute-top: $(TOP_BUILD)/droute.def $(TOP_BUILD)/droute.png
-final-top: $(TOP_BUILD)/final/vtm_top.def $(TOP_BUILD)/final_trunk_SS.txt $(TOP_BUILD)/final_trunk_FF.txt \
+final-top: $(TOP_BUILD)/final/vtm_top.def $(TOP_BUILD)/final.txt $(TOP_BUILD)/final_trunk_SS.txt $(TOP_BUILD)/final_trunk_FF.txt \
     $(TOP_BUILD)/final_shift.txt $(TOP_BUILD)/final/vtm_top.png
 gds-top: $(TOP_BUILD)/final/vtm_top.gds
 pictures-top: $(foreach stage,floorplan power place cts groute droute final/vtm_top,$(TOP_BUILD)/$(stage).png)
@@ -98,14 +98,23 @@ $(TOP_BUILD)/groute.odb $(TOP_BUILD)/groute.def &: $(TOP_FLOW)/groute.tcl $(TOP_
 $(TOP_BUILD)/droute.odb $(TOP_BUILD)/droute.def &: $(TOP_FLOW)/droute.tcl $(TOP_BUILD)/groute.odb
 	$(TOP_TREE_ENV) TOP_FROM=groute $(PNR_RUN) $(TOP_FLOW)/droute.tcl > $(TOP_BUILD)/droute.log 2>&1
 
-# Fill, the final database, netlist and DEF, and timing on extracted wires
-$(TOP_BUILD)/final/vtm_top.odb $(TOP_BUILD)/final/vtm_top.def $(TOP_BUILD)/final/vtm_top.spef \
-    $(TOP_BUILD)/final.txt &: $(TOP_FLOW)/final.tcl $(TOP_BUILD)/droute.odb
+# Fill, the final database, netlist and DEF
+$(TOP_BUILD)/final/vtm_top.odb $(TOP_BUILD)/final/vtm_top.def $(TOP_BUILD)/final/vtm_top.v &: \
+    $(TOP_FLOW)/final.tcl $(TOP_BUILD)/droute.odb
 	mkdir -p $(TOP_BUILD)/final
 	$(TOP_TREE_ENV) TOP_FROM=droute $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
+# Parasitics as sign-off extracts them, and timing on them
+$(TOP_BUILD)/final/vtm_top.spef: $(TOP_BUILD)/final/vtm_top.def flow/extract.tcl
+	SPEF_LEFS="$(TOP_LEFS)" SPEF_DEF=$< SPEF_OUT=$@.new $(EXTRACT_RUN) flow/extract.tcl > $(TOP_BUILD)/extract.log 2>&1
+	mv $@.new $@
+
+$(TOP_BUILD)/final.txt: $(TOP_BUILD)/final/vtm_top.odb $(TOP_BUILD)/final/vtm_top.spef $(TOP_FLOW)/final_timing.tcl
+	$(TOP_TREE_ENV) TOP_FROM=final/vtm_top $(PNR_RUN) $(TOP_FLOW)/final_timing.tcl > $(TOP_BUILD)/final_timing.log 2>&1
+
 # The shift mode's timing on the extracted wires of the routed top
-$(TOP_BUILD)/final_shift.txt: $(TOP_BUILD)/final/vtm_top.odb $(TOP_FLOW)/modes.tcl constraints/vtm_top.shift.sdc
+$(TOP_BUILD)/final_shift.txt: $(TOP_BUILD)/final/vtm_top.odb $(TOP_BUILD)/final/vtm_top.spef $(TOP_FLOW)/modes.tcl \
+    constraints/vtm_top.shift.sdc
 	$(TOP_TREE_ENV) TOP_FROM=final/vtm_top TOP_SDC=$(abspath constraints/vtm_top.shift.sdc) \
 	    TOP_MODE_SPEF=$(abspath $(TOP_BUILD)/final/vtm_top.spef) TOP_MODE_REPORT=$(abspath $@) \
 	    $(PNR_RUN) $(TOP_FLOW)/modes.tcl > $(TOP_BUILD)/final_shift.log 2>&1
@@ -119,9 +128,10 @@ TRUNK_PARASITICS_final = extracted
 TRUNK_DATABASE_cts = $(TOP_BUILD)/cts.odb
 TRUNK_DATABASE_groute = $(TOP_BUILD)/groute.odb
 TRUNK_DATABASE_final = $(TOP_BUILD)/final/vtm_top.odb
+TRUNK_SPEF_final = $(TOP_BUILD)/final/vtm_top.spef
 
 define trunk_report
-$(TOP_BUILD)/$(1)_trunk_$(2).txt: $$(TRUNK_DATABASE_$(1)) scripts/trunk_report.tcl $(TOP_SDC)
+$(TOP_BUILD)/$(1)_trunk_$(2).txt: $$(TRUNK_DATABASE_$(1)) $$(TRUNK_SPEF_$(1)) scripts/trunk_report.tcl $(TOP_SDC)
 	TRUNK_DATABASE=$$(abspath $$(TRUNK_DATABASE_$(1))) TRUNK_CORNER=$(2) TRUNK_LIBS="$$(TRUNK_LIBS_$(2))" \
 	    TRUNK_SDC=$$(abspath $(TOP_SDC)) TRUNK_PARASITICS=$$(TRUNK_PARASITICS_$(1)) \
 	    TRUNK_RC="$$(PLATFORM_DIR)/setRC.tcl $$(abspath tools/hooks/top_estimates.tcl)" \

@@ -58,7 +58,20 @@ foreach cell [all_registers -level_sensitive -cells] {
   dict set latches [get_full_name $cell] 1
 }
 
-# Clock pins of registers, memories and blocks below a net, through buffers
+# Clock pins of registers, memories and blocks below a net, through buffers.
+# A clock mux on the net passes another clock in this mode and is no sink.
+proc is_clocked {master} {
+  if {[$master isBlock]} {
+    return 1
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -72,7 +85,7 @@ proc clock_sinks {net} {
           set found [concat $found [clock_sinks [$output getNet]]]
         }
       }
-    } elseif {![dict exists $::latches [$inst getName]]} {
+    } elseif {![dict exists $::latches [$inst getName]] && [is_clocked [$inst getMaster]]} {
       lappend found $iterm
     }
   }

@@ -9,20 +9,13 @@ read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 
 # Wires and clock tree
-# The routed lane is extracted. An earlier stage, which the top may take to
-# start early, is estimated from its placement.
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-source $platform_dir/setRC.tcl
-if {$::env(PARASITICS) eq "extraction"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    # The timer takes the extraction only through a SPEF file
-    set spef [file rootname $::env(TIMING_VIEW)].spef
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+# The routed lane comes with its extracted wires. An earlier stage, which the
+# top may take to start early, is estimated from its placement.
+if {$::env(PARASITICS) ne "placement"} {
+    read_spef $::env(PARASITICS)
     set_propagated_clock [all_clocks]
 } else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     estimate_parasitics -placement
 }
 

@@ -104,6 +104,8 @@ export PRE_CTS_TCL = $(LANE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold repair aims 5 ps past each check, in ps like the libraries, to cover
-# the difference between the repair's timing and an extraction per corner.
-export HOLD_SLACK_MARGIN = 5
+# Repairs aim 10 ps past each check, in ps like the libraries, to cover
+# what the detailed route and the extraction take from the global route's
+# figures, so that the routed lane keeps at least 5 ps.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10

@@ -26,14 +26,8 @@ switch $::env(PARASITICS) {
     global_routing {
         estimate_parasitics -global_routing
     }
-    extraction {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        # The timer takes the extraction only through a SPEF file
-        set spef [file rootname $::env(REPORT)].spef
-        write_spef $spef
-        read_spef $spef
-        file delete $spef
+    default {
+        read_spef $::env(PARASITICS)
     }
 }
 

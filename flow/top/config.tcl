@@ -100,34 +100,48 @@ set margin_density 1
 
 # Clock trunk
 set root_mux_cell AO22x2_ASAP7_75t_SL
+set gate_cell ICGx4_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
-set tap_buffer BUFx12f_ASAP7_75t_SL
 set leaf_buffer BUFx4_ASAP7_75t_SL
+# The north leaf buffer drives the 170 um from the strip to the north rows.
+# As a BUFx4 its tree came 15 ps later on extracted wires than on the global
+# route that it was balanced on, and it set the insertion delay.
+set north_leaf_buffer BUFx12f_ASAP7_75t_SL
 set lane_clock_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_buffer BUFx12f_ASAP7_75t_SL
+# Longest scan_clk wire between two of its buffers, in um
+set scan_span 100.0
 set channel_stages 1
-set trunk_span 160.0
+set trunk_span 80.0
 set trunk_layers M6-M7
 
-# Trunk wires are 0.16 um wide, the next width that the M6 and M7 tables
-# allow, and keep double spacing. At the least width the wire to each node
-# took as long as the buffer that drove it.
-set trunk_width {M6:M7 0.16}
+# Trunk wires keep the least width and double spacing. Sign-off's extraction
+# takes every wire at its layer's least width, so 0.16 um wires gained
+# nothing there, and the flow then timed the trunk 25 to 35 ps faster than
+# sign-off at the fast corner. At the least width a wire of 160 um took as
+# long as the buffer that drove it, so the branches get a repeater every
+# 80 um.
 set trunk_spacing {M6:M7 *2}
 
 # Trees
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set tree_skew 40
+# The trees aim at 50 ps edges at the slow corner, half the SDC's limit on
+# clock paths. At that limit itself the trees behind the SRAM-group gates
+# drove 70 fF from one buffer and took 20 ps more.
+set tree_slew 50
 set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_step 20
 set balance_rounds 8
 
 # Repair behind the tree
-# Hold at the fast corner lost up to 8 ps between the global and the
-# detailed route, so hold repairs keep 10 ps in hand.
-set setup_margin 5
-set hold_margin 10
+# Against the extraction that sign-off uses, setup lost up to 7 ps between
+# the global route and the routed top, and hold at the fast corner up to
+# 6 ps, so repairs keep 15 ps in hand for each. The routed top is then
+# held to 5 ps (the plan's budgets).
+set setup_margin 15
+set hold_margin 15
 
 # Routing
 set signal_layers M2-M7
@@ -152,4 +166,10 @@ set place_density 0.55
 set test_buffer BUFx4_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
 set buffered_ports {rx_* ring_in_*}
+# In shift mode the rx inputs meet the lanes' rx registers some 100 ps after
+# the top's mean arrival, from which their budget counts, so their port
+# buffer is a delay cell. With plain buffers they took 1,000 delay cells more
+# at global route, and the lanes' south edges overflowed.
+set port_delay_buffer HB4xp67_ASAP7_75t_R
+set delay_buffered_ports {rx_*}
 set worst_setup_goal -0.035

@@ -181,15 +181,14 @@ for {set stage 1} {$stage < $channel_stages} {incr stage} {
 # lanes has one buffer for each of its two branches, so that no buffer
 # drives more than one long wire, and branches longer than the trunk span get
 # repeaters. All branches of one level have the same length, so each tap sees
-# the same cells and wire. The nodes of single lanes are the taps.
+# the same cells and wire. The nets into the nodes of single lanes are the
+# taps: a buffer of its own at each tap added 20 ps to every tree.
 set trunk_row_y [expr {$strip_middle + 0.27}]
 set tap_row_y [expr {$strip_middle - 0.27}]
 proc trunk_branch {name lanes x net} {
-  upvar #0 lane_centre lane_centre trunk_buffer trunk_buffer tap_buffer tap_buffer trunk_row_y trunk_row_y \
-    tap_row_y tap_row_y trunk_span trunk_span
+  upvar #0 lane_centre lane_centre trunk_buffer trunk_buffer trunk_row_y trunk_row_y trunk_span trunk_span
   if {[llength $lanes] == 1} {
-    set lane [lindex $lanes 0]
-    dict set ::tap_nets $lane [add_clock_buffer core_tap$lane $tap_buffer $x $tap_row_y $net]
+    dict set ::tap_nets [lindex $lanes 0] $net
     return
   }
   set half [expr {[llength $lanes] / 2}]
@@ -219,24 +218,19 @@ foreach index $lane_indices {
   foreach kind {partition sram} {
     move_pin [[dict get $gates $index $kind] findITerm CLK] $tap
   }
-  foreach leaf [list core_leaf$index core_leaf_north$index] {
-    dict set leaf_nets $leaf [add_clock_buffer $leaf $leaf_buffer [dict get $lane_centre $index] \
+  foreach leaf [list core_leaf$index core_leaf_north$index] cell [list $leaf_buffer $north_leaf_buffer] {
+    dict set leaf_nets $leaf [add_clock_buffer $leaf $cell [dict get $lane_centre $index] \
       [expr {$tap_row_y - 0.27}] $tap]
   }
 }
 
-# A lane's clock pin is a load of about 10 fF, more than a gate should
-# drive, so the partition gate and each rx mux reach it through a buffer.
-# The lockup latch behind the lane's scan chain moves with the lane's pin.
-foreach index $lane_indices {
-  set gclk [[dict get $gates $index partition] findITerm GCLK]
-  set lane_loads [sinks [$gclk getNet]]
-  set net [add_clock_buffer core_lane_clock$index $lane_clock_buffer [dict get $lane_centre $index] \
-    [expr {$tap_row_y - 0.54}] [$gclk getNet]]
-  foreach pin $lane_loads {
-    move_pin $pin $net
-  }
-}
+# A lane's core clock pin is a load of about 10 fF, so the partition gate
+# reaches it through a buffer. The gate drives the scan inputs of the lane's rx and ring
+# muxes itself: the ring mux beside the gate and the rx mux by the rx port
+# at the south edge, and each mux drives its lane pin. The buffer then makes
+# up for the mux on the other two legs. With a buffer behind each mux too,
+# the rx and ring registers came 35 to 50 ps after the core registers at the
+# slow corner, and with none behind the gate, 20 to 25 ps after them.
 foreach port [get_ports rx_clk*] {
   set bterm [$block findBTerm [get_full_name $port]]
   foreach iterm [[$bterm getNet] getITerms] {
@@ -244,24 +238,68 @@ foreach port [get_ports rx_clk*] {
       set mux [$iterm getInst]
     }
   }
-  set mux_net [[$mux findITerm Y] getNet]
-  set pin [lindex [sinks $mux_net] 0]
-  lassign [$pin getAvgXY] found x
   regexp {\[(\d+)\]} [$bterm getName] -> index
   dict set rx_muxes $index $mux
-  set net [add_clock_buffer rx_lane_clock$index $lane_clock_buffer [um $x] [um [[$mux getBBox] yMin]] $mux_net]
-  move_pin $pin $net
+}
+foreach index $lane_indices {
+  set gate_net [[[dict get $gates $index partition] findITerm GCLK] getNet]
+  set lane [$block findInst u_lane$index]
+  set lane_loads {}
+  foreach pin [sinks $gate_net] {
+    set inst [$pin getInst]
+    if {$inst eq $lane} {
+      lappend lane_loads $pin
+    } elseif {[string match scan_lockup_* [$inst getName]]} {
+      # The lockup latch behind the lane's chain takes the leaf of the top's
+      # flops by the lane. On the lane's pin it opened at the falling edge
+      # some 110 ps before the lane's registers launch, and the path from
+      # scan_out kept only 2 ps before the latch opened.
+      move_pin $pin [dict get $leaf_nets core_leaf$index]
+    } elseif {$inst eq [dict get $rx_muxes $index]} {
+      continue
+    } elseif {[regexp {^u_lane_ring_clock_mux(\d+)} [$inst getName] -> ring_index] && $ring_index == $index} {
+      dict set ring_muxes $index $inst
+    } else {
+      error "unexpected load [$inst getName] on the partition gate of lane $index"
+    }
+  }
+  set net [add_clock_buffer core_lane_clock$index $lane_clock_buffer [dict get $lane_centre $index] \
+    [expr {$tap_row_y - 0.54}] $gate_net]
+  foreach pin $lane_loads {
+    move_pin $pin $net
+  }
+  set mux [dict get $ring_muxes $index]
+  $mux setDoNotTouch 0
+  place_near $mux [expr {[um [[dict get $lane_box $index] xMin]] + 1.0}] [expr {$tap_row_y - 0.54}]
+}
+
+# The lane's muxes in the fastest threshold
+foreach index $lane_indices {
+  foreach mux [list [dict get $rx_muxes $index] [dict get $ring_muxes $index]] {
+    $mux swapMaster [[ord::get_db] findMaster $root_mux_cell]
+  }
 }
 
 # The core clock's mux in the fastest threshold, once the rx muxes are found
 # by its master
 $root_mux swapMaster [[ord::get_db] findMaster $root_mux_cell]
 
+# ring_clk's mux beside its port on the west edge. Placement had put it 150 um
+# away, and the port's wire then broke the clock slew limit.
+set ring_port [$block findBTerm ring_clk]
+set ring_mux [[lindex [sinks [$ring_port getNet]] 0] getInst]
+lassign [$ring_port getFirstPinLocation] found port_x port_y
+$ring_mux setDoNotTouch 0
+$ring_mux swapMaster [[ord::get_db] findMaster $root_mux_cell]
+place_near $ring_mux [expr {[um $port_x] + 2.0}] [um $port_y]
+
 # scan_clk to the clock muxes
-# The port's wire runs to the muxes of all ten trees, and repairs leave it
-# alone because the functional mode holds it still. Routed, it broke the slew
-# limit at the far muxes. A buffer at the port drives one buffer for the
-# muxes west of it and one for those east of it, on the south strip.
+# The port's wire runs to the core and ring muxes, and repairs leave it alone
+# because the functional mode holds it still. Routed, it broke the slew limit
+# at the far muxes. A buffer at the port drives one buffer for the muxes west
+# of it and one for those east of it, on the south strip, with repeaters on
+# the way to muxes far from the port. The ring mux at the west edge lies
+# 300 um from it.
 set scan_port [$block findBTerm scan_clk]
 lassign [$scan_port getFirstPinLocation] found port_x
 set port_x [um $port_x]
@@ -287,9 +325,18 @@ foreach side {west east} {
     if {($side eq "west") != ($x < $port_x)} continue
     set pin
   }]
+  if {![llength $pins]} {
+    continue
+  }
   set xs [lsort -real [lmap pin $pins {um [lindex [$pin getAvgXY] 1]}]]
-  set net [add_clock_buffer scan_clk_$side $scan_clock_buffer [lindex $xs [expr {[llength $xs] / 2}]] $root_y \
-    $scan_root]
+  set far_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set stages [expr {max(1, int(ceil(abs($far_x - $port_x) / $scan_span)))}]
+  set net $scan_root
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$port_x + ($far_x - $port_x) * $stage / ($stages + 1)}]
+    set name [expr {$stage == 1 ? "scan_clk_$side" : "scan_clk_${side}_repeater$stage"}]
+    set net [add_clock_buffer $name $scan_clock_buffer $x $root_y $net]
+  }
   foreach pin $pins {
     move_pin $pin $net
   }
@@ -352,7 +399,7 @@ foreach inst $clock_cells {
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
   }
 }
-create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+create_ndr -name clock_trunk -spacing $trunk_spacing
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
@@ -373,7 +420,12 @@ foreach iterm [[$ring_port getNet] getITerms] {
 }
 set tree_nets [lsort -unique [lmap net $tree_nets {$net getName}]]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $tree_skew -buf_list $tree_buffers
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $tree_skew -max_slew $tree_slew -buf_list $tree_buffers
+
+# The trees' aim holds at register pins. Inside the ring clock's tree, which
+# spans the die, a long wire between two of its buffers came to 111 ps at the
+# slow corner, over the SDC's limit, so long clock wires get buffers.
+repair_clock_nets
 
 # Port budgets and the other clock-relative constraints follow the tree
 set ::clock_tree_built 1
@@ -385,6 +437,9 @@ estimate_parasitics -placement
 # The tree builder balances each net on its own. We delay the roots of the
 # trees that come early, by buffers behind the gate or the leaf buffer,
 # until each lies within the balance step of the latest at the slow corner.
+# A step of 10 ps with a smaller buffer for the last one ratcheted: a buffer
+# on a tree root with a long wire added up to 40 ps, that tree became the
+# latest, and the latest rose from 357 to 425 ps in ten rounds.
 # Trees are timed on a global route, since on placement estimates single
 # trees came out up to 30 ps off against the routed top.
 proc arrival {iterm {scene ss} {clock core_clk}} {
@@ -545,22 +600,17 @@ if {[llength $balance_cells]} {
 }
 
 # Clock pins of each lane
-# A lane is closed with scan_clk at its three clock pins at once. Here the rx
-# pins took it through their muxes alone, about 250 ps before the core pins,
-# and the ring pins through the ring tree about 60 ps before them, so the
-# lanes' crossings missed hold by up to 250 ps in flat timing. We delay
-# scan_clk into each rx mux, which leaves the functional rx clocks as they
-# are, and put delay cells before each lane's ring pin, until the registers
-# behind each pin come within the pin tolerance of those behind the core pin.
-# The ring pins' cells delay the lanes' ring registers in the functional mode
-# too, where the ring clock has no target, and the repair after global
-# routing sees them. Arrivals come from a global route.
-#
-# The rx delay cells gain 1.7 times their fast delay at the slow corner and
-# the core pin's path 1.5 times, so balanced at the fast corner the rx
-# registers came 20 to 35 ps late at the slow one. We balance the rx pins on
-# the mean of both corners' gaps. The ring pins' crossings are tightest at
-# the fast corner, in both directions, so those are balanced there.
+# A lane is closed with scan_clk at its three clock pins at once. In shift
+# mode all three take it from the lane's partition gate, so the legs share
+# the trunk and differ only in the cells and wires below the gate and in the
+# lane's own trees (about 85 ps to the rx registers, 105 to the ring
+# registers and 115 to the core registers at the slow corner). We put delay
+# cells before an rx mux's scan input or a lane's ring pin until the
+# registers behind each pin come within the pin tolerance of those behind the
+# core pin, on the mean of both corners. The ring pins' cells delay the
+# lanes' ring registers in the functional mode too, where the ring clock has
+# no target, and the repair after global routing sees them. Arrivals come
+# from a global route.
 
 # Clock latency behind each pin of the lane, midway between the earliest and
 # the latest register that its timing view gives for the sharpest edge
@@ -608,7 +658,7 @@ foreach index $lane_indices {
   }
   dict set legs $index ring_clk u_lane$index/ring_clk
 }
-set balance_scenes {rx_clk {ss ff} ring_clk ff}
+set balance_scenes {rx_clk {ss ff} ring_clk {ss ff}}
 
 # A buffer before a load pin, also on a cell that is held by hand
 proc insert_held {load cell name} {

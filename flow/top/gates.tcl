@@ -150,6 +150,14 @@ if {[dict size $gates] != [dict size $lane_box]} {
   error "found gates of [dict size $gates] lanes"
 }
 
+# Gates in the fastest threshold, at a drive that takes the long wire from
+# the partition gate to the lane's rx mux
+dict for {lane kinds} $gates {
+  foreach kind {partition sram} {
+    [lindex [dict get $kinds $kind] 0] swapMaster [[ord::get_db] findMaster $gate_cell]
+  }
+}
+
 # Both gates sit in the middle row at the lane's centre, back to back, with
 # their enable flops outside them. Repairs would size or drop cells placed by
 # hand, so these keep their masters.

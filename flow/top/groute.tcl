@@ -78,12 +78,14 @@ set delay_ladder {HB2xp67_ASAP7_75t_R 49 HB3xp67_ASAP7_75t_R 65 HB4xp67_ASAP7_75
 set port_margin 25
 
 # The gate requests from the ring head enter the core tree through
-# synchronizers, so their first stages take delay cells as freely as inputs
-# do. In shift mode the ring tree reaches the head before the trunk reaches
-# the synchronizers, and sign-off read that hold more than 20 ps worse than
-# the flow, so they keep a wider margin.
-set shift_hold_sources [list [all_inputs -no_clocks] $port_margin \
-  [get_cells -quiet {u_ring_head.gate_req_register*}] 45]
+# synchronizers, and the gate status returns to the ring head through others,
+# so the first stages of both take delay cells as freely as inputs do. In
+# shift mode the ring tree and the trunk reach the two ends apart by up to
+# 50 ps, and sign-off read that hold more than 20 ps worse than the flow, so
+# they keep a wider margin.
+set shift_hold_sources [list [all_inputs -no_clocks] {} $port_margin \
+  [get_cells -quiet {u_ring_head.gate_req_register*}] {} 45 \
+  [get_cells -quiet {u_gate_ctl*.gated*}] [get_cells -quiet {u_ring_head.u_gate_status_sync.stage1*}] 45]
 set ladder_cells [dict keys $delay_ladder]
 set delay_cells {}
 set added {}
@@ -91,8 +93,12 @@ set held_back {}
 for {set round 1} {$round <= 6} {incr round} {
   set lacking {}
   foreach corner $corners {
-    foreach {sources margin} $shift_hold_sources {
-      foreach path [find_timing_paths -path_delay min -from $sources -slack_max $margin \
+    foreach {sources sinks margin} $shift_hold_sources {
+      set ends {}
+      if {[llength $sinks]} {
+        set ends [list -to $sinks]
+      }
+      foreach path [find_timing_paths -path_delay min -from $sources {*}$ends -slack_max $margin \
                       -corner $corner -group_path_count 10000 -endpoint_path_count 1] {
         set endpoint [get_full_name [get_property $path endpoint]]
         if {$endpoint ni $held_back} {
@@ -162,6 +168,12 @@ for {set round 1} {$round <= 6} {incr round} {
     set held [$load isDoNotTouch]
     $load setDoNotTouch 0
     lassign [[$load findITerm [get_property [lindex $pins 0] lib_pin_name]] getAvgXY] found x y
+
+    # Before a lane's south pins the cells stand halfway down the strip below
+    # the lane. A row of them along the lane's edge overflowed the route there.
+    if {[[$load getMaster] isBlock] && $y <= [[$load getBBox] yMin]} {
+      set y [expr {$y / 2}]
+    }
     set cell_name input_delay[llength $delay_cells]
     set inst [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell [lindex $ladder_cells 0] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $cell_name \

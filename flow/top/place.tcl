@@ -158,9 +158,6 @@ foreach inst [$block getInsts] {
 # Buffers of the south and north ports alternate between the first two rows
 # from the edge, so that each one has free tracks beside its pins.
 set core [$block getCoreArea]
-set buffer_master [[ord::get_db] findMaster $port_buffer]
-set buffer_width [$buffer_master getWidth]
-set buffer_sites [expr {$buffer_width / $site}]
 set along_edge {}
 foreach bterm $ports {
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
@@ -171,6 +168,14 @@ set parity {}
 set buffers {}
 foreach entry $along_edge {
   lassign $entry bterm pin_x pin_y
+  set buffer_master [[ord::get_db] findMaster $port_buffer]
+  foreach pattern $delay_buffered_ports {
+    if {[string match $pattern [$bterm getName]]} {
+      set buffer_master [[ord::get_db] findMaster $port_delay_buffer]
+    }
+  }
+  set buffer_width [$buffer_master getWidth]
+  set buffer_sites [expr {$buffer_width / $site}]
   set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $buffer_width)}]
   set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $row_height)}]
   if {$pin_x >= [$core xMin] && $pin_x <= [$core xMax]} {
