@@ -42,10 +42,10 @@ project-checks check-clocks check-flat checks-bad-inputs $(CHECKS_BUILD)/spef/%.
 # Every check runs, and the make fails at the end if any missed
 project-checks:
 	failed=0; \
-	for check in check-clocks check-slvt check-xprop check-flat check-resets; do \
+	for check in check-clocks check-clock-slew check-slvt check-xprop check-flat check-resets; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=1; \
 	done; \
-	cat $(foreach report,clocks slvt xprop flat resets,$(CHECKS_BUILD)/$(report).txt) > $(CHECKS_BUILD)/project_checks.txt \
+	cat $(foreach report,clocks clock_slew slvt xprop flat resets,$(CHECKS_BUILD)/$(report).txt) > $(CHECKS_BUILD)/project_checks.txt \
 	    || failed=1; \
 	test $$failed = 0
 
@@ -85,6 +85,35 @@ check-clocks: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/check_clocks.tcl
 	cat $(CHECKS_BUILD)/clocks.txt; \
 	test $$failed = 0
 
+# Slew at every clock-tree pin of each level, in each mode and at each corner,
+# against the SDC's set_max_transition -clock_path, a session each
+CLOCK_SLEW_SDC_DIR := constraints
+
+.PHONY: check-clock-slew check-clock-slew-bad-inputs check-floorplan-bad-inputs
+check-clock-slew check-clock-slew-bad-inputs: TOOL_THREADS = $(CHECK_THREADS)
+
+slew_session = SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_SDC=$(4) \
+    SLEW_DATABASE=$(CHECK_DB_$(1)) SLEW_PARASITICS=$(CHECK_SPEF_$(1)) SLEW_LIBS="$(CHECK_LIBS_$(1)_$(3))" \
+    SLEW_REPORT=$(5).txt $(PNR_RUN) scripts/check_clock_slew.tcl > $(5).log 2>&1
+slew_run = $(call slew_session,$(1),$(2),$(3),$(CLOCK_SLEW_SDC_DIR)/vtm_$(1).$(2).sdc,$(CHECKS_BUILD)/clock_slew/$(1).$(2).$(3)) \
+    || failed=1;
+CHECK_SLEW_REPORTS = $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),\
+    $(foreach corner,$(CHECK_CORNERS),$(CHECKS_BUILD)/clock_slew/$(level).$(mode).$(corner).txt)))
+
+check-clock-slew: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/check_clock_slew.tcl
+	mkdir -p $(CHECKS_BUILD)/clock_slew
+	rm -f $(CHECK_SLEW_REPORTS)
+	@echo "clock-path slew of $(CHECK_LEVELS) in $(CHECK_MODES) at $(CHECK_CORNERS), reports in $(CHECKS_BUILD)/clock_slew"
+	@failed=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	    $(call slew_run,$(level),$(mode),$(corner))))) \
+	for report in $(CHECK_SLEW_REPORTS); do \
+	    if [ -f $$report ]; then tail -n 1 $$report; sed '$$d' $$report | grep '^FAIL  ' | sed 's/^/    /'; \
+	    else echo "FAIL  no report $$report"; failed=1; fi; \
+	done > $(CHECKS_BUILD)/clock_slew.txt; \
+	cat $(CHECKS_BUILD)/clock_slew.txt; \
+	test $$failed = 0
+
 # SLVT share from the final DEFs
 check-slvt:
 	mkdir -p $(CHECKS_BUILD)
@@ -96,7 +125,13 @@ check-xprop:
 	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(CHECKS_BUILD)/xprop REPORT=$(CHECKS_BUILD)/xprop.txt scripts/xprop_sim.sh
 
 # Flat timing of the top with its lanes, in each mode and at each corner
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_SDC=constraints/vtm_top.$(1).sdc \
+# The top's constraints are read as handed off, each register that a port
+# budget counts from written out as the top-level layout gives it. Read flat,
+# the budgets would count from the mean over the lanes' registers as well,
+# which come up to 50 ps after the top's own.
+CHECK_FLAT_TOP_SDC = $(HANDOFF_WORK)/constraints/vtm_top.$(1).sdc
+
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_SDC=$(call CHECK_FLAT_TOP_SDC,$(1)) \
     FLAT_LANE_SDC=constraints/vtm_lane.$(1).sdc FLAT_LANE_NETLIST=$(CHECK_NETLIST_lane) \
     FLAT_TOP_NETLIST=$(CHECK_NETLIST_top) FLAT_TOP_SPEF=$(CHECK_SPEF_top) FLAT_LANE_SPEF=$(CHECK_SPEF_lane) \
     FLAT_LEFS="$(CHECK_LEFS)" FLAT_LIBS="$(CHECK_LIBS_lane_$(2)) $(MEMORY_LIBS)" \
@@ -105,7 +140,8 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_SDC=constraints/vtm_top.
 CHECK_FLAT_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
     $(CHECKS_BUILD)/flat/$(mode).$(corner).txt))
 
-check-flat: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/flat_timing.tcl scripts/check_clocks.tcl
+check-flat: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/flat_timing.tcl scripts/check_clocks.tcl \
+    $(foreach mode,$(CHECK_MODES),$(call CHECK_FLAT_TOP_SDC,$(mode)))
 	mkdir -p $(CHECKS_BUILD)/flat
 	rm -f $(CHECK_FLAT_REPORTS) $(CHECK_FLAT_REPORTS:.txt=.clocks.txt)
 	@echo "flat timing in $(CHECK_MODES) at $(CHECK_CORNERS), reports in $(CHECKS_BUILD)/flat"
@@ -126,7 +162,8 @@ check-flat: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/flat_timing.tcl scripts
 # netlist whose clock root buffer is the weakest one.
 CHECK_BAD := $(CHECKS_BUILD)/bad
 
-checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) check-resets-bad-inputs
+checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) check-resets-bad-inputs check-clock-slew-bad-inputs \
+    check-floorplan-bad-inputs
 	mkdir -p $(CHECK_BAD)/clocks
 	! CLOCK_LIMITS="rx_skew 5 clock_slew 40" CLOCK_LEVEL=lane CLOCK_SDC=constraints/vtm_lane.func.sdc \
 	    CLOCK_CORNER=SS CLOCK_DATABASE=$(CHECK_DB_lane) CLOCK_PARASITICS=$(CHECK_SPEF_lane) \
@@ -201,3 +238,39 @@ check-resets-bad-inputs:
 	    --source tests/resets/bad.v --report $(RESET_TESTS)/bad.txt; test $$? = 1
 	grep -v '^FAIL  resets ' $(RESET_TESTS)/bad.txt | diff - tests/resets/bad_expected.txt
 	@echo "the reset check passed the good netlist and failed the bad one at each faulty flop"
+
+# The lane at SS in functional mode, once with a limit that its tree exceeds
+# and once with every clock slew limit taken out. The check must fail both, at
+# the item that each touches.
+SLEW_BAD = $(CHECK_BAD)/clock_slew
+
+check-clock-slew-bad-inputs: $(CHECK_SPEF_lane) scripts/check_clock_slew.tcl
+	mkdir -p $(SLEW_BAD)
+	cat $(CLOCK_SLEW_SDC_DIR)/vtm_lane.func.sdc tests/clock_slew/tight_limit.sdc > $(SLEW_BAD)/tight.sdc
+	$(call slew_session,lane,func,SS,$(SLEW_BAD)/tight.sdc,$(SLEW_BAD)/tight); test $$? = 1
+	grep -E '^FAIL  core_clk: [0-9]+ clock-tree pins over the limit of 40.0 ps' $(SLEW_BAD)/tight.txt
+	grep -Ev '^\s*set_max_transition.*(-clock_path|_clocks)' $(CLOCK_SLEW_SDC_DIR)/vtm_lane.func.sdc > $(SLEW_BAD)/no_limit.sdc
+	$(call slew_session,lane,func,SS,$(SLEW_BAD)/no_limit.sdc,$(SLEW_BAD)/no_limit); test $$? = 1
+	grep '^FAIL  the SDC sets no set_max_transition -clock_path on core_clk' $(SLEW_BAD)/no_limit.txt
+	@echo "the clock slew check failed the lane with a tight limit and with none"
+
+# The top's placed DEF, which must pass, and two copies made from it, one with
+# u_lane0 moved 2 um west, which widens its channel past the limit, and one
+# with the die 1.15 times as wide. The check must fail each copy at its fault.
+CHECK_PLACE_DEF_top := $(abspath build/top/place.def)
+FLOORPLAN_BAD = $(CHECK_BAD)/floorplan
+FLOORPLAN_CHECK = $(CHECK_PYTHON) scripts/check_floorplan.py --level top --lef $(CHECK_LANE_ABSTRACT)/vtm_lane.lef
+
+check-floorplan-bad-inputs: scripts/check_floorplan.py tests/floorplan/damage_def.py
+	mkdir -p $(FLOORPLAN_BAD)
+	$(FLOORPLAN_CHECK) --def $(CHECK_PLACE_DEF_top) > $(FLOORPLAN_BAD)/place.txt
+	$(CHECK_PYTHON) tests/floorplan/damage_def.py $(CHECK_PLACE_DEF_top) $(FLOORPLAN_BAD)/wide_channel.def \
+	    --widen-channel u_lane0 2
+	$(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD)/wide_channel.def > $(FLOORPLAN_BAD)/wide_channel.txt; test $$? = 1
+	grep -E '^check_floorplan: FAIL channel east of u_lane0 to u_lane1 is [0-9.]+ um, wider than' \
+	    $(FLOORPLAN_BAD)/wide_channel.txt
+	$(CHECK_PYTHON) tests/floorplan/damage_def.py $(CHECK_PLACE_DEF_top) $(FLOORPLAN_BAD)/wide_outline.def \
+	    --widen-outline 1.15
+	$(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD)/wide_outline.def > $(FLOORPLAN_BAD)/wide_outline.txt; test $$? = 1
+	grep '^check_floorplan: FAIL outline width over height .* is not within 1.8 to 2.2' $(FLOORPLAN_BAD)/wide_outline.txt
+	@echo "the floorplan check passed the placed top and failed the wide channel and the wide outline"

@@ -15,6 +15,11 @@ ORIENTATIONS = {
 }
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL")
 
+# Outline targets of the design plan (Floorplan) by design: width over height,
+# and the widest plain channel between partitions in um. The plan asks for a
+# top about twice as wide as tall with 10 um channels between the lanes.
+OUTLINE_TARGETS = {"vtm_top": {"aspect": (1.8, 2.2), "channel": 12.0}}
+
 
 def physical(kind):
     """Taps, end caps, fillers and diodes, which the floorplan does not count."""
@@ -109,6 +114,7 @@ def read_lef(paths):
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
+    name = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M).group(1)
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [float(v) / units for v in re.search(
         r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
@@ -154,8 +160,28 @@ def read_def(path):
     section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
     if section:
         wired_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", section.group(1)))
-    return {"units": units, "die": die, "rows": rows, "components": components,
+    return {"name": name, "units": units, "die": die, "rows": rows, "components": components,
             "pins": pins, "wired_layers": wired_layers}
+
+
+def channels(partitions):
+    """Gaps east and north of each partition to its nearest facing neighbour."""
+    found = []
+    for name, box in partitions:
+        for axis, direction in ((0, "east"), (1, "north")):
+            across = 1 - axis
+            nearest = None
+            for other, other_box in partitions:
+                facing = min(box[2 + across], other_box[2 + across]) - max(box[across], other_box[across])
+                beyond = other_box[axis] + other_box[2 + axis] > box[axis] + box[2 + axis]
+                if other == name or facing <= 1e-6 or not beyond:
+                    continue
+                gap = other_box[axis] - box[2 + axis]
+                if nearest is None or gap < nearest[0]:
+                    nearest = (gap, other)
+            if nearest:
+                found.append((name, direction, nearest[1], nearest[0]))
+    return found
 
 
 def main():
@@ -171,6 +197,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF (a hardened block)")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a settings variable that the caller passes to the flow")
+    parser.add_argument("--aspect", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="allowed width over height of the outline, in place of the plan's")
+    parser.add_argument("--max-channel", type=float, metavar="UM",
+                        help="widest channel between partitions, in place of the plan's")
     parser.add_argument("--utilization-tolerance", default=None, metavar="POINTS",
                         help="allowed points under and over the target, one value or 'UNDER OVER'")
     arguments = parser.parse_args()
@@ -312,10 +342,59 @@ def main():
     notes.append(f"{len(macros)} macros, halo {halo[0]:g} x {halo[1]:g} um"
                  + (f", blocks {block_halo[0]:g} um" if block_masters else ""))
 
+    # Outline
+    targets = OUTLINE_TARGETS.get(design["name"], {})
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_width / die_height
+    aspect_range = arguments.aspect or targets.get("aspect")
+    if aspect_range:
+        low, high = aspect_range
+        notes.append(f"outline {die_width:.3f} x {die_height:.3f} um, width over height {aspect:.3f} "
+                     f"(held to {low:g} to {high:g})")
+        if not low <= aspect <= high:
+            fail(f"outline width over height {aspect:.3f} is not within {low:g} to {high:g}")
+    else:
+        notes.append(f"outline {die_width:.3f} x {die_height:.3f} um, width over height {aspect:.3f} "
+                     f"(no target for {design['name']})")
+
+    # Channels between partitions
+    # Partitions are the hardened blocks. The strips between the lane row and
+    # the die edge are bands of the floorplan with contents of their own, not
+    # channels, so their widths are reported and not held.
+    partitions = [(name, box) for name, master, box in macros if master in block_masters]
+    channel_limit = arguments.max_channel or targets.get("channel")
+    if channel_limit is not None and len(partitions) < 2:
+        fail(f"{len(partitions)} partitions in the DEF, so no channel can be measured")
+    for index, (name, box) in enumerate(partitions):
+        for other, other_box in partitions[index + 1:]:
+            if box[0] < other_box[2] - 1e-6 and other_box[0] < box[2] - 1e-6 \
+                    and box[1] < other_box[3] - 1e-6 and other_box[1] < box[3] - 1e-6:
+                fail(f"partitions {name} and {other} overlap")
+    gaps = [gap for gap in channels(partitions) if gap[3] > 1e-6]
+    if gaps:
+        widths = [gap[3] for gap in gaps]
+        held = f", held to {channel_limit:g} um" if channel_limit is not None else ", not held"
+        notes.append(f"{len(gaps)} channels between {len(partitions)} partitions, "
+                     f"{min(widths):.3f} to {max(widths):.3f} um{held}")
+        for name, direction, other, width in gaps:
+            if channel_limit is not None and width > channel_limit + 1e-6:
+                fail(f"channel {direction} of {name} to {other} is {width:.3f} um, wider than {channel_limit:g} um")
+    elif channel_limit is not None and len(partitions) >= 2:
+        fail(f"no channel found between the {len(partitions)} partitions")
+    if partitions:
+        edges = {
+            "west": min(box[0] for name, box in partitions) - die[0],
+            "east": die[2] - max(box[2] for name, box in partitions),
+            "south": min(box[1] for name, box in partitions) - die[1],
+            "north": die[3] - max(box[3] for name, box in partitions),
+        }
+        notes.append("partitions to the die edge " + ", ".join(f"{side} {width:.3f}" for side, width in edges.items())
+                     + " um, not held")
+
     # Pins: side and layer
     # Sides come as PINS_NORTH and so on with PIN_LAYERS_NORTH, or as Tcl
     # dictionaries pin_sides and pin_layers.
-    die = design["die"]
     sides = {}
     side_dict = tcl_dict(setting("pin_sides", default=""))
     layer_dict = tcl_dict(setting("pin_layers", default=""))

@@ -1,0 +1,3 @@
+
+# Clock-path slew limit below what the routed lane reaches
+set_max_transition -clock_path 40 [all_clocks]
