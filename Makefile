@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/lane.mk
 -include flow/top.mk
 -include flow/equiv.mk
+-include flow/handoff.mk
 -include flow/checks.mk
 
 SIGNOFF ?= signoff
@@ -69,16 +70,8 @@ check-scan:
 	TOOL_THREADS=4 tests/scan/run_scan.sh lane
 	TOOL_THREADS=4 tests/scan/run_scan.sh top build/top/final/vtm_top.odb
 
-# Hand-off views for chip integration
-HANDOFF := build/handoff
-
-handoff: flow
-	mkdir -p $(HANDOFF)
-	cp build/top/final/vtm_top.gds build/top/final/vtm_top.v build/top/final/vtm_top.spef $(HANDOFF)/
-	cp build/lane/final/vtm_lane.gds build/lane/final/vtm_lane.v $(HANDOFF)/
-	cp build/lane/abstract/vtm_lane.lef build/lane/abstract/vtm_lane_SS.lib \
-	    build/lane/abstract/vtm_lane_TT.lib build/lane/abstract/vtm_lane_FF.lib $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
+# Hand-off views for chip integration, with their manifest (flow/handoff.mk)
+handoff: flow abstract-top handoff-files
 
 # The whole sign-off, outside CI
 # Every part runs even when an earlier one fails, and the target fails at the end

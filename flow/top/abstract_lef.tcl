@@ -1,0 +1,3 @@
+# Abstract LEF of vtm_top
+read_db $::env(DATABASE)
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
