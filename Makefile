@@ -74,13 +74,18 @@ check-scan:
 handoff: flow abstract-top handoff-files
 
 # The whole sign-off, outside CI
-# Every part runs even when an earlier one fails, and the target fails at the end
-signoff: flow
+# Every part runs even when an earlier one fails, and the target fails at the
+# end. The abstracts are rebuilt first, so that sign-off compares them with
+# the committed views. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: flow abstract-top $(BUILT_VIEWS)
 	status=0; \
-	$(SIGNOFF) run signoff/vtm_lane.toml || status=1; \
-	$(SIGNOFF) run signoff/vtm_top.toml || status=1; \
+	$(SIGNOFF) run signoff/vtm_lane.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/vtm_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	exit $$status
 
 clean:

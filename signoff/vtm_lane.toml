@@ -117,3 +117,12 @@ reason = "pending sets held stable from the request toggle until the acknowledge
 scheme = "qualified"
 from = ["u_ring_node.u_fifo_snapshot.held_value", "u_ring_node.u_core_snapshot.held_value"]
 reason = "counter and status snapshots held stable from the request toggle until the acknowledge returns"
+
+# The committed abstracts equal the ones rebuilt from this layout
+[[rebuilt]]
+committed = "views/vtm_lane/*.lef"
+built = "build/views/vtm_lane/*.lef"
+
+[[rebuilt]]
+committed = "views/vtm_lane/*.lib"
+built = "build/views/vtm_lane/*.lib"

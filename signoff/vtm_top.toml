@@ -83,3 +83,12 @@ scheme = "other"
 from = ["scan_lockup_*_*"]
 to = ["u_lane*.scan_in"]
 reason = "scan data behind a lockup latch, read only in shift mode, where every flop runs on scan_clk"
+
+# The committed abstracts equal the ones rebuilt from this layout
+[[rebuilt]]
+committed = "views/vtm_top/*.lef"
+built = "build/views/vtm_top/*.lef"
+
+[[rebuilt]]
+committed = "views/vtm_top/*.lib"
+built = "build/views/vtm_top/*.lib"
