@@ -86,7 +86,9 @@
       "+test=ring",
       "+test=commit",
       "+test=abandon",
-      "+test=nostep0"
+      "+test=nostep0",
+      "+test=sweeps +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=sweeps +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "instance": "dut.u_lane0"
   },

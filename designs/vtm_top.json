@@ -126,7 +126,9 @@
       "+test=ring",
       "+test=commit",
       "+test=abandon",
-      "+test=nostep0"
+      "+test=nostep0",
+      "+test=sweeps +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=sweeps +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

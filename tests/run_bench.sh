@@ -10,6 +10,8 @@ cd "$(dirname "$0")/.."
 VERILATOR=${VERILATOR:-verilator}
 CELLS_PER_WORD=${CELLS_PER_WORD:-64}
 BUILD=${BUILD:-build/sim/w$CELLS_PER_WORD}
+RTL=${RTL:-rtl}          # another RTL folder, such as a scratch copy
+RUNS=${RUNS:-}           # only the +test names listed, when set
 PERIOD_NS=0.709
 
 mkdir -p "$BUILD"
@@ -20,11 +22,14 @@ for file in "${FLOW_HOME:-}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v; do
     [ -f "$file" ] && CELLS="$CELLS -v $file"
 done
 
+# tb/vtm_rtl_checks.sv binds checks to signals inside the lanes, which only the
+# RTL has, so sign-off's netlist builds leave it out.
 $VERILATOR --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --top-module tb_vtm_top -Irtl -Itb \
-    -DCELLS_PER_WORD="$CELLS_PER_WORD" \
+    --timescale 1ns/1ps --top-module tb_vtm_top -I"$RTL" -Itb \
+    -DCELLS_PER_WORD="$CELLS_PER_WORD" -DVTM_RTL_CHECKS \
     --Mdir "$BUILD/obj" -o tb_vtm_top --build-jobs 4 \
-    rtl/*.v tb/models/*.v $CELLS ${EXTRA_SOURCES:-} tb/tb_vtm_top.sv > "$BUILD/build.log" 2>&1
+    "$RTL"/*.v tb/models/*.v $CELLS ${EXTRA_SOURCES:-} tb/vtm_rtl_checks.sv tb/tb_vtm_top.sv \
+    > "$BUILD/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$BUILD/obj/tb_vtm_top" ]; then
     tail -n 30 "$BUILD/build.log"
@@ -33,6 +38,7 @@ if [ $status -ne 0 ] || [ ! -x "$BUILD/obj/tb_vtm_top" ]; then
 fi
 
 failed=0
+total=0
 for run in \
     "+test=workload" \
     "+test=throughput" \
@@ -42,22 +48,30 @@ for run in \
     "+test=ring" \
     "+test=commit" \
     "+test=abandon" \
-    "+test=nostep0"
+    "+test=nostep0" \
+    "+test=sweeps +seed=1 +verilator+rand+reset+2 +verilator+seed+11" \
+    "+test=sweeps +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
 do
+    test=$(echo "$run" | sed 's/^+test=//; s/ .*//')
+    if [ -n "$RUNS" ] && ! echo " $RUNS " | grep -q " $test "; then
+        continue
+    fi
     name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-    log="$BUILD/$(echo "$run" | sed 's/^+test=//; s/ .*//').log"
+    log="$BUILD/$(echo "$run" | sed 's/^+test=//; s/ +seed=/-seed/; s/ .*//').log"
     start=$(date +%s%N)
     "$BUILD/obj/tb_vtm_top" $run +cells_per_word="$CELLS_PER_WORD" +period_ns=$PERIOD_NS > "$log" 2>&1
     status=$?
     tenths=$(( ($(date +%s%N) - start) / 100000000 ))
+    total=$((total + tenths))
     last=$(grep -v '^- ' "$log" | tail -n 1)
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
-        printf 'pass  %-36s %4d.%d s\n' "$name" $((tenths / 10)) $((tenths % 10))
+        printf 'pass  %-52s %4d.%d s\n' "$name" $((tenths / 10)) $((tenths % 10))
     else
-        printf 'FAIL  %-36s %4d.%d s  (%s)\n' "$name" $((tenths / 10)) $((tenths % 10)) "$log"
+        printf 'FAIL  %-52s %4d.%d s  (%s)\n' "$name" $((tenths / 10)) $((tenths % 10)) "$log"
         failed=1
     fi
     grep '^FIGURE' "$log"
 done
+printf 'runs took %d.%d s in all\n' $((total / 10)) $((total % 10))
 
 exit $failed
