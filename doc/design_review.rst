@@ -228,3 +228,75 @@ specification.
        is not written, so bitmaps, bins and the code map agree.
      - Bench run ``nostep0``, and the lane pipeline unit test (a wordline that
        starts mid-sweep).
+
+Review of the later changes
+---------------------------
+
+Changes C1 and C2 were reviewed in the same way after the second reading: a
+reviewer who had no part in the plan had only the requirements, the plan and
+the interface specification, worked concrete cases through them and reported
+the five faults below. The cases that were worked and held (bank and
+histogram budgets per slot at both widths, histogram forwarding while a
+readout runs, clear-on-read against the die's next wordline, line coverage
+during a readout, the flip-bitmap latency, the least time between wordlines,
+gating, an rx reset, a ring commit and a ring reset in mid-readout, and rises
+of two lanes in one cycle) are not listed. The design already behaved as the
+fixes state, so each fix is a change of the specification or the plan, and
+each case has a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The specification let a record become pending once its last entry had
+       passed its last writes, which a tag-only entry does at once. Die 1
+       ending on a tag-only entry two slots after die 0 ends on a word in the
+       window then rises first, and the lane's pop order and the top's
+       oldest-first order disagree. An arbiter that granted by die would wait
+       for a beat that the lane never shows.
+     - serious
+     - ``ro_pending[d]`` rises a fixed 11 core cycles (13 at W = 32) after
+       the pop of the entry that carried ``rx_last``, whatever its kind, so
+       records become pending in pop order. The lane already did this.
+     - Bench run ``readout_order``.
+   * - V2
+     - With the same reading, a die whose last word at window offset 0 is
+       followed at once by a tag-only ``rx_last`` becomes pending before that
+       word's bank write, and its record sends the entry's code from before
+       the last step while its bins count the last step.
+     - serious
+     - The fixed rise of V1 comes after the last bank write of every entry of
+       the die.
+     - Bench run ``readout_order``.
+   * - V3
+     - At W = 64 the other die pops only every fourth cycle during a
+       readout's 512 code cycles, so a window-only wordline pair averages
+       about 2.03 core cycles per word against the stated 2.0, and no run
+       measured it.
+     - minor
+     - The plan states 2.0 between readouts and gives the readout's cost
+       (128 slots per record at W = 64). The line is still covered 1.175
+       times, so no word is lost. Single-port banks leave no read edge for a
+       readout without taking a slot, so the cost stays.
+     - Bench run ``throughput_readout``.
+   * - V4
+     - The bound of 641 cycles per record had no start point, and counted
+       from the rise of ``ro_pending`` it could not be met.
+     - minor
+     - The bound counts from the record's first beat to its last.
+     - Bench run ``readout_length``.
+   * - V5
+     - The specification gave neither the edges nor the priority of the
+       histogram clear after an rx reset. On the readout's edges it would
+       have slowed a record in its histogram beats past its bound.
+     - minor
+     - The abandon clear takes the pipeline's histogram write edges, which
+       are free once the pipeline has drained, and never delays a readout.
+     - Bench run ``abandon_readout``.
+

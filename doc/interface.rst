@@ -105,8 +105,11 @@ entry that carries its ``rx_last``. When the core side takes the clear request
 the lane stops popping, lets the entries in its pipeline finish, and then, for
 each die with an open wordline, writes zero into the die's 64 histogram
 entries (two core cycles an entry) and marks the die so that its next pop
-starts a wordline. The clear ends at most 300 core cycles after
-``rx_rst_n[N]`` falls, with every clock running. No record is sent for an abandoned wordline. A record that
+starts a wordline. These writes take the pipeline's histogram write edges,
+which are free once the pipeline has drained, so they never meet the clears
+of a readout and never delay one. The clear ends at most 300 core cycles after
+``rx_rst_n[N]`` falls, with every clock running. No record is sent for an
+abandoned wordline. A record that
 was already pending or being sent is not affected, and neither is the active
 set of a die whose wordline had ended. The lane is not ready until this is
 done, so the rx port accepts no word before it. The rx port accepts words again
@@ -350,9 +353,13 @@ Readout port
 ------------
 
 At wordline end the die's code map and histograms leave as one record on the
-lane's ``ro_`` port. The record becomes pending (``ro_pending[d]`` rises) once
-the word or tag-only entry that carried ``rx_last`` has passed its last bank and
-histogram writes. Records are sent oldest first within the lane.
+lane's ``ro_`` port. The record becomes pending (``ro_pending[d]`` rises) a
+fixed time after the pop of the entry that carried ``rx_last``: 11 core cycles
+at W = 64 and 13 at W = 32, whether that entry is a word in the window, a
+word outside it or a tag-only entry. By then the entry and every earlier entry
+of the die have passed their last bank and histogram writes. Records therefore
+become pending in the order of those pops, and they are sent in that order,
+oldest first, within the lane and at the top.
 
 A record has 448 beats, all with ``ro_die = d``:
 
@@ -370,10 +377,12 @@ beats        ro_kind    ro_data
 entry as it reads it, so the die's next wordline starts from zero bins. The
 record's beats follow the valid/ready rules: a beat is taken in a cycle in which
 ``ro_valid`` and ``ro_ready`` are both high; ``ro_valid`` and the beat are held
-until taken. With ``ro_ready`` held high a record leaves the lane in at most
-4 cycles per code entry and 2 cycles per histogram beat, 641 cycles in all,
-and the top's arbiter adds at most 15 cycles before a record's last beat is at
-the top port.
+until taken. A record starts in the cycle after its ``ro_pending`` bit rises,
+or after the other die's record ends. With ``ro_ready`` held high its first
+beat is at the lane's port at most 9 cycles after it starts, and its last beat
+at most 641 cycles after its first (4 cycles per code entry and 2 per
+histogram beat). The top's arbiter adds at most 15 cycles before a record's
+last beat is at the top port.
 
 While a readout reads code entries it takes every other bank read edge, and a
 pop waits in those slots. The pipeline therefore keeps at least every other

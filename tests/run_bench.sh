@@ -37,6 +37,8 @@ if [ $status -ne 0 ] || [ ! -x "$BUILD/obj/tb_vtm_top" ]; then
     exit 1
 fi
 
+# Runs joined by commas share one simulation, which keeps the bench within the
+# twelve runs that sign-off takes.
 failed=0
 total=0
 for run in \
@@ -50,11 +52,16 @@ for run in \
     "+test=abandon" \
     "+test=nostep0" \
     "+test=sweeps +seed=1 +verilator+rand+reset+2 +verilator+seed+11" \
-    "+test=sweeps +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
+    "+test=sweeps +seed=2 +verilator+rand+reset+2 +verilator+seed+12" \
+    "+test=readout_order,readout_length,abandon_readout,throughput_readout"
 do
     test=$(echo "$run" | sed 's/^+test=//; s/ .*//')
-    if [ -n "$RUNS" ] && ! echo " $RUNS " | grep -q " $test "; then
-        continue
+    if [ -n "$RUNS" ]; then
+        wanted=0
+        for part in $(echo "$test" | tr ',' ' '); do
+            echo " $RUNS " | grep -q " $part " && wanted=1
+        done
+        [ $wanted -eq 1 ] || continue
     fi
     name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
     log="$BUILD/$(echo "$run" | sed 's/^+test=//; s/ +seed=/-seed/; s/ .*//').log"
