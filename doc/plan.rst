@@ -67,6 +67,14 @@ At W = 32 an entry takes two slots, 352.5 M entries per second, a margin of
 1.175. In both cases a W-cell core word takes two core cycles, which is the
 figure that the throughput run measures (``core_cycles_per_word``, limit 2.0).
 
+The figure holds while no record of the lane is being read. A readout reads
+its 128 code entries at every other bank read edge, so at W = 64 the other die
+pops only every fourth cycle during those 512 cycles: 128 slots are lost per
+record, and a window-only wordline pair averages about 2.03 core cycles per
+word. The pops then still cover 352.5 M entries per second, 1.175 times the
+line, so no word is lost. At W = 32 an entry needs every other slot anyway,
+and a readout costs nothing unless both dies' records wait.
+
 W is set from the first synthesis to the value, within 32 to 64, that brings a
 placed lane nearest 33,000 cells. The run record of that synthesis gives the
 counts and the choice.
@@ -106,23 +114,75 @@ clock             period     reaches
 ``core_clk`` enters at mid south in the channel between ``u_lane3`` and
 ``u_lane4``, passes the scan mux and rises in that channel to the gate strip.
 A balanced binary trunk of placed buffers runs east and west to eight taps at
-the lane centres. Each tap feeds the lane's partition gate, its SRAM-group gate
-and the two enable flops, which sit beside the gates and are clocked at the
-top's ordinary leaf level. Their path into the gate loses the difference
-between that leaf and the gate's clock pin (about 130 ps), but it is a few
-microns long.
+the lane centres, with a repeater every 80 um. Its wires keep the least width
+and double spacing: sign-off's extraction reads every wire at its layer's
+least width, and wider wires made the flow's timing of the trunk 25 to 35 ps
+faster than sign-off's. The net into each tap feeds the lane's partition gate,
+its SRAM-group gate and two leaf buffers of the top's own flops, and the two
+enable flops sit beside the gates. Their path into the gate loses the
+difference between their leaf and the gate's clock pin (about 130 ps), but it
+is a few microns long.
+
+Below the gates the tree builder makes one tree for each SRAM group and each
+leaf, and the flow then delays the roots of early trees until each lies
+within 20 ps of the latest on a global route. The latest tree sets the
+insertion delay, and it is nearly always one behind an SRAM-group gate
+(1,360 sinks). Such a tree has three levels of buffers below the gate, about
+120 ps at the slow corner. A fourth or fifth level, about 15 ps each, came
+only from repairs of long clock wires after the tree was built, and that and
+the gap between the global route and the extracted wires (up to 15 ps for
+one tree) moved the insertion delay by up to 40 ps between builds of nearly
+the same inputs. The gates are ``ICGx4`` in the fastest threshold, the trees
+aim at 40 ps edges at the slow corner with 20 ps of skew inside each, and
+long wires inside a tree are mended by sizing its buffers, which adds no
+level.
+
+Clock paths are held to 100 ps of transition at both levels, at the slow
+corner and in both modes. The trees aim at 40 ps on register pins (sign-off
+holds those to 60 ps at the typical corner). Inside a tree the edges are
+slower where one buffer drives a long wire: the lane's reach 69 ps, and in
+the top the ring clock's tree, which spans the die, and the north leaves,
+which run 100 to 170 um from the strip, reached 111 to 117 ps in some builds.
+A tree buffer that drives an edge over 65 ps on the global route is sized up,
+and ``scan_clk`` takes a repeater every 100 um on its way from its south port
+to the ring mux at the west edge. Edges that sizing leaves over the limit
+stand in the pending list.
 
 ================================  ======  ======================================
 figure                            limit   aim
 ================================  ======  ======================================
-arrival spread at the 16 gates    20 ps   10 ps at about 170 ps of insertion
-insertion to top flops, memories  380 ps  330 ps
-insertion to partition flops      650 ps  330 ps (170 trunk, 20 gate, 140 tree)
-skew in the top                   60 ps   40 ps
-skew across the hierarchy         120 ps  80 ps, every register aimed at 330 ps
+arrival spread at the 16 gates    20 ps   10 ps at about 210 ps of insertion
+insertion to top flops, memories  380 ps  365 ps, 15 ps under the limit
+insertion to partition flops      650 ps  400 ps (210 trunk, 70 gate, 120 tree)
+skew in the top                   60 ps   45 ps, 15 ps under the limit
+skew across the hierarchy         120 ps  80 ps
 rx_clk skew and insertion         60 ps,  30 ps, 200 ps
                                   380 ps
+clock transition                  100 ps  40 ps on register clock pins
 ================================  ======  ======================================
+
+**Shift mode.** Every flop runs on ``scan_clk``. The core mux puts it on the
+trunk, and each lane's rx and ring muxes take it from that lane's partition
+gate, so the three clock legs into a lane share the trunk and part only below
+the gate. The core pin is reached through a buffer, and the rx and ring pins
+through their mux, which the buffer matches. The top then delays an early rx
+or ring leg until the registers behind each pin lie within 8 ps of those
+behind the core pin, on a global route at both corners. The lane is closed
+with its rx and ring pins up to 20 ps before or after its core pin, which
+covers the 8 ps of that balance, up to 6 ps that extraction moved the legs in
+the builds so far, and the 5% derate on the part of the legs that they do
+not share (about 60 ps at the slow corner, 6 ps). The lane's flow repairs
+hold on paths between registers of different pins against that range
+(``flow/lane/shift_repair.sdc``), and the project's flat timing shows the
+result across the hierarchy.
+
+**Timing margins and correlation.** The flows extract the routed levels with
+the same tool, rules and via resistance as sign-off, so that the flow's final
+timing and sign-off's agree to within 2 ps on the same constraints (the
+remaining difference is the timers' pessimism removal). Repairs keep 15 ps of
+setup and hold in hand at the top and 10 ps of setup and 5 ps of hold in the
+lane, for what routing takes from the global route's figures, and the routed
+levels are held to at least 5 ps of setup and hold at every corner and mode.
 
 Gating follows a handshake: the ring head raises ``gate_req``, the lane empties
 its pipeline, histogram writes and readout and raises ``gate_idle``, and both

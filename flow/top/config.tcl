@@ -103,9 +103,8 @@ set root_mux_cell AO22x2_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set leaf_buffer BUFx4_ASAP7_75t_SL
-# The north leaf buffer drives the 170 um from the strip to the north rows.
-# As a BUFx4 its tree came 15 ps later on extracted wires than on the global
-# route that it was balanced on, and it set the insertion delay.
+# The north leaf buffer drives the 100 to 170 um from the strip to the north
+# rows
 set north_leaf_buffer BUFx12f_ASAP7_75t_SL
 set lane_clock_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_buffer BUFx12f_ASAP7_75t_SL
@@ -126,11 +125,13 @@ set trunk_spacing {M6:M7 *2}
 # Trees
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set tree_skew 40
-# The trees aim at 50 ps edges at the slow corner, half the SDC's limit on
-# clock paths. At that limit itself the trees behind the SRAM-group gates
-# drove 70 fF from one buffer and took 20 ps more.
-set tree_slew 50
+set tree_skew 20
+# The trees aim at 40 ps edges on register pins at the slow corner, with
+# 20 ps of skew inside each. Left at the SDC's limit, the trees behind the
+# SRAM-group gates drove 70 fF from one buffer and came about 20 ps later.
+set tree_slew 40
+# Tree buffer inputs slower than this on the global route, in ps, are mended
+set tree_slew_fix 65
 set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_step 20
 set balance_rounds 8

@@ -422,11 +422,6 @@ set tree_nets [lsort -unique [lmap net $tree_nets {$net getName}]]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -max_skew $tree_skew -max_slew $tree_slew -buf_list $tree_buffers
 
-# The trees' aim holds at register pins. Inside the ring clock's tree, which
-# spans the die, a long wire between two of its buffers came to 111 ps at the
-# slow corner, over the SDC's limit, so long clock wires get buffers.
-repair_clock_nets
-
 # Port budgets and the other clock-relative constraints follow the tree
 set ::clock_tree_built 1
 read_constraints $sdc_file
@@ -475,6 +470,7 @@ foreach leaf [dict keys $leaf_nets] {
 set balance_cells {}
 global_route -allow_congestion
 estimate_parasitics -global_routing
+
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set means {}
   foreach root $tree_roots {
@@ -511,6 +507,42 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 if {[llength $balance_cells]} {
   set_dont_touch $balance_cells
+}
+
+# Slow edges inside the trees
+# The trees' aim holds at register pins. Inside the ring clock's tree, which
+# spans the die, the input of one buffer came to 111 ps on extracted wires,
+# over the SDC's limit. A tree buffer of the builder's that drives an input
+# slower than the fix level on the global route is made one size larger, in
+# up to three rounds. Buffers added by repair_clock_nets instead put a fourth
+# and fifth level into some SRAM-group trees and moved the insertion delay by
+# 15 ps.
+for {set round 1} {$round <= 3} {incr round} {
+  set slow {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/A"]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $tree_slew_fix} {
+      set source [driver [[$inst findITerm A] getNet]]
+      if {$source ne "" && [string match clkbuf_* [[$source getInst] getName]]} {
+        lappend slow [$source getInst]
+      }
+    }
+  }
+  set slow [lsort -unique $slow]
+  puts "tree edge round $round: [llength $slow] tree buffers drive an edge over $tree_slew_fix ps"
+  if {![llength $slow]} {
+    break
+  }
+  foreach inst $slow {
+    set size [lsearch -exact $tree_buffers [[$inst getMaster] getName]]
+    if {$size >= 0 && $size < [llength $tree_buffers] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $tree_buffers $size+1]]
+    }
+  }
+  estimate_parasitics -global_routing
 }
 estimate_parasitics -placement
 
