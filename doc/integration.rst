@@ -3,65 +3,146 @@ Integration notes
 
 These notes are for the chip team that places ``vtm_top`` in the tester ASIC.
 Ports, registers and behaviour are in the interface specification, and the
-floorplan and clocking in the design plan.
+floorplan and clocking in the design plan. The figures come from the layout
+of the final ``make signoff`` (run record r11). Figures that rest on the
+memories' typical-only timing model, or on the lane's abstract, are
+estimates, and are marked so.
 
 Hand-off views
 --------------
 
-``make signoff`` builds every view from a clean checkout. The views are not
-committed.
+``make signoff`` and then ``make handoff`` build every view from a clean
+checkout into ``build/handoff``, with a manifest (``MANIFEST.txt``) that gives
+each file's size and SHA-256, the commit, and whether the work tree differed
+from it, beside a copy of each level's sign-off report. The LEF and Liberty of
+both levels are also committed under ``views/``, and sign-off's ``rebuilt``
+check holds them equal to the ones rebuilt from the layout.
 
 .. csv-table::
-   :header: view, where ``make handoff`` puts it from
+   :header: view, files, notes
 
-   "GDS of the top with the lanes merged, and of the lane", "``build/top/final/vtm_top.gds``, ``build/lane/final/vtm_lane.gds``"
-   "netlists after routing", "``build/top/final/vtm_top.v``, ``build/lane/final/vtm_lane.v``"
-   "parasitics of the top", "``build/top/final/vtm_top.spef`` (the lane's come from sign-off's own extraction)"
-   "lane abstract", "``build/lane/abstract/vtm_lane.lef`` and one Liberty per corner (SS, TT, FF)"
-   "constraints of both modes", "``constraints/vtm_top.func.sdc``, ``constraints/vtm_top.shift.sdc``"
+   "GDS", "``vtm_top.gds`` (lanes merged), ``vtm_lane.gds``", "the memories are abstracts of the kit and have no layout"
+   "netlists after routing", "``vtm_top.v``, ``vtm_lane.v``", "without tap, fill and decap cells"
+   "parasitics", "``vtm_top.spef``, ``vtm_lane.spef``", "one file serves SS, TT and FF, since the kit has one set of extraction rules; extracted as sign-off extracts, with the kit's via resistance"
+   "abstracts", "``vtm_top.lef``, ``vtm_lane.lef``", "from the routed layouts"
+   "timing views", "``vtm_top_SS.lib``, ``_TT``, ``_FF``, and the lane's", "each corner written in a session of its own, from the SDC without ``set_driving_cell``; ``-through`` and ``-to`` exceptions are not carried, so the views can be tighter than the layout; the top's views rest on the memories' typical-only model and are estimates"
+   "constraints", "``vtm_top.func.sdc``, ``vtm_top.shift.sdc`` and the lane's", "self-contained: they source no file of this machine, and name the register whose clock arrival each port budget counts from"
+   "trunk report", "``vtm_top_trunk_SS.txt``, ``_FF.txt``", "for each of the 16 regional gates its input arrival, its region's insertion and skew, and the spread of the gate inputs"
 
-Clocks and resets
------------------
+The handed-off SDCs time the layouts as sign-off did: ``make handoff-timing``
+times every level, mode and corner with them and holds the worst setup and
+hold slacks to within 1 ps of sign-off's.
 
-``core_clk`` must enter at the middle of the south edge, between the pins of
-lanes 3 and 4, because the trunk rises from there. Each ``rx_clk[N]`` enters
-under its lane. ``ring_clk`` enters on the west edge. The four clocks are
-asynchronous to each other, and the constraints bound every crossing between
-them. Each reset is active low, may be asserted at any time, and must stay low
-for at least 20 ns with every clock running. An ``rx_rst_n[N]`` pulse abandons
-the open wordlines of lane N, so software that resets an rx domain should send
-each die's next wordline from its first step. Lane N's rx port takes words
-again at most 12 rx cycles after the later of the pulse's end and 300 core
-cycles after its start, or after ungating if the lane was gated.
+Pins
+----
+
+=========  ========  =====================================================
+edge       layers    pins
+=========  ========  =====================================================
+south      M5        the eight rx ports in lane order, each under its lane,
+                     with its ``rx_clk[N]`` and ``rx_rst_n[N]``;
+                     ``core_clk``, ``core_rst_n`` and ``scan_clk`` at the
+                     middle, between lanes 3 and 4
+north      M5        each lane's flip-bitmap port above its memory column,
+                     and the readout port within 120 um of the middle
+west       M4, M6    the register ring in and out, ``ring_clk``,
+                     ``ring_rst_n``, the scan ports, ``scan_en`` and
+                     ``test_mode``
+=========  ========  =====================================================
+
+Inputs are timed as driven by a ``BUFx4_ASAP7_75t_L`` and outputs as loaded
+by 5 fF. Every switching input has a buffer at its pin, the rx inputs a delay
+cell (``HB4xp67``) that holds them in shift mode.
+
+Clocks
+------
+
+============  ============  ==================================================
+clock         enters        reaches
+============  ============  ==================================================
+``core_clk``  south middle  the scan mux, a trunk of placed buffers up the
+                            channel between lanes 3 and 4, then east and west
+                            along the gate strip to 16 regional gates
+``rx_clk[N]`` south, lane N  a mux under lane N and the lane's rx pin
+``ring_clk``  west          a mux by the port, the ring head and one mux a
+                            lane by its partition gate
+``scan_clk``  south middle  the core and ring muxes, in shift mode only
+============  ============  ==================================================
+
+Insertion at the slow corner, from the port, for chip CTS to balance to
+(latest late arrival, derates off):
+
+=====================================  ========  ========  ========
+figure                                 limit     SS        FF
+=====================================  ========  ========  ========
+``core_clk`` to the top's flops and    380 ps    372.4 ps  267.9 ps
+memories (latest)
+skew among them                        60 ps     45.1 ps   40.7 ps
+``core_clk`` to lane flops (flat)      650 ps    406.9 ps
+skew across the hierarchy (flat)       120 ps    79.6 ps
+``rx_clk[N]`` to lane flops (flat)     380 ps    138.5 ps
+``rx_clk[N]`` skew (flat)              60 ps     12.8 ps
+spread at the 16 gate inputs           20 ps     4.8 ps
+=====================================  ========  ========  ========
+
+Memory clock pins are estimates, since the memories have a typical-only
+model that the constraints derate by 10% each way. The trunk report in the
+hand-off gives the same figures gate by gate. The clock paths are held to
+100 ps of transition in the SDCs; one pin of the top reads 116.9 ps at the
+slow corner and is open (see the pending list).
+
+Resets
+------
+
+Each reset is active low, may be asserted at any time and in any order, and
+must stay low for at least 20 ns with every clock running, which is two
+periods of ``ring_clk``. ``core_rst_n`` enters at the south middle,
+``ring_rst_n`` on the west edge and each ``rx_rst_n[N]`` under its lane. Each is released into each
+clock domain through a synchronizer, and its path to the synchronizers is
+bounded (``core_rst_n`` 1,029 ps, ``rx_rst_n[N]`` 2,039 ps, ``ring_rst_n``
+5,709 ps from the clock's edge at its port, external delay included). An
+``rx_rst_n[N]`` pulse abandons the open wordlines of lane N, so software that
+resets an rx domain should send each die's next wordline from its first
+step. Lane N's rx port takes words again at most 12 rx cycles after the later
+of the pulse's end and 300 core cycles after its start, or after ungating if
+the lane was gated.
 
 Software
 --------
 
 A die's window base, seeds and tag take effect only when its ``COMMIT_d``
 register is written. Write the whole set, then the commit, at least 16 ring
-cycles before the wordline's first word.
+cycles before the wordline's first word. A die's next wordline must not start
+within 10,560 core cycles (7.5 us) of its ``rx_last``, or its words may wait
+for the readout and be dropped at a full FIFO.
 
-Modes
------
+Modes and port budgets
+----------------------
 
-In the functional mode ``test_mode`` and ``scan_en`` are held low. In the shift
-mode both are high and ``scan_clk`` clocks every flop through the scan muxes at
-the clock roots. ``test_mode`` may change only while the clocks are stopped.
-The shift-mode constraints give every port 5 ns against ``scan_clk``.
+============  ==============  =====================================================
+mode          controls        port budgets
+============  ==============  =====================================================
+functional    ``test_mode``   rx ports 1.33 ns max and 0.2 ns min after
+              and ``scan_en`` ``rx_clk[N]`` at its pin; north ports 320 ps in and
+              low             out of ``core_clk``; ring ports 5 ns of ``ring_clk``;
+                              scan ports the north ports' budget
+scan shift    both high       every port 5 ns against ``scan_clk``, 0 ps hold
+============  ==============  =====================================================
 
-Pins
-----
-
-The lane's rx pins sit under each lane on the south edge, its flip-bitmap pins
-above its memory column on the north edge, the readout port in the middle of
-the north edge, and the ring, scan and test pins on the west edge. Inputs are
-timed as driven by a ``BUFx4_ASAP7_75t_L`` and outputs as loaded by 5 fF.
+Budgets count from the mean clock arrival at the top's registers, which the
+handed-off SDCs name as a reference register. ``test_mode`` may change only
+while the clocks are stopped. In shift mode each lane's three clock pins take
+``scan_clk`` from the lane's partition gate, and every flop shifts.
 
 Power
 -----
 
-The top carries VDD and VSS on M8 and M9 and joins them to each lane's M6
-straps through M7. The IR-drop budget is 1.5% in the top and 0.5% in the lanes.
-The supply feed points of the package are not known yet. Sign-off feeds each
-level over its own supply pins, so its drop figures leave out the package and
-the bumps.
+The top carries VDD and VSS on M8 and M9 (1.6 um straps at a 10.8 um pitch)
+and joins them to each lane's M6 straps through M7. Each memory has a grid of
+its own on M5 and M6. Static drop is budgeted 1.5% in the top and 0.5% in the
+lanes, within the 2% of each rail, with 4 mW taken for each 256x128 memory
+and 2 mW for each 128x64 register file, as the requirements state. The
+package's feed points are not known yet: sign-off feeds each level over its
+own supply pins, so its drop figures leave out the package and the bumps,
+and those of the top rest on the memories' fixed power figures (estimates).
+The measured drops and powers are in the README and run record r11.

@@ -169,8 +169,8 @@ through their mux, which the buffer matches. The top then delays an early rx
 or ring leg until the registers behind each pin lie within 8 ps of those
 behind the core pin, on a global route at both corners. The lane is closed
 with its rx and ring pins up to 20 ps before or after its core pin, which
-covers the 8 ps of that balance, up to 6 ps that extraction moved the legs in
-the builds so far, and the 5% derate on the part of the legs that they do
+covers the 8 ps of that balance, the few ps by which extraction moves the
+legs, and the 5% derate on the part of the legs that they do
 not share (about 60 ps at the slow corner, 6 ps). The lane's flow repairs
 hold on paths between registers of different pins against that range
 (``flow/lane/shift_repair.sdc``), and the project's flat timing shows the
@@ -178,11 +178,11 @@ result across the hierarchy.
 
 **Timing margins and correlation.** The flows extract the routed levels with
 the same tool, rules and via resistance as sign-off, so that the flow's final
-timing and sign-off's agree to within 2 ps on the same constraints (the
-remaining difference is the timers' pessimism removal). Repairs keep 15 ps of
-setup and hold in hand at the top and 10 ps of setup and 5 ps of hold in the
-lane, for what routing takes from the global route's figures, and the routed
-levels are held to at least 5 ps of setup and hold at every corner and mode.
+timing and sign-off's agree to within 2 ps on the same constraints; in the
+final run they agreed to within 0.4 ps at both levels (r11). Repairs keep
+15 ps of setup and hold in hand at the top and 10 ps in the lane, for what
+routing takes from the global route's figures, and the routed levels are held
+to at least 5 ps of setup and hold at every corner and mode.
 
 Gating follows a handshake: the ring head raises ``gate_req``, the lane empties
 its pipeline, histogram writes and readout and raises ``gate_idle``, and both
