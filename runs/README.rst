@@ -25,3 +25,6 @@ check's utilization less the memories and lanes).
    r08, e7f00dd, top, whole sign-off, 0.0, 0, +6.6 (FF), 0, 0, "10,295", r08-second-reading.rst
    r09, 2591a3d, top, whole sign-off, 0.0, 0, +0.8 (FF), 1 edge (cleared by the router), 0, "9,894", r09-top-grid.rst
    r09, 2591a3d, top, "whole sign-off, second run: PASS", 0.0, 0, +0.8 (FF), 1 edge (cleared by the router), 0, "9,894", r09-top-grid.rst
+   r10, 3f7c10f to ba901ef, top, "builds a to q, project checks", +10.8 (flow, build l), 0, +8.7 (FF), 0 (from 5 edges), 0, n/a, r10-closure.rst
+   r11, cb5c1a3, lane, "one make signoff, clean checkout", +25.6, 0, +9.4 (FF), 0, 0, "5,581", r11-whole-signoff.rst
+   r11, cb5c1a3, top, "one make signoff, clean checkout", +10.7, 0, +8.7 (FF), 0, 0, "10,224", r11-whole-signoff.rst
