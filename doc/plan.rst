@@ -161,6 +161,23 @@ rx_clk skew and insertion         60 ps,  30 ps, 200 ps
 clock transition                  100 ps  40 ps on register clock pins
 ================================  ======  ======================================
 
+The trunk report of the final run (r11, ``build/top/final_trunk_SS.txt`` and
+``_FF.txt``, also in the hand-off) measured:
+
+=====================================  ==============  ==============
+figure                                 SS              FF
+=====================================  ==============  ==============
+arrival at the 16 gate inputs          206.6 to 211.4  152.5 to 156.9
+spread at the gate inputs              4.8 ps          4.4 ps
+insertion to top flops and memories    366.2 ps        263.5 ps
+skew in the top                        31.6 ps         31.8 ps
+=====================================  ==============  ==============
+
+The trunk report reads each sink midway between its early and late arrival.
+The project's clock check reads the latest late arrival, which gives 372.4 ps
+of insertion and 45.1 ps of skew at SS on the same layout, 7.6 and 14.9 ps
+under the limits against the aim of 15.
+
 **Shift mode.** Every flop runs on ``scan_clk``. The core mux puts it on the
 trunk, and each lane's rx and ring muxes take it from that lane's partition
 gate, so the three clock legs into a lane share the trunk and part only below

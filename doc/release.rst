@@ -3,8 +3,9 @@ Release 1.0
 
 Release 1.0 of Paonia-VTM is the layout of commit cb5c1a3: both levels as one
 ``make signoff`` built and judged them from a clean checkout (run record r11).
-Later commits change only documents and run records, and no input of the
-build.
+Later commits change only documents, run records and the aim that the trunk
+report prints (365 ps, as the plan now states, where the report of the run
+printed 330), and no input of the layouts or of sign-off.
 
 Verdicts
 --------

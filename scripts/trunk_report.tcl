@@ -219,7 +219,7 @@ puts $report [join [dict values [lsort -stride 2 -dictionary -index 0 $leaf_line
 puts $report ""
 puts $report [format "arrival spread at the %d gate inputs  %6.1f  (%.1f to %.1f, limit 20)" \
   [llength $gate_inputs] [expr {$gate_high - $gate_low}] $gate_low $gate_high]
-puts $report [format "insertion to top flops and memories  %6.1f  (mean %.1f, limit 380, aim 330)" $top_high $top_mean]
+puts $report [format "insertion to top flops and memories  %6.1f  (mean %.1f, limit 380, aim 365)" $top_high $top_mean]
 puts $report [format "skew in the top                      %6.1f  (%.1f to %.1f, limit 60)" \
   [expr {$top_high - $top_low}] $top_low $top_high]
 close $report
