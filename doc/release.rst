@@ -59,4 +59,8 @@ Hand-off
 ``make handoff`` on the build of the release writes the views listed in the
 integration notes, with ``MANIFEST.txt`` (checksums and the commit) beside
 both sign-off reports. ``make handoff-timing`` timed both levels in both
-modes at SS, TT and FF with the handed-off SDCs: HANDOFF_TIMING.
+modes at SS, TT and FF with the handed-off SDCs, and all 24 worst slacks came
+within 1 ps of sign-off's (the largest difference 0.79 ps, the lane's shift
+setup at FF, on a port path). The manifest names commit cb5c1a3 and the one
+file that differed from it in the work tree, ``runs/signoff.csv``, which the
+run had renewed.

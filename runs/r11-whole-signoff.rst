@@ -78,7 +78,9 @@ on eight threads beside other work.
 What was not run
 ----------------
 
-The hand-off views (``make handoff``) and the comparison of the handed-off
-SDC with sign-off's slacks were run after this record, on the same build
-(see the release document). ``signoff run --release`` was run at each level
-on the same build, with its own output folder.
+Nothing of ``make signoff`` was left out. After it, on the same build,
+``make handoff`` wrote the views and their manifest, and ``make
+handoff-timing`` timed both levels in both modes at SS, TT and FF with the
+handed-off SDCs: all 24 worst slacks came within 1 ps of sign-off's (largest
+difference 0.79 ps). ``signoff run --release`` passed at both levels on the
+first clean build, whose layouts equal these (release document).
