@@ -145,4 +145,7 @@ and 2 mW for each 128x64 register file, as the requirements state. The
 package's feed points are not known yet: sign-off feeds each level over its
 own supply pins, so its drop figures leave out the package and the bumps,
 and those of the top rest on the memories' fixed power figures (estimates).
-The measured drops and powers are in the README and run record r11.
+In the final run (r11) the lane dropped 0.41% and the top 1.06% (estimate),
+1.47% together against the rail's 2%. The workload took 15.8 mW in each lane
+and 579.2 mW in the top at the typical corner, 535.3 mW of it the memories'
+fixed figures (estimate).
