@@ -146,6 +146,7 @@ package's feed points are not known yet: sign-off feeds each level over its
 own supply pins, so its drop figures leave out the package and the bumps,
 and those of the top rest on the memories' fixed power figures (estimates).
 In the final run (r11) the lane dropped 0.41% and the top 1.06% (estimate),
-1.47% together against the rail's 2%. The workload took 15.8 mW in each lane
-and 579.2 mW in the top at the typical corner, 535.3 mW of it the memories'
-fixed figures (estimate).
+1.47% together against the rail's 2%. At the typical corner the workload
+took 15.8 mW in each lane, and 579.2 mW in the top's own cells and memories
+(the lanes not counted), 535.3 mW of that in the memories, from their
+Liberty and the fixed figures above (estimate).
