@@ -48,9 +48,9 @@ throughput with readouts at W = 64             2.047 core cycles per word over a
                                                readouts)
 estimates                                      the top's timing through the
                                                memories, its power (535.3 of
-                                               579.2 mW from the memories'
-                                               fixed figures) and static drop
-                                               rest on typical-only models
+                                               579.2 mW in the memories) and
+                                               static drop rest on the
+                                               memories' typical-only models
 =============================================  ==================================
 
 Hand-off

@@ -40,7 +40,8 @@ setup, functional, SS                   +25.6 ps (+25.2)        +10.7 ps (+10.8)
 hold, functional and shift, FF          +9.4 ps (+9.4)          +8.7 ps (+8.7)
 hold, functional, SS                    +22.1 ps                +35.5 ps
 static drop (share of the rail)         0.41% (0.5%)            1.06% (1.5%), estimate
-power on the workload, TT               15.8 mW                 579.2 mW, of which the
+power on the workload, TT               15.8 mW                 579.2 mW without the
+                                                                lanes, of which the
                                                                 memories 535.3 (estimate)
 mutants caught, all / control           100% / 95%              100% / 100%
 coverage, lines and branches            100%                    100%
