@@ -101,7 +101,10 @@ set margin_density 1
 # Clock trunk
 set root_mux_cell AO22x2_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
-set trunk_buffer BUFx24_ASAP7_75t_SL
+# The trunk's buffers are BUFx12f. Each BUFx24 loaded its wire with about
+# twice the input capacitance, and on the routed top every gate input came
+# 34 ps earlier at the slow corner with BUFx12f in its place.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
 set leaf_buffer BUFx4_ASAP7_75t_SL
 # The north leaf buffer drives the 100 to 170 um from the strip to the north
 # rows
@@ -113,6 +116,9 @@ set scan_span 100.0
 set channel_stages 1
 set trunk_span 80.0
 set trunk_layers M6-M7
+# Clock nets between tree cells whose pins span more than this, in um, go
+# on the trunk's layers too
+set long_clock_edge 40.0
 
 # Trunk wires keep the least width and double spacing. Sign-off's extraction
 # takes every wire at its layer's least width, so 0.16 um wires gained

@@ -209,19 +209,84 @@ proc trunk_branch {name lanes x net} {
 }
 trunk_branch core_trunk $lane_indices $channel_x $net
 
-# Each tap feeds the lane's two gates and two leaf buffers of the top's own
-# flops in the lane's column. One takes those by the strip and the lanes, the
-# other those above the strip, among the memories and in the north strip. As
-# one tree they spanned 200 um, and once routed its skew grew from 5 to 27 ps.
+# Top flops by lane column, by the strip and the lanes or north of the strip
+foreach iterm $loads {
+  if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [um $x]
+  set nearest [lindex $lane_indices 0]
+  foreach index $lane_indices {
+    if {abs([dict get $lane_centre $index] - $x) < abs([dict get $lane_centre $nearest] - $x)} {
+      set nearest $index
+    }
+  }
+  set leaf [expr {$y > $strip_high ? "core_leaf_north$nearest" : "core_leaf$nearest"}]
+  dict set sink_leaf $iterm $leaf
+  dict lappend leaf_places $leaf [list $x [um $y]]
+}
+
+# The sink place nearest to (x, y), which lies in a row of the top's cells
+proc nearest_place {places x y} {
+  set best ""
+  foreach place $places {
+    lassign $place px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $place
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Each tap feeds the lane's two gates and the leaf buffer of the top's flops
+# by the strip and the lanes. The top's flops north of the strip lie 10 to
+# 180 um from it, among the memories and in the north strip. A leaf buffer at
+# the tap drove that whole way, and its first edge broke the clock slew
+# limit. Each lane column's north tree now starts at the trunk node one level
+# above the tap, about 40 ps earlier, and runs on repeaters at most one trunk
+# span apart to a root buffer at the centre of its flops, so the stages that
+# this adds do not make it the latest tree. The chain's wires are trunk
+# wires.
+set north_feed_nets {}
 foreach index $lane_indices {
   set tap [dict get $tap_nets $index]
   foreach kind {partition sram} {
     move_pin [[dict get $gates $index $kind] findITerm CLK] $tap
   }
-  foreach leaf [list core_leaf$index core_leaf_north$index] cell [list $leaf_buffer $north_leaf_buffer] {
-    dict set leaf_nets $leaf [add_clock_buffer $leaf $cell [dict get $lane_centre $index] \
-      [expr {$tap_row_y - 0.27}] $tap]
+  dict set leaf_nets core_leaf$index [add_clock_buffer core_leaf$index $leaf_buffer \
+    [dict get $lane_centre $index] [expr {$tap_row_y - 0.27}] $tap]
+
+  if {![dict exists $leaf_places core_leaf_north$index]} {
+    continue
   }
+  set places [dict get $leaf_places core_leaf_north$index]
+  set centre_x 0.0
+  set centre_y 0.0
+  foreach place $places {
+    set centre_x [expr {$centre_x + [lindex $place 0] / [llength $places]}]
+    set centre_y [expr {$centre_y + [lindex $place 1] / [llength $places]}]
+  }
+  lassign [nearest_place $places $centre_x $centre_y] north_x north_y
+  set node [[driver $tap] getInst]
+  set feed_net [[$node findITerm A] getNet]
+  set node_x [um [expr {([[$node getBBox] xMin] + [[$node getBBox] xMax]) / 2}]]
+  set feed_y [expr {$tap_row_y - 0.27}]
+  set distance [expr {abs($north_x - $node_x) + abs($north_y - $feed_y)}]
+  set repeaters [expr {max(0, int(ceil($distance / $trunk_span)) - 1)}]
+  set net [add_clock_buffer core_north_feed$index $north_leaf_buffer $node_x $feed_y $feed_net]
+  lappend north_feed_nets $net
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set share [expr {double($step) / ($repeaters + 1)}]
+    lassign [nearest_place $places [expr {$node_x + ($north_x - $node_x) * $share}] \
+      [expr {$feed_y + ($north_y - $feed_y) * $share}]] x y
+    set net [add_clock_buffer core_north_feed${index}_repeater$step $north_leaf_buffer $x $y $net]
+    lappend north_feed_nets $net
+  }
+  dict set leaf_nets core_leaf_north$index [add_clock_buffer core_leaf_north$index $north_leaf_buffer \
+    $north_x $north_y $net]
 }
 
 # A lane's core clock pin is a load of about 10 fF, so the partition gate
@@ -351,21 +416,9 @@ foreach inst $old_buffers {
   odb::dbNet_destroy $net
 }
 
-# The top's own flops go to a leaf net of the nearest lane column
+# The top's own flops go to their leaf nets
 set moved 0
-foreach iterm $loads {
-  if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  set x [um $x]
-  set nearest [lindex $lane_indices 0]
-  foreach index $lane_indices {
-    if {abs([dict get $lane_centre $index] - $x) < abs([dict get $lane_centre $nearest] - $x)} {
-      set nearest $index
-    }
-  }
-  set leaf [expr {$y > $strip_high ? "core_leaf_north$nearest" : "core_leaf$nearest"}]
+dict for {iterm leaf} $sink_leaf {
   move_pin $iterm [dict get $leaf_nets $leaf]
   incr moved
 }
@@ -399,10 +452,12 @@ foreach inst $clock_cells {
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
   }
 }
+lappend trunk_nets {*}[lmap net $north_feed_nets {$net getName}]
 create_ndr -name clock_trunk -spacing $trunk_spacing
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
+set upper_layer_nets $trunk_nets
 source $hooks_dir/top_trunk_layers.tcl
 
 # Trees below the taps
@@ -419,8 +474,69 @@ foreach iterm [[$ring_port getNet] getITerms] {
   lappend tree_nets [[[$iterm getInst] findITerm Y] getNet]
 }
 set tree_nets [lsort -unique [lmap net $tree_nets {$net getName}]]
+# Each net gets a tree of its own. Built in one call, the trees were balanced
+# against each other, and the builder gave three to five of the eight
+# SRAM-group trees a fourth level (about 30 ps) or a fifth to meet the latest.
+# The balance below does that job with buffers at the roots instead.
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $tree_skew -max_slew $tree_slew -buf_list $tree_buffers
+foreach net $tree_nets {
+  clock_tree_synthesis -clk_nets $net -max_skew $tree_skew -max_slew $tree_slew -buf_list $tree_buffers
+}
+
+# Levels of tree buffers between each root net and its deepest sink
+proc tree_depth {net} {
+  set deepest 0
+  foreach iterm [sinks $net] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      set deepest [expr {max($deepest, 1 + [tree_depth [[$inst findITerm Y] getNet]])}]
+    }
+  }
+  return $deepest
+}
+set tree_levels {}
+foreach net $tree_nets {
+  lappend tree_levels "$net [tree_depth [$block findNet $net]]"
+}
+
+# Long clock edges on the upper layers
+# M6 and M7 have about 60% of the resistance of M4 and M5 at the least width.
+# Every clock net between two cells of the trees or of scan_clk's buffers,
+# with no register on it, goes there once its pins span more than the long
+# edge length. The layout's clock layer check reads them back from the routed
+# top.
+proc long_clock_edges {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    set source [driver $net]
+    if {$source eq ""} {
+      continue
+    }
+    set name [[$source getInst] getName]
+    set master [[[$source getInst] getMaster] getName]
+    if {![regexp {^(clkbuf_|core_leaf|core_balance|core_north_feed|scan_clk_)} $name] &&
+        ![regexp {^(ICG|AO22)} $master]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [sinks $net] {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|HB|AO22|ICG)} [$master getName]]} {
+        incr registers
+      }
+    }
+    set box [$net getTermBBox]
+    set span [expr {[um [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]}]
+    if {$registers == 0 && $span > $::long_clock_edge} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+set upper_layer_nets [long_clock_edges]
+source $hooks_dir/top_trunk_layers.tcl
+puts "[llength $upper_layer_nets] long clock edges on $trunk_layers"
 
 # Port budgets and the other clock-relative constraints follow the tree
 set ::clock_tree_built 1
@@ -496,11 +612,31 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   foreach root $early {
     set name core_balance[llength $balance_cells]
     set driver [$root getInst]
-    set held [$driver isDoNotTouch]
-    $driver setDoNotTouch 0
-    lappend balance_cells [insert_buffer -net [[$root getNet] getName] -buffer_cell $balance_buffer \
-      -buffer_name $name -net_name $name]
-    $driver setDoNotTouch $held
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      # Behind a gate, beside the tree's first buffers, so that the gate
+      # still drives the long edge
+      set loads [sinks [$root getNet]]
+      set x 0.0
+      set y 0.0
+      foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        set x [expr {$x + [um $load_x] / [llength $loads]}]
+        set y [expr {$y + [um $load_y] / [llength $loads]}]
+      }
+      set pins [lmap load $loads {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+      lappend balance_cells [insert_buffer -load_pins $pins -buffer_cell $balance_buffer -location [list $x $y] \
+        -buffer_name $name -net_name $name]
+    } else {
+      # Ahead of a leaf buffer, which still drives its tree's first edge.
+      # A small buffer behind a leaf buffer drove that edge, and broke the
+      # clock slew limit on a north leaf's 140 um wire.
+      lassign [$driver getLocation] x y
+      set held [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      lappend balance_cells [insert_buffer -load_pins [get_pins "[$driver getName]/A"] -buffer_cell $balance_buffer \
+        -location [list [um $x] [um $y]] -buffer_name $name -net_name $name]
+      $driver setDoNotTouch $held
+    }
   }
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
@@ -556,6 +692,7 @@ check_constraints
 
 # Timing at both corners
 set report [open $build_dir/cts.txt w]
+puts $report "tree levels: [join $tree_levels {, }]"
 foreach corner $corners {
   puts $report [format "%s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
@@ -757,6 +894,13 @@ check_layout
 set report [open $build_dir/cts.txt a]
 puts $report [format "shift mode, ff: worst hold slack %.1f ps" [worst_slack -min -corner ff]]
 close $report
+
+# Nets held to the upper layers, for the later stages and the layer check
+set handle [open $build_dir/clock_layers.tsv w]
+foreach net [lsort -unique [concat $trunk_nets [long_clock_edges]]] {
+  puts $handle "$net\t$trunk_layers"
+}
+close $handle
 
 write_db $build_dir/cts.odb
 write_def $build_dir/cts.def

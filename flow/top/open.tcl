@@ -25,3 +25,18 @@ source $hooks_dir/top_estimates.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# Clock nets that the clock stage put on the upper layers keep them
+if {$::clock_tree_built && [file exists $build_dir/clock_layers.tsv]} {
+  set handle [open $build_dir/clock_layers.tsv]
+  set upper_layer_nets {}
+  foreach line [split [string trim [read $handle]] \n] {
+    set net [lindex [split $line \t] 0]
+    if {[[ord::get_db_block] findNet $net] ne "NULL"} {
+      lappend upper_layer_nets $net
+    }
+  }
+  close $handle
+  source $hooks_dir/top_trunk_layers.tcl
+}
+
