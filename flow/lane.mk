@@ -114,7 +114,8 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LANE_TREE_FLOW = $(LANE_FLOW) LANE_TREE=1
 
 LANE_PLACE_SCRIPTS := flow/lane/config.mk $(foreach step,floorplan pins tapcell pdn scan_ports place_repair,flow/lane/$(step).tcl) \
-    flow/lane/flow.sdc flow/scan_swap.tcl flow/scan_stitch.tcl constraints/vtm_lane.func.sdc
+    flow/lane/flow.sdc flow/lane/post_global_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl \
+    constraints/vtm_lane.func.sdc
 
 .PHONY: floorplan-lane place-lane cts-lane grt-lane route-lane final-lane gds-lane abstract-lane
 floorplan-lane: $(LANE_BUILD)/floorplan.def
@@ -170,10 +171,15 @@ $(LANE_BUILD)/grt.odb: $(LANE_BUILD)/cts.odb
 	    $(LANE_TREE_FLOW) do-5_1_grt && cp $(LANE_RESULTS)/5_1_grt.odb $@'
 
 # Detailed routing starts only once timing at global route is near met.
-$(LANE_BUILD)/route.odb: $(LANE_BUILD)/grt.odb $(LANE_BUILD)/timing_grt.txt
+$(LANE_BUILD)/droute.odb: $(LANE_BUILD)/grt.odb $(LANE_BUILD)/timing_grt.txt
 	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/5_[2-9]_* $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_* && \
-	    $(LANE_TREE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	    cp $(LANE_RESULTS)/5_route.odb $@'
+	    $(LANE_TREE_FLOW) do-5_2_route && cp $(LANE_RESULTS)/5_2_route.odb $@'
+
+# Fill follows the timing ECO (flow/eco.mk) on the routed lane
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/eco/eco.txt
+	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_* && \
+	    cp $(LANE_BUILD)/eco/eco.odb $(LANE_RESULTS)/5_2_route.odb && \
+	    $(LANE_TREE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc && cp $(LANE_RESULTS)/5_route.odb $@'
 
 $(LANE_FINAL)/vtm_lane.odb $(LANE_FINAL)/vtm_lane.def $(LANE_FINAL)/vtm_lane.v &: $(LANE_BUILD)/route.odb
 	mkdir -p $(LANE_FINAL)

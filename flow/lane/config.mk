@@ -45,7 +45,9 @@ export SCAN_ENABLE_PORT = scan_en
 # Two chains, stitched by location once the first global placement has put
 # the flops in place. Each ends on core_clk flops, since the top's lockup
 # latch behind the lane hangs on the lane's core_clk net.
-export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/scan_stitch.tcl
+# The hook stitches them and then adds the spare cells (flow/spares.tcl).
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/post_global_place.tcl
+export SPARE_MAP = $(LANE_OUT)/spares.tsv
 export SCAN_END_CLOCK = core_clk
 export SCAN_REPORT = $(LANE_OUT)/scan_chains.txt
 export SCAN_MAP = $(LANE_OUT)/scan_map.tsv

@@ -6,6 +6,7 @@ global_placement -timing_driven -density $place_density
 
 # Scan chains, stitched by location once the flops have their places
 source $::env(SCAN_STITCH_TCL)
+source [file dirname [info script]]/../spares.tcl
 
 # The thin areas of the gate strip and the margins only steer global placement
 foreach blockage [[ord::get_db_block] getBlockages] {

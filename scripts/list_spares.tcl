@@ -1,0 +1,256 @@
+# Spare cells of a placed or routed level, by region, against their map
+
+if {[info exists ::env(DATABASE)]} {
+  read_db $::env(DATABASE)
+} elseif {[info exists ::env(DEF)]} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
+} else {
+  puts "list_spares: FAIL give DATABASE, or DEF with LEFS"
+  exit 1
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+# Map
+set spares {}
+set channel [open $::env(SPARE_MAP)]
+foreach line [split [read $channel] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  set fields [split $line "\t"]
+  if {[llength $fields] != 6} {
+    puts "list_spares: FAIL unread line in $::env(SPARE_MAP): $line"
+    exit 1
+  }
+  dict set spares [lindex $fields 0] [lrange $fields 1 3]
+}
+close $channel
+if {![dict size $spares]} {
+  lappend failures "the map lists no spares"
+}
+
+# Regions
+# Bands between the edges of the blocks' halos: a band free of blocks is one
+# region, a band of blocks gives one for each space between them, and a band
+# lower than a row none.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set blocks {}
+set edges [list [$core yMin] [$core yMax]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set margins [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
+  set outline [list [expr {[$box xMin] - [lindex $margins 0]}] [expr {[$box yMin] - [lindex $margins 1]}] \
+    [expr {[$box xMax] + [lindex $margins 2]}] [expr {[$box yMax] + [lindex $margins 3]}]]
+  lappend blocks $outline
+  foreach y [list [lindex $outline 1] [lindex $outline 3]] {
+    if {$y > [$core yMin] && $y < [$core yMax]} {
+      lappend edges $y
+    }
+  }
+}
+set edges [lsort -integer -unique $edges]
+
+set bands {}
+foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+  set kind [expr {$y1 - $y0 < $row_height ? "sliver" : "free"}]
+  foreach outline $blocks {
+    if {$kind eq "free" && [lindex $outline 1] < $y1 && [lindex $outline 3] > $y0} {
+      set kind blocks
+    }
+  }
+  if {[llength $bands] && [lindex $bands end 2] eq $kind} {
+    lset bands end 1 $y1
+  } else {
+    lappend bands [list $y0 $y1 $kind]
+  }
+}
+
+set regions {}
+set number 0
+foreach band $bands {
+  lassign $band y0 y1 kind
+  if {$kind eq "sliver"} {
+    continue
+  }
+  if {$kind eq "free"} {
+    dict set regions band$number [list [$core xMin] $y0 [$core xMax] $y1]
+  } else {
+    set spans [lmap outline $blocks {
+      if {[lindex $outline 1] >= $y1 || [lindex $outline 3] <= $y0} continue
+      list [lindex $outline 0] [lindex $outline 2]
+    }]
+    set x [$core xMin]
+    set gap 0
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list [$core xMax] [$core xMax]]]] {
+      if {[lindex $span 0] > $x} {
+        dict set regions band${number}_gap$gap [list $x $y0 [lindex $span 0] $y1]
+        incr gap
+      }
+      set x [expr {max($x, [lindex $span 1])}]
+    }
+  }
+  incr number
+}
+
+proc region_of {regions x y} {
+  dict for {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# Cells of the design
+# Taps, fill and decaps are left out.
+set cells {}
+set outside 0
+set named {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend named [$inst getName]
+    continue
+  }
+  set box [$inst getBBox]
+  set region [region_of $regions [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$region eq ""} {
+    incr outside
+  } else {
+    dict incr cells $region
+  }
+}
+foreach name $named {
+  if {![dict exists $spares $name]} {
+    lappend failures "$name is not in the map (renamed or added)"
+  }
+}
+
+# Each spare: present, unchanged, placed in its region, and apart from logic
+# A flop's clock pin is the one pin that may share a net with logic, and it
+# must be on a driven clock net. Only the tie cells drive other spares. A
+# spare that is not in the map is reported once, by its name.
+set found {}
+set kinds {}
+dict for {name entry} $spares {
+  lassign $entry cell region cluster
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend failures "$name ($cell) is missing or renamed"
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master getName] ne $cell} {
+    lappend failures "$name is now [$master getName], not $cell"
+  }
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    lappend failures "$name is unplaced"
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set home [region_of $regions $x $y]
+  if {$home ne $region} {
+    lappend failures [format "%s stands in %s at (%.2f, %.2f) um, not in %s" $name \
+      [expr {$home eq "" ? "no region" : $home}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $region]
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$mterm getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      if {[$mterm getIoType] ne "OUTPUT"} {
+        lappend failures "$name/$pin is open"
+      }
+      continue
+    }
+    if {[$mterm getSigType] eq "CLOCK"} {
+      set driven [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driven 1
+          if {[dict exists $spares [[$other getInst] getName]]} {
+            lappend failures "$name/$pin is on [$net getName], a net of the spares"
+          }
+        }
+      }
+      if {!$driven} {
+        lappend failures "$name/$pin is on [$net getName], which nothing drives"
+      }
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend failures "$name/$pin reaches port [[lindex [$net getBTerms] 0] getName]"
+    }
+    foreach other [$net getITerms] {
+      set owner [[$other getInst] getName]
+      if {![string match spare_* $owner]} {
+        lappend failures "$name/$pin is on [$net getName] with $owner/[[$other getMTerm] getName]"
+      } elseif {[$mterm getIoType] eq "OUTPUT" && ![string match *tie* $name] && $other ne $iterm} {
+        lappend failures "$name/$pin drives $owner/[[$other getMTerm] getName]"
+      }
+    }
+  }
+  dict lappend found $region $name
+  dict incr kinds $cell
+}
+
+# Every region with cells holds spares
+dict for {region count} $cells {
+  if {![dict exists $found $region]} {
+    lappend failures "region $region has $count cells and no spare"
+  }
+}
+
+# Report
+set lines {}
+lappend lines [format "%-16s %9s %9s %9s %9s %8s %7s %7s" region "x0 (um)" "y0 (um)" "x1 (um)" "y1 (um)" cells spares share]
+set total_cells $outside
+set total_spares 0
+dict for {region box} $regions {
+  set count [expr {[dict exists $cells $region] ? [dict get $cells $region] : 0}]
+  set placed [expr {[dict exists $found $region] ? [llength [dict get $found $region]] : 0}]
+  incr total_cells $count
+  incr total_spares $placed
+  lappend lines [format "%-16s %9.2f %9.2f %9.2f %9.2f %8d %7d %6.2f%%" $region {*}[lmap value $box {
+    expr {double($value) / $dbu}}] $count $placed [expr {100.0 * $placed / max(1, $count + $placed)}]]
+}
+lappend lines [format "%-56s %8d %7d %6.2f%%" "all, $outside cells outside the regions" $total_cells $total_spares \
+  [expr {100.0 * $total_spares / max(1, $total_cells + $total_spares)}]]
+lappend lines ""
+lappend lines "spares by cell"
+dict for {cell count} $kinds {
+  lappend lines [format "  %-24s %5d" $cell $count]
+}
+lappend lines ""
+foreach failure $failures {
+  lappend lines "FAIL $failure"
+}
+lappend lines "list_spares: [expr {[llength $failures] ? "FAIL, [llength $failures] faults" : "PASS"}],\
+[dict size $spares] spares in the map, $total_spares found in [dict size $found] of [dict size $regions] regions"
+set text [join $lines "\n"]
+puts $text
+if {[info exists ::env(SPARE_REPORT)]} {
+  set channel [open $::env(SPARE_REPORT) w]
+  puts $channel $text
+  close $channel
+}
+exit [expr {[llength $failures] > 0}]
