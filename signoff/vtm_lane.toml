@@ -7,6 +7,12 @@ synth = "build/synth/vtm_lane_w64/vtm_lane.v"
 def = "build/lane/final/vtm_lane.def"
 gds = "build/lane/final/vtm_lane.gds"
 
+# The timing ECO works on the routed lane before fill, and may only insert
+# buffers and delay cells and resize cells in place. Fill comes after it.
+[frozen]
+start = "build/lane/eco/start.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vtm_lane.func.sdc"]

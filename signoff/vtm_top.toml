@@ -7,6 +7,12 @@ synth = "build/synth/vtm_top/vtm_top.v"
 def = "build/top/final/vtm_top.def"
 gds = "build/top/final/vtm_top.gds"
 
+# The timing ECO works on the routed top before fill, and may only insert
+# buffers and delay cells and resize cells in place. Fill comes after it.
+[frozen]
+start = "build/top/eco/start.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vtm_top.func.sdc"]
