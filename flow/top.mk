@@ -41,14 +41,16 @@ pins-top: $(TOP_BUILD)/pins.def
 power-top: $(TOP_BUILD)/power.def $(TOP_BUILD)/power.png
 gates-top: $(TOP_BUILD)/gates.def
 place-top: $(TOP_BUILD)/place.def $(TOP_BUILD)/place_shift.txt $(TOP_BUILD)/place.png
-cts-top: $(TOP_BUILD)/cts.def $(TOP_BUILD)/cts_trunk_SS.txt $(TOP_BUILD)/cts_trunk_FF.txt $(TOP_BUILD)/cts.png
+cts-top: $(TOP_BUILD)/cts.def $(TOP_BUILD)/cts_trunk_SS.txt $(TOP_BUILD)/cts_trunk_FF.txt $(TOP_BUILD)/cts.png \
+    $(TOP_BUILD)/cts_plan.png
 groute-top: $(TOP_BUILD)/groute.def $(TOP_BUILD)/groute_trunk_SS.txt $(TOP_BUILD)/groute_trunk_FF.txt \
     $(TOP_BUILD)/groute.png
 droute-top: $(TOP_BUILD)/droute.def $(TOP_BUILD)/droute.png
 final-top: $(TOP_BUILD)/final/vtm_top.def $(TOP_BUILD)/final.txt $(TOP_BUILD)/final_trunk_SS.txt $(TOP_BUILD)/final_trunk_FF.txt \
     $(TOP_BUILD)/final_shift.txt $(TOP_BUILD)/final/vtm_top.png
 gds-top: $(TOP_BUILD)/final/vtm_top.gds
-pictures-top: $(foreach stage,floorplan power place cts groute droute final/vtm_top,$(TOP_BUILD)/$(stage).png)
+pictures-top: $(foreach stage,floorplan power place cts groute droute final/vtm_top,$(TOP_BUILD)/$(stage).png) \
+    $(TOP_BUILD)/cts_plan.png
 
 $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.def &: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) \
     $(TOP_NETLIST) $(LANE_LEF)
@@ -73,8 +75,9 @@ $(TOP_BUILD)/gates.odb $(TOP_BUILD)/gates.def &: $(TOP_FLOW)/gates.tcl $(TOP_BUI
 # ports have the north ports' budget.
 TOP_SCAN_STAGE_CELL := SDFHx1_ASAP7_75t_R
 
-$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/WORST_PATHS.txt $(TOP_BUILD)/scan_map.tsv &: \
-    $(TOP_FLOW)/place.tcl tools/hooks/top_congestion.tcl flow/scan_stitch.tcl $(TOP_BUILD)/gates.odb
+$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/WORST_PATHS.txt $(TOP_BUILD)/scan_map.tsv \
+    $(TOP_BUILD)/spares.tsv &: $(TOP_FLOW)/place.tcl tools/hooks/top_congestion.tcl flow/scan_stitch.tcl flow/spares.tcl \
+    $(TOP_BUILD)/gates.odb
 	$(TOP_ENV) TOP_FROM=gates SCAN_STITCH_TCL=$(abspath flow/scan_stitch.tcl) SCAN_END_CLOCK=core_clk \
 	    SCAN_STAGE_CELL=$(TOP_SCAN_STAGE_CELL) SCAN_REPORT=$(abspath $(TOP_BUILD)/scan_chains.txt) \
 	    SCAN_MAP=$(abspath $(TOP_BUILD)/scan_map.tsv) $(PNR_RUN) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1
@@ -86,7 +89,7 @@ $(TOP_BUILD)/place_shift.txt: $(TOP_BUILD)/place.odb $(TOP_FLOW)/modes.tcl const
 
 # Clock trunk, trees and repair behind them, then the shift mode's clock
 # balance and hold repair
-$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_FLOW)/cts.tcl tools/hooks/top_trunk_layers.tcl \
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def $(TOP_BUILD)/clock_layers.tsv &: $(TOP_FLOW)/cts.tcl tools/hooks/top_trunk_layers.tcl \
     $(TOP_BUILD)/place.odb $(TOP_BUILD)/place_shift.txt $(LANE_LIB_FF) constraints/vtm_top.shift.sdc
 	$(TOP_TREE_ENV) TOP_FROM=place $(PNR_RUN) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 
@@ -98,11 +101,11 @@ $(TOP_BUILD)/groute.odb $(TOP_BUILD)/groute.def &: $(TOP_FLOW)/groute.tcl $(TOP_
 $(TOP_BUILD)/droute.odb $(TOP_BUILD)/droute.def &: $(TOP_FLOW)/droute.tcl $(TOP_BUILD)/groute.odb
 	$(TOP_TREE_ENV) TOP_FROM=groute $(PNR_RUN) $(TOP_FLOW)/droute.tcl > $(TOP_BUILD)/droute.log 2>&1
 
-# Fill, the final database, netlist and DEF
+# Fill, the final database, netlist and DEF, from the timing ECO's database
 $(TOP_BUILD)/final/vtm_top.odb $(TOP_BUILD)/final/vtm_top.def $(TOP_BUILD)/final/vtm_top.v &: \
-    $(TOP_FLOW)/final.tcl $(TOP_BUILD)/droute.odb
+    $(TOP_FLOW)/final.tcl $(TOP_BUILD)/eco/eco.txt
 	mkdir -p $(TOP_BUILD)/final
-	$(TOP_TREE_ENV) TOP_FROM=droute $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final.log 2>&1
+	$(TOP_TREE_ENV) TOP_FROM=eco/eco $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
 # Parasitics as sign-off extracts them, and timing on them
 $(TOP_BUILD)/final/vtm_top.spef: $(TOP_BUILD)/final/vtm_top.def flow/extract.tcl
@@ -155,6 +158,11 @@ $(TOP_BUILD)/final/vtm_top.gds: $(TOP_BUILD)/final/vtm_top.def $(TOP_GDS_CELLS)
 	    -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(TOP_BUILD)/final/vtm_top.lyt) -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1
 
+# Labelled floorplan of the top with its clock trunk and trees
+$(TOP_BUILD)/cts_plan.png: $(TOP_BUILD)/cts.def $(TOP_FLOW)/plan_picture.py $(TOP_LEFS)
+	$(or $(PYTHON),python3) $(TOP_FLOW)/plan_picture.py --def $< --lef "$(TOP_LEFS)" --stage "clock tree" \
+	    -o $@ > $(TOP_BUILD)/cts_plan.log 2>&1
+
 # Pictures: the grid from M5 up, the placed stages with their cells alone,
 # the routed ones with every layer
 $(TOP_BUILD)/power.png: $(TOP_BUILD)/power.def $(TOP_FLOW)/picture.tcl
@@ -180,3 +188,6 @@ TOP_PENDING ?= signoff/pending
 .PHONY: ci-judge
 ci-judge:
 	$(or $(PYTHON),python3) scripts/ci_judge.py --pending $(TOP_PENDING) --top $(TOP_BUILD) --lane $(TOP_LANE_BUILD)
+
+# Timing ECO on the routed levels
+include flow/eco.mk
