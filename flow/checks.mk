@@ -42,11 +42,12 @@ project-checks check-clocks check-flat checks-bad-inputs $(CHECKS_BUILD)/spef/%.
 # Every check runs, and the make fails at the end if any missed
 project-checks:
 	failed=0; \
-	for check in check-clocks check-clock-slew check-slvt check-xprop check-flat check-resets; do \
+	for check in check-clocks check-clock-slew check-clock-layers check-slvt check-xprop check-flat check-resets \
+	    check-spares check-cell-kinds; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=1; \
 	done; \
-	cat $(foreach report,clocks clock_slew slvt xprop flat resets,$(CHECKS_BUILD)/$(report).txt) > $(CHECKS_BUILD)/project_checks.txt \
-	    || failed=1; \
+	cat $(foreach report,clocks clock_slew clock_layers slvt xprop flat resets spares cell_kinds,$(CHECKS_BUILD)/$(report).txt) \
+	    > $(CHECKS_BUILD)/project_checks.txt || failed=1; \
 	test $$failed = 0
 
 # Parasitics of a final database
@@ -114,6 +115,43 @@ check-clock-slew: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/check_clock_slew.
 	cat $(CHECKS_BUILD)/clock_slew.txt; \
 	test $$failed = 0
 
+# Clock nets that the top's clock stage put on the upper layers, read back
+# from the routed top
+CHECK_CLOCK_LAYERS := $(abspath build/top/clock_layers.tsv)
+
+.PHONY: check-clock-layers check-spares check-cell-kinds
+check-clock-layers:
+	mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/check_clock_layers.py --nets $(CHECK_CLOCK_LAYERS) --def $(CHECK_DEF_top) \
+	    --report $(CHECKS_BUILD)/clock_layers.txt
+
+# Spare cells of each level by region, against the map that placement wrote
+CHECK_SPARE_MAP_lane := $(abspath build/lane/spares.tsv)
+CHECK_SPARE_MAP_top := $(abspath build/top/spares.tsv)
+
+spare_session = DATABASE=$(CHECK_DB_$(1)) SPARE_MAP=$(CHECK_SPARE_MAP_$(1)) \
+    SPARE_REPORT=$(CHECKS_BUILD)/spares/$(1).txt $(PNR_RUN) scripts/list_spares.tcl \
+    > $(CHECKS_BUILD)/spares/$(1).log 2>&1 || failed=1;
+
+check-spares:
+	mkdir -p $(CHECKS_BUILD)/spares
+	rm -f $(foreach level,$(CHECK_LEVELS),$(CHECKS_BUILD)/spares/$(level).txt)
+	@failed=0; \
+	$(foreach level,$(CHECK_LEVELS),$(call spare_session,$(level))) \
+	for level in $(CHECK_LEVELS); do \
+	    report=$(CHECKS_BUILD)/spares/$$level.txt; \
+	    if [ -f $$report ]; then sed "s|^|$$level: |" $$report; \
+	    else echo "FAIL  $$level: no spare report, see $(CHECKS_BUILD)/spares/$$level.log"; failed=1; fi; \
+	done > $(CHECKS_BUILD)/spares.txt; \
+	cat $(CHECKS_BUILD)/spares.txt; \
+	test $$failed = 0
+
+# Placed cells of each level by kind
+check-cell-kinds:
+	mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/cell_kinds.py --level vtm_lane $(CHECK_DEF_lane) $(RESET_NETLIST_lane) \
+	    --level vtm_top $(CHECK_DEF_top) $(RESET_NETLIST_top) --report $(CHECKS_BUILD)/cell_kinds.txt
+
 # SLVT share from the final DEFs
 check-slvt:
 	mkdir -p $(CHECKS_BUILD)
@@ -165,6 +203,20 @@ CHECK_BAD := $(CHECKS_BUILD)/bad
 checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) check-resets-bad-inputs check-clock-slew-bad-inputs \
     check-floorplan-bad-inputs
 	mkdir -p $(CHECK_BAD)/clocks
+	sed 's/\tM6-M7$$/\tM2-M3/' $(CHECK_CLOCK_LAYERS) > $(CHECK_BAD)/clock_layers.tsv
+	! cmp -s $(CHECK_CLOCK_LAYERS) $(CHECK_BAD)/clock_layers.tsv
+	! $(CHECK_PYTHON) scripts/check_clock_layers.py --nets $(CHECK_BAD)/clock_layers.tsv --def $(CHECK_DEF_top) \
+	    --report $(CHECK_BAD)/clock_layers.txt
+	grep '^FAIL  core_trunk_channel0_clock:' $(CHECK_BAD)/clock_layers.txt
+	! DEF=tests/spares/bad.def SPARE_MAP=tests/spares/spares.tsv SPARE_REPORT=$(CHECK_BAD)/spares.txt \
+	    LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" $(PNR_RUN) scripts/list_spares.tcl \
+	    > $(CHECK_BAD)/spares.log 2>&1
+	DEF=tests/spares/good.def SPARE_MAP=tests/spares/spares.tsv SPARE_REPORT=$(CHECK_BAD)/spares_good.txt \
+	    LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" $(PNR_RUN) scripts/list_spares.tcl \
+	    > $(CHECK_BAD)/spares_good.log 2>&1
+	! $(CHECK_PYTHON) scripts/cell_kinds.py --level cell_kinds_unknown tests/cell_kinds/unknown.def \
+	    tests/cell_kinds/unknown.v --report $(CHECK_BAD)/cell_kinds.txt
+	grep 'such as eco_patch7' $(CHECK_BAD)/cell_kinds.txt
 	! CLOCK_LIMITS="rx_skew 5 clock_slew 40" CLOCK_LEVEL=lane CLOCK_SDC=constraints/vtm_lane.func.sdc \
 	    CLOCK_CORNER=SS CLOCK_DATABASE=$(CHECK_DB_lane) CLOCK_PARASITICS=$(CHECK_SPEF_lane) \
 	    CLOCK_LIBS="$(CHECK_LIBS_lane_SS)" CLOCK_REPORT=$(CHECK_BAD)/clocks/lane.func.SS.txt \
