@@ -33,6 +33,63 @@ The handed-off SDCs time the layouts as sign-off did: ``make handoff-timing``
 times every level, mode and corner with them and holds the worst setup and
 hold slacks to within 1 ps of sign-off's.
 
+Clock gates and the kit's sequential Liberty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's clock reaches the lanes and the memories through 16 regional
+gates, ``u_partition_gate0.u_cell`` to ``u_partition_gate7.u_cell`` and
+``u_sram_gate0.u_cell`` to ``u_sram_gate7.u_cell``, each an
+``ICGx4_ASAP7_75t_SL`` with ``test_mode`` at its SE pin. In the kit's
+sequential libraries every ``ICG`` cell has three timing groups from CLK to
+GCLK: a falling arc when ``(ENA) + (!ENA * SE)``, a falling arc when
+``(!ENA * !SE)``, and an arc without a condition that carries both edges.
+OpenROAD's timer (OpenSTA) takes the arc without a condition as the default
+and disables it wherever case analysis makes another arc's condition
+constant 1. In shift mode SE is held at 1, so each gate passes only the
+falling edge of ``scan_clk``, and every register behind it loses its rising
+clock. The timer's own unclocked check does not see this, because the clock
+still reaches the register pins. In functional mode SE is 0, and no gate
+loses its rising edge.
+
+The hand-off timing therefore reads a copy of each kit sequential library in
+which the first falling arc has no condition, which ``make handoff-timing``
+makes. ``make handoff-timing-kit`` times the layouts of release 1.0 (run r11)
+with the handed-off SDCs both ways at SS and FF:
+
+.. csv-table::
+   :header: "level, mode, corner", "setup, copy / kit (ps)", "hold, copy / kit (ps)", "clock pins without a rising edge, copy / kit", "unconstrained endpoints, copy / kit"
+
+   "``vtm_top`` func SS", "10.7 / 10.7", "35.5 / 35.5", "0 / 0", "0 / 0"
+   "``vtm_top`` func FF", "148.2 / 148.2", "8.7 / 8.7", "0 / 0", "0 / 0"
+   "``vtm_top`` shift SS", "3819.2 / 4315.7", "35.5 / 35.5", "0 / 10,880", "0 / 34,237"
+   "``vtm_top`` shift FF", "4264.5 / 4488.2", "8.7 / 12.2", "0 / 10,880", "0 / 34,237"
+   "``vtm_lane``, both modes, SS and FF", "equal", "equal", "0 / 0", "0 / 0"
+
+The 10,880 clock pins are the 10,816 flops and 48 memories of ``u_mem0`` to
+``u_mem7`` and the ``core_clk`` and ``ring_clk`` pins of the eight lanes, out
+of 13,822 register clock pins. The lane holds no clock gate, so its own
+timing does not depend on the library. With the kit's libraries the shift
+slacks look better than they are. The worst shift hold at FF, 8.7 ps from
+``u_mem3.u_bank3.rdata[40]`` to the lockup latch ``scan_lockup_6_2``, starts
+behind a gate and is not reported, so the kit's libraries give 12.2 ps.
+
+An integrator who times the top should make the same copies, deleting the
+condition ``when : "(ENA) + (!ENA * SE)"`` from the first falling CLK to GCLK
+arc of each ``ICG`` cell in the kit's sequential libraries. Where the kit's
+libraries must stay as they are, the SE pins of the 16 gates can be made
+don't-care for the timer after the mode's SDC::
+
+    set_logic_dc [get_pins {u_partition_gate*.u_cell/SE u_sram_gate*.u_cell/SE}]
+
+With this line and the kit's libraries, every slack and clock pin count of
+the table equals the copy's, in both modes at both corners. The 16 SE pins
+then count as unconstrained endpoints, since the timer no longer carries
+``test_mode`` to them, and ``make handoff-timing-kit`` reports that as the one
+difference from the copy. ``test_mode`` changes only while the clocks are
+stopped, so these pins need no timing. The line was tried in OpenROAD's timer
+only. In a chip-level session the
+pin names take the instance path of ``vtm_top``.
+
 Pins
 ----
 
