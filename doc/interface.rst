@@ -505,7 +505,10 @@ tag. To change the seeds or base for wordline n+1, write them and a new tag at
 any time during wordline n, then write ``COMMIT_d`` at least 16 ring cycles
 before wordline n+1's first word. The tag in ``STATUS`` confirms the change
 once wordline n+1 has started. Until the commit, wordlines that start use the
-set committed before.
+set committed before. The core side loads a transfer's sets into the shadows no
+earlier than on its third edge after the ring edge that follows the node's
+execution of the commit, so a wordline whose first pop is in a core cycle that
+begins at that edge or earlier still uses the set committed before.
 
 After each reset of the transfer's crossing (a core or a ring reset) both
 committed sets are sent once. A ring reset returns the pending and the
