@@ -150,10 +150,10 @@ def classify(components, ports, synthesized, cell_suffix):
             kind = "fill"
         elif DECAP_MASTER.match(master):
             kind = "decap"
-        elif TIE_MASTER.match(master):
-            kind = "tie cells"
         elif name.startswith("spare_"):
             kind = "spares"
+        elif TIE_MASTER.match(master):
+            kind = "tie cells"
         elif name in synthesized:
             kind = "logic from synthesis"
             if GATE_MASTER.match(master):

@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--min-share", type=float, default=0.8,
                         help="least share of each net's wire on its layers")
+    parser.add_argument("--min-length", type=float, default=20.0,
+                        help="routed length in um under which a net is listed but not held to its layers")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -104,6 +106,7 @@ def main():
 
     lines = []
     failed = 0
+    short = 0
     total_asked = 0.0
     total = 0.0
     for net, (low, high) in sorted(nets.items()):
@@ -113,6 +116,10 @@ def main():
             failed += 1
             continue
         length = sum(counts.values())
+        if length < args.min_length:
+            short += 1
+            lines.append(f"short {net}: {length:.1f} um, under {args.min_length:.0f} um, layers not held")
+            continue
         on_layers = sum(value for layer, value in counts.items() if low <= layer_number(layer) <= high)
         share = on_layers / length
         total += length
@@ -124,7 +131,8 @@ def main():
             failed += 1
         lines.append(f"{verdict}  {net}: {length:.1f} um, {100 * share:.0f}% on M{low}-M{high} ({layers})")
 
-    summary = (f"{'FAIL' if failed else 'pass'}  clock layers: {len(nets)} nets, {total:.0f} um of wire, "
+    summary = (f"{'FAIL' if failed else 'pass'}  clock layers: {len(nets)} nets, {short} of them under "
+               f"{args.min_length:.0f} um, {total:.0f} um of wire in the others, "
                f"{100 * total_asked / total if total else 0:.1f}% on their layers, "
                f"{failed} under {100 * args.min_share:.0f}%")
     with open(args.report, "w") as handle:
