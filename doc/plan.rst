@@ -113,40 +113,55 @@ clock             period     reaches
 
 ``core_clk`` enters at mid south in the channel between ``u_lane3`` and
 ``u_lane4``, passes the scan mux and rises in that channel to the gate strip.
-A balanced binary trunk of placed buffers runs east and west to eight taps at
-the lane centres, with a repeater every 80 um. Its wires keep the least width
-and double spacing: sign-off's extraction reads every wire at its layer's
-least width, and wider wires made the flow's timing of the trunk 25 to 35 ps
-faster than sign-off's. The net into each tap feeds the lane's partition gate,
-its SRAM-group gate and two leaf buffers of the top's own flops, and the two
+A balanced binary trunk of placed ``BUFx12f`` buffers runs east and west to
+eight taps at the lane centres, with a repeater every 80 um. At the slow
+corner a trunk stage takes about 30 ps in the cell and 10 ps in the wire, and
+most of the cell's share goes into charging the next cell's input, so the
+trunk uses the buffer with the least input capacitance that still drives
+80 um: with ``BUFx24`` every gate input came 34 ps later. The wires keep the
+least width and double spacing, on M6 and M7, because sign-off's extraction
+reads every wire at its layer's least width, and wider wires made the flow's
+timing of the trunk 25 to 35 ps faster than sign-off's.
+
+The net into each tap feeds the lane's partition gate, its SRAM-group gate and
+the leaf buffer of the top's flops by the strip and the lanes, and the two
 enable flops sit beside the gates. Their path into the gate loses the
 difference between their leaf and the gate's clock pin (about 130 ps), but it
-is a few microns long.
+is a few microns long. The top's flops north of the strip, among the memories
+and in the north strip, lie 10 to 180 um from it. Their tree starts one trunk
+level earlier, at the node above the two taps of its lane pair, which the
+clock reaches about 40 ps before the taps, and a chain of ``BUFx12f`` at most
+80 um apart carries it to a root buffer at the centre of those flops. The
+stages that the chain adds are thus paid for by the earlier start, and no
+buffer drives the whole way from the strip. Each node then feeds two such
+chains besides its two branches, alike at every node, so the trunk stays
+balanced.
 
-Below the gates the tree builder makes one tree for each SRAM group and each
-leaf, and the flow then delays the roots of early trees until each lies
-within 20 ps of the latest on a global route. The latest tree sets the
-insertion delay, and it is nearly always one behind an SRAM-group gate
-(1,360 sinks). Such a tree has three levels of buffers below the gate, about
-120 ps at the slow corner. A fourth or fifth level, about 15 ps each, came
-only from repairs of long clock wires after the tree was built, and that and
-the gap between the global route and the extracted wires (up to 15 ps for
-one tree) moved the insertion delay by up to 40 ps between builds of nearly
-the same inputs. The gates are ``ICGx4`` in the fastest threshold, the trees
-aim at 40 ps edges at the slow corner with 20 ps of skew inside each, and
-long wires inside a tree are mended by sizing its buffers, which adds no
-level.
+Below the gates and leaf buffers the tree builder makes one tree for each SRAM
+group, each leaf and the ring clock, one net at a time. Built together, the
+trees were balanced against each other by the builder, which gave three to
+five of the eight SRAM-group trees a fourth or fifth level of about 30 ps;
+the latest tree sets the insertion delay, so that cost every build up to
+30 ps. Built alone, each SRAM-group tree (1,360 sinks) has three levels below
+its gate. The flow then delays the roots of early trees until each lies within
+20 ps of the latest on a global route. The delay buffers go ahead of a leaf
+buffer, or beside the first buffers of a gate's tree, so that the gate or leaf
+buffer still drives the tree's first edge. The gates are ``ICGx4`` in the
+fastest threshold, and the trees aim at 40 ps edges at the slow corner with
+20 ps of skew inside each.
 
 Clock paths are held to 100 ps of transition at both levels, at the slow
 corner and in both modes. The trees aim at 40 ps on register pins (sign-off
 holds those to 60 ps at the typical corner). Inside a tree the edges are
-slower where one buffer drives a long wire: the lane's reach 69 ps, and in
-the top the ring clock's tree, which spans the die, and the north leaves,
-which run 100 to 170 um from the strip, reached 111 to 117 ps in some builds.
-A tree buffer that drives an edge over 65 ps on the global route is sized up,
-and ``scan_clk`` takes a repeater every 100 um on its way from its south port
-to the ring mux at the west edge. Edges that sizing leaves over the limit
-stand in the pending list.
+slower where one buffer drives a long wire: the lane's reach 69 ps, and in the
+top the ring clock's tree spans the die. Every clock net between two cells of
+the trees whose pins span more than 40 um, with no register on it, is held to
+M6 and M7, whose least-width wires have about 60% of the resistance of M4 and
+M5, as are the trunk and the north chains. The clock stage writes the list of
+these nets, every later stage keeps them there, and a project check reads
+their layers back from the routed top. A tree buffer that drives an edge over
+65 ps on the global route is sized up, and ``scan_clk`` takes a repeater
+every 100 um on its way from its south port to the ring mux at the west edge.
 
 ================================  ======  ======================================
 figure                            limit   aim
@@ -261,6 +276,59 @@ the north pins use M3 and M5 together, in the memories' pin order.
 
 The floorplan scripts compute all of these from the measured cell areas. The
 figures reached are in the run records.
+
+Spare cells
+-----------
+
+A functional fix of a released layout is made in metal on spare cells, so
+each level carries spares from placement on. They are added right after the
+first global placement, before legalization, in clusters of 20 cells:
+
+============  ======  ==================================================
+cell          count   use
+============  ======  ==================================================
+INVx2         3       inversion, and the select of the mux below
+BUFx2         2       buffering
+NAND2x1       2       two-input logic
+NOR2x1        2       two-input logic
+AOI21x1       1       and-or logic
+OAI21x1       1       or-and logic
+AOI22x1       1       and-or logic
+OAI22x1       1       or-and logic
+XOR2x1        1       comparison
+XNOR2x1       1       comparison
+AO22x1        1       two-input mux, with one inverter on the select
+SDFHx1        2       register
+TIELOx1       1       low input of the cluster's spares
+TIEHIx1       1       high input of the NAND and OAI spares
+============  ======  ==================================================
+
+The kit has no two-input mux, so AO22x1 takes its place. Every spare is of
+the regular threshold, which most of the cells at both levels use. The
+inputs of each cluster are tied to its own two tie cells and no output is
+connected. Names start with ``spare_`` and give the region and cluster, for
+example ``spare_band3_gap5_c12_nand2_1``.
+
+The spares make up 1.5% of the cells of each region at insertion, and every
+region with cells gets at least one cluster. A region is found from the
+blocks and their halos. The core is cut into bands at the blocks' edges. A
+band that no block crosses is one region (the south strip, the gate strip and
+the north strip at the top), and a band of blocks gives one region for each
+space between its columns (the lane row's channels and side spaces, and the
+memories' pin channels and the spaces between memory columns). The lane is a
+single region. Within a region the clusters stand on a grid of rows that
+follows its shape, each row with an even share of them.
+
+The two spare flops of a cluster stand beside the nearest flop of
+``core_clk`` in the region and share its clock net, so the tree gives them a
+leaf as it does their neighbour. A fix then only has to connect D and QN.
+Their D, SI and SE are tied low, and they stay out of the scan chains. Since
+they are scan flops, the floorplan check counts them with the others.
+
+Every spare gate, tie cell and tie net is held with dont_touch, so that no
+repair sizes, moves or removes it. The flops are not held, because the tree
+builder stops at a held sink. No repair touches them all the same, since
+their data pins are on held nets and their outputs are open.
 
 Budgets
 -------
