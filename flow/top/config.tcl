@@ -138,8 +138,12 @@ set tree_skew 20
 set tree_slew 40
 # Tree buffer inputs slower than this on the global route, in ps, are mended
 set tree_slew_fix 65
-set balance_buffer BUFx4_ASAP7_75t_SL
-set balance_step 20
+# Trees are balanced in steps of one delay buffer ahead of a leaf buffer,
+# which adds 14 ps with BUFx6f and 22 ps with BUFx4 at the slow corner. A
+# step smaller than the buffer's delay ratcheted: each round the latest tree
+# rose by the overshoot, 8 ps a round with BUFx4 at a 12 ps step.
+set balance_buffer BUFx6f_ASAP7_75t_SL
+set balance_step 14
 set balance_rounds 8
 
 # Repair behind the tree
