@@ -300,3 +300,93 @@ each case has a bench run.
        are free once the pipeline has drained, and never delays a readout.
      - Bench run ``abandon_readout``.
 
+
+Review of the clocking of release 1.1
+-------------------------------------
+
+The clock trees of the top were rebuilt for release 1.1 (a ``BUFx12f``
+trunk, one tree a net, north trees that leave the trunk a node early, long
+clock edges on M6 and M7), and spare cells and a timing ECO stage were added.
+A reviewer who had no part in that work had only the requirements and the
+plan, worked cases through them and reported the seven faults below. The
+cases that held (the spread at the 16 gate inputs, the trunk's slew, the
+resistance of M6 and M7 against M4 and M5, the enable-to-gate paths, the
+insertion and skew across the hierarchy, hold between the top's trees, the rx
+budgets, the shift mode's derate, the spare cluster's cells and the memories'
+free layers) are not listed. The run record r12 gives the figures of the
+release's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - In shift mode the top balances the registers behind each lane's rx
+       and ring pins to those behind its core pin, while the lane is closed
+       for pin offsets of up to 20 ps. The lane's rx tree is about 30 ps
+       shorter than its core tree, so after the top's balance the rx pin sits
+       about 30 ps after the core pin, outside the range that the lane's
+       hold repair took.
+     - serious
+     - None in the design: with the registers behind all three pins
+       balanced, paths between them see the skew of the balance (within
+       8 ps), not the pin offset, and hold across the pins is timed flat.
+       The plan now says which reference each step uses.
+     - The project's flat timing in shift mode at SS and FF, every path
+       between registers of the lanes' three clock pins (r12).
+   * - K2
+     - Counted from an ideal edge at the port, the north outputs' 320 ps
+       budget cannot be met behind about 340 ps of insertion.
+     - serious
+     - Not taken, as in the first review: the north budgets count from the
+       mean clock arrival at the port registers, which the SDCs name. The
+       plan now says so in the clocking section.
+     - Sign-off's port budgets at both corners (r12).
+   * - K3
+     - The plan said the north trees' chains are paid for by their earlier
+       start, but a chain of two ``BUFx12f`` stages costs about 70 ps
+       against the 30 ps that a trunk level saves.
+     - minor
+     - The text was wrong. The north roots' inputs come 20 to 80 ps after
+       the taps, balance buffers included. No north tree is the latest in the
+       builds of r12, and the trunk report lists each north root's input.
+     - Trunk report at SS and FF (r12).
+   * - K4
+     - The trunk report and the clock check give different insertion and
+       skew for one layout, and the plan did not say which one the limits
+       and aims are held to.
+     - minor
+     - The aims and limits are held to the clock check (latest late and
+       earliest early arrivals, derates off). The trunk report gives each
+       sink midway between its early and late arrival, which the plan now
+       says.
+     - The clock check and the trunk report on the final layouts (r12).
+   * - K5
+     - The rule that holds long clock edges to M6 and M7 cannot hold in the
+       lane, which routes to M6 only.
+     - minor
+     - The rule is the top's; the lane's trees come from the stock tree step
+       and are held only by the clock slew check. The plan now says so.
+     - The clock layer check on the routed top; the clock slew check at both
+       levels (r12).
+   * - K6
+     - A region with no ``core_clk`` flop still gets spare flops, and no
+       spare flop sits on ``rx_clk`` or ``ring_clk``.
+     - minor
+     - Spare flops of such a region stay on their site beside the cluster and
+       take the nearest ``core_clk`` leaf. Spare flops of the other clocks
+       are not provided, and a fix in those domains must move a clock pin to
+       another tree.
+     - The spare listing on both final databases (r12).
+   * - K7
+     - The plan had no ECO stage, and an ECO that splits a listed clock net
+       would leave it unchecked.
+     - minor
+     - The plan now describes the stage. It leaves clock nets alone, so no
+       listed net is split, and its report lists every rerouted net.
+     - The stage's report at both levels (r12); sign-off's ``frozen`` check.

@@ -114,17 +114,17 @@ cell (``HB4xp67``) that holds them in shift mode.
 Clocks
 ------
 
-============  ============  ==================================================
-clock         enters        reaches
-============  ============  ==================================================
-``core_clk``  south middle  the scan mux, a trunk of placed buffers up the
-                            channel between lanes 3 and 4, then east and west
-                            along the gate strip to 16 regional gates
-``rx_clk[N]`` south, lane N  a mux under lane N and the lane's rx pin
-``ring_clk``  west          a mux by the port, the ring head and one mux a
-                            lane by its partition gate
-``scan_clk``  south middle  the core and ring muxes, in shift mode only
-============  ============  ==================================================
+=============  ==============  ==================================================
+clock          enters          reaches
+=============  ==============  ==================================================
+``core_clk``   south middle    the scan mux, a trunk of placed buffers up the
+                               channel between lanes 3 and 4, then east and west
+                               along the gate strip to 16 regional gates
+``rx_clk[N]``  south, lane N   a mux under lane N and the lane's rx pin
+``ring_clk``   west            a mux by the port, the ring head and one mux a
+                               lane by its partition gate
+``scan_clk``   south middle    the core and ring muxes, in shift mode only
+=============  ==============  ==================================================
 
 Insertion at the slow corner, from the port, for chip CTS to balance to
 (latest late arrival, derates off):
@@ -176,20 +176,47 @@ for the readout and be dropped at a full FIFO.
 Modes and port budgets
 ----------------------
 
-============  ==============  =====================================================
-mode          controls        port budgets
-============  ==============  =====================================================
-functional    ``test_mode``   rx ports 1.33 ns max and 0.2 ns min after
-              and ``scan_en`` ``rx_clk[N]`` at its pin; north ports 320 ps in and
-              low             out of ``core_clk``; ring ports 5 ns of ``ring_clk``;
-                              scan ports the north ports' budget
-scan shift    both high       every port 5 ns against ``scan_clk``, 0 ps hold
-============  ==============  =====================================================
+============  =================  =====================================================
+mode          controls           port budgets
+============  =================  =====================================================
+functional    ``test_mode``      rx ports 1.33 ns max and 0.2 ns min after
+              and ``scan_en``    ``rx_clk[N]`` at its pin; north ports 320 ps in and
+              low                out of ``core_clk``; ring ports 5 ns of ``ring_clk``;
+                                 scan ports the north ports' budget
+scan shift    both high          every port 5 ns against ``scan_clk``, 0 ps hold
+============  =================  =====================================================
 
 Budgets count from the mean clock arrival at the top's registers, which the
 handed-off SDCs name as a reference register. ``test_mode`` may change only
 while the clocks are stopped. In shift mode each lane's three clock pins take
 ``scan_clk`` from the lane's partition gate, and every flop shifts.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only fixes, about 1.5% of each
+level's cells, in clusters of 20 spread evenly over every region of standard
+cells. The design plan (Spare cells) lists a cluster. Each spare's name
+starts with ``spare_``, and each level writes a map of its spares with their
+cells, regions and clusters (``spares.tsv`` in the level's build folder).
+
+=================  ========  ========  ===============================
+level              clusters  spares    regions
+=================  ========  ========  ===============================
+``vtm_lane``       24        480       one, the whole core
+``vtm_top``        62        1,240     strips, channels and side spaces
+=================  ========  ========  ===============================
+
+A fix disconnects the spare's inputs from its tie net and connects them to the
+nets that it needs, connects its output to the load, and routes those nets
+alone. The spare flops are on the ``core_clk`` tree already, so a register fix
+needs only D and QN. ``scripts/list_spares.tcl`` lists the spares of a
+database or DEF by region and fails when a spare of the map is missing,
+renamed, resized, unplaced, out of its region or joined to logic, or when a
+region with cells has none (``make check-spares`` runs it on both levels).
+
+After a fix, the spares that it used leave the map, so that the check passes
+again.
 
 Power
 -----

@@ -130,12 +130,13 @@ difference between their leaf and the gate's clock pin (about 130 ps), but it
 is a few microns long. The top's flops north of the strip, among the memories
 and in the north strip, lie 10 to 180 um from it. Their tree starts one trunk
 level earlier, at the node above the two taps of its lane pair, which the
-clock reaches about 40 ps before the taps, and a chain of ``BUFx12f`` at most
-80 um apart carries it to a root buffer at the centre of those flops. The
-stages that the chain adds are thus paid for by the earlier start, and no
-buffer drives the whole way from the strip. Each node then feeds two such
-chains besides its two branches, alike at every node, so the trunk stays
-balanced.
+clock reaches one trunk stage (about 30 ps) before the taps, and a chain of
+``BUFx12f`` at most 80 um apart carries it to a root buffer at the centre of
+those flops, so no buffer drives the whole way from the strip. The chain
+costs more than the stage it saves, and the north roots' inputs come 20 to
+80 ps after the taps, balance buffers included, but no north tree is the
+latest one. Each node feeds two such chains besides its two branches, alike
+at every node, so the trunk stays balanced.
 
 Below the gates and leaf buffers the tree builder makes one tree for each SRAM
 group, each leaf and the ring clock, one net at a time. Built together, the
@@ -154,14 +155,24 @@ Clock paths are held to 100 ps of transition at both levels, at the slow
 corner and in both modes. The trees aim at 40 ps on register pins (sign-off
 holds those to 60 ps at the typical corner). Inside a tree the edges are
 slower where one buffer drives a long wire: the lane's reach 69 ps, and in the
-top the ring clock's tree spans the die. Every clock net between two cells of
-the trees whose pins span more than 40 um, with no register on it, is held to
-M6 and M7, whose least-width wires have about 60% of the resistance of M4 and
+top the ring clock's tree spans the die. In the top, every clock net between
+two cells of the trees whose pins span more than 40 um, with no register on
+it, is held to M6 and M7, whose least-width wires have about 60% of the resistance of M4 and
 M5, as are the trunk and the north chains. The clock stage writes the list of
 these nets, every later stage keeps them there, and a project check reads
 their layers back from the routed top. A tree buffer that drives an edge over
 65 ps on the global route is sized up, and ``scan_clk`` takes a repeater
 every 100 um on its way from its south port to the ring mux at the west edge.
+The lane, which routes to M6, keeps the stock tree step's layers, and the
+clock slew check holds its edges.
+
+The aims and limits below are held to the project's clock check, which reads
+the latest late and the earliest early arrival at each register with the
+SDCs' derates taken off. The trunk report reads each sink midway between its
+early and late arrival, so its insertion and skew come out 6 to 15 ps lower
+on the same layout. The north and ring ports' budgets count from the mean
+clock arrival at their port registers, which the SDCs name, so the tree's
+insertion cancels out of them.
 
 ================================  ======  ======================================
 figure                            limit   aim
@@ -206,7 +217,10 @@ legs, and the 5% derate on the part of the legs that they do
 not share (about 60 ps at the slow corner, 6 ps). The lane's flow repairs
 hold on paths between registers of different pins against that range
 (``flow/lane/shift_repair.sdc``), and the project's flat timing shows the
-result across the hierarchy.
+result across the hierarchy. The top's balance is of the registers, not of
+the pins: the lane's rx tree is shorter than its core tree, so the rx pin
+ends up later than the core pin by about that difference, and paths between
+registers of different pins see only what the balance leaves.
 
 **Timing margins and correlation.** The flows extract the routed levels with
 the same tool, rules and via resistance as sign-off, so that the flow's final
@@ -330,6 +344,22 @@ repair sizes, moves or removes it. The flops are not held, because the tree
 builder stops at a held sink. No repair touches them all the same, since
 their data pins are on held nets and their outputs are open.
 
+Timing ECO
+----------
+
+Each level's routed database goes through a scripted ECO stage before fill.
+It extracts the layout as sign-off does and times it in each mode at SS and
+FF. Where setup or hold falls under 5 ps, the floor that the routed levels
+are held to, it repairs to the flow's margin (10 ps in the lane, 15 ps in the
+top) by inserting and resizing cells with every other cell locked in place,
+and it repairs slew and capacitance off the clock trees, which it leaves as
+built. The changed nets are routed again incrementally, and the fill, the
+final database and the views follow from the stage's database. With nothing
+to fix, the database passes unchanged. Its report lists every change with the
+figures before and after, and sign-off's ``frozen`` check holds the final
+layout to the stage's start for ports, logic, clock tree, placement and pins.
+A functional fix of a released layout uses the spare cells in the same way.
+
 Budgets
 -------
 
@@ -344,3 +374,19 @@ routing                lane M1 to M6, top to M7, power on M8 and M9
 SLVT                   at most 28% of cells
 throughput             at most 2.0 core cycles per W-cell core word
 =====================  ========================================================
+
+The cell budgets count synthesized cells, which is what sign-off's capacity
+depends on. The layout adds cells of its own: scan flops and lockup latches,
+clock trees, repair buffers, hold delay cells, port buffers, tie cells and
+the spares. The lane grows by about 70%, mostly in scan and hold cells at its
+bank inputs. The top grows to about two and a half times its synthesized
+count, and half of its placed cells are repair buffers, about 38,000. They
+are not the placer's: placed with its timing-driven repair turned off
+(``-keep_resize_below_overflow 0``), the top came out with 36,181 repair
+buffers against 37,309, because the design repair then buffered 11,151 long
+wires and 1,195 nets into or over the lanes and memories, whose inputs want
+edges under 190 ps, and the setup repair added 11,432 more. Timed one net at
+a time on the placed top, 159 of 217 sampled nets kept 15 ps of slack and
+their edge limits without their buffers, so the repairs buffer more than
+timing needs. A leaner repair was not tried in a full layout. The run records
+count each level's cells by kind (``scripts/cell_kinds.py``).
