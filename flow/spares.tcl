@@ -254,7 +254,8 @@ foreach site $sites {
   set ties {}
   foreach {level cell pin} {lo TIELOx1 L hi TIEHIx1 H} {
     set tie [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_$threshold] ${stem}_tie$level]
-    set net [odb::dbNet_create $block ${stem}_tie$level]
+    # A netlist that names a cell and a net alike cannot be read back
+    set net [odb::dbNet_create $block ${stem}_tie${level}_net]
     [$tie findITerm $pin] connect $net
     dict set ties $level $net
     lappend held_cells [$tie getName]
