@@ -87,8 +87,8 @@ reason = "raw resets handed to the partitions, which release them through their 
 [[crossing]]
 scheme = "other"
 from = ["scan_lockup_*_*"]
-to = ["u_lane*.scan_in", "scan_relay_*"]
-reason = "scan data behind a lockup latch, into a lane's chain or the relay flop before a chain's output stage, read only in shift mode, where every flop runs on scan_clk"
+to = ["u_lane*.scan_in"]
+reason = "scan data behind a lockup latch into a lane's chain, read only in shift mode, where every flop runs on scan_clk"
 
 # The committed abstracts equal the ones rebuilt from this layout
 [[rebuilt]]
