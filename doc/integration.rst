@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``vtm_top`` in the tester ASIC.
 Ports, registers and behaviour are in the interface specification, and the
 floorplan and clocking in the design plan. The figures come from the layout
-of the final ``make signoff`` (run record r11). Figures that rest on the
+of the final ``make signoff`` (run record r12). Figures that rest on the
 memories' typical-only timing model, or on the lane's abstract, are
 estimates, and are marked so.
 
@@ -132,21 +132,22 @@ Insertion at the slow corner, from the port, for chip CTS to balance to
 =====================================  ========  ========  ========
 figure                                 limit     SS        FF
 =====================================  ========  ========  ========
-``core_clk`` to the top's flops and    380 ps    372.4 ps  267.9 ps
+``core_clk`` to the top's flops and    380 ps    338.0 ps  237.8 ps
 memories (latest)
-skew among them                        60 ps     45.1 ps   40.7 ps
-``core_clk`` to lane flops (flat)      650 ps    406.9 ps
-skew across the hierarchy (flat)       120 ps    79.6 ps
-``rx_clk[N]`` to lane flops (flat)     380 ps    138.5 ps
-``rx_clk[N]`` skew (flat)              60 ps     12.8 ps
-spread at the 16 gate inputs           20 ps     4.8 ps
+skew among them                        60 ps     43.2 ps   33.6 ps
+``core_clk`` to lane flops (flat)      650 ps    379.3 ps  258.9 ps
+skew across the hierarchy (flat)       120 ps    84.5 ps   54.7 ps
+``rx_clk[N]`` to lane flops (flat)     380 ps    148.3 ps
+``rx_clk[N]`` skew (flat)              60 ps     13.8 ps
+spread at the 16 gate inputs           20 ps     2.2 ps
 =====================================  ========  ========  ========
 
 Memory clock pins are estimates, since the memories have a typical-only
 model that the constraints derate by 10% each way. The trunk report in the
-hand-off gives the same figures gate by gate. The clock paths are held to
-100 ps of transition in the SDCs; one pin of the top reads 116.9 ps at the
-slow corner and is open (see the pending list).
+hand-off gives each gate's figures, read midway between early and late
+arrival. The clock paths are held to 100 ps of transition in the SDCs, and
+every clock-tree pin of both levels meets it in both modes at SS and FF
+(worst 86.5 ps, at the ring clock's mux in shift mode at SS).
 
 Resets
 ------
@@ -229,8 +230,8 @@ and 2 mW for each 128x64 register file, as the requirements state. The
 package's feed points are not known yet: sign-off feeds each level over its
 own supply pins, so its drop figures leave out the package and the bumps,
 and those of the top rest on the memories' fixed power figures (estimates).
-In the final run (r11) the lane dropped 0.41% and the top 1.06% (estimate),
-1.47% together against the rail's 2%. At the typical corner the workload
-took 15.8 mW in each lane, and 579.2 mW in the top's own cells and memories
-(the lanes not counted), 535.3 mW of that in the memories, from their
+In the final run (r12) the lane dropped 0.34% and the top 1.34% (estimate),
+1.68% together against the rail's 2%. At the typical corner the workload
+took 16.0 mW in each lane, and 581.7 mW in the top's own cells and memories
+(the lanes not counted), 537.2 mW of that in the memories, from their
 Liberty and the fixed figures above (estimate).

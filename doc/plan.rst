@@ -134,7 +134,7 @@ clock reaches one trunk stage (about 30 ps) before the taps, and a chain of
 ``BUFx12f`` at most 80 um apart carries it to a root buffer at the centre of
 those flops, so no buffer drives the whole way from the strip. The chain
 costs more than the stage it saves, and the north roots' inputs come 20 to
-80 ps after the taps, balance buffers included, but no north tree is the
+90 ps after the taps, balance buffers included, but no north tree is the
 latest one. Each node feeds two such chains besides its two branches, alike
 at every node, so the trunk stays balanced.
 
@@ -177,9 +177,9 @@ insertion cancels out of them.
 ================================  ======  ======================================
 figure                            limit   aim
 ================================  ======  ======================================
-arrival spread at the 16 gates    20 ps   10 ps at about 210 ps of insertion
+arrival spread at the 16 gates    20 ps   10 ps at about 185 ps of insertion
 insertion to top flops, memories  380 ps  365 ps, 15 ps under the limit
-insertion to partition flops      650 ps  400 ps (210 trunk, 70 gate, 120 tree)
+insertion to partition flops      650 ps  400 ps (185 trunk, 70 gate, 125 tree)
 skew in the top                   60 ps   45 ps, 15 ps under the limit
 skew across the hierarchy         120 ps  80 ps
 rx_clk skew and insertion         60 ps,  30 ps, 200 ps
@@ -187,22 +187,24 @@ rx_clk skew and insertion         60 ps,  30 ps, 200 ps
 clock transition                  100 ps  40 ps on register clock pins
 ================================  ======  ======================================
 
-The trunk report of the final run (r11, ``build/top/final_trunk_SS.txt`` and
+The trunk report of the final run (r12, ``build/top/final_trunk_SS.txt`` and
 ``_FF.txt``, also in the hand-off) measured:
 
 =====================================  ==============  ==============
 figure                                 SS              FF
 =====================================  ==============  ==============
-arrival at the 16 gate inputs          206.6 to 211.4  152.5 to 156.9
-spread at the gate inputs              4.8 ps          4.4 ps
-insertion to top flops and memories    366.2 ps        263.5 ps
-skew in the top                        31.6 ps         31.8 ps
+arrival at the 16 gate inputs          181.8 to 184.0  132.9 to 135.1
+spread at the gate inputs              2.2 ps          2.1 ps
+insertion to top flops and memories    330.8 ps        233.4 ps
+skew in the top                        28.2 ps         24.9 ps
 =====================================  ==============  ==============
 
-The trunk report reads each sink midway between its early and late arrival.
-The project's clock check reads the latest late arrival, which gives 372.4 ps
-of insertion and 45.1 ps of skew at SS on the same layout, 7.6 and 14.9 ps
-under the limits against the aim of 15.
+The project's clock check on the same layout gives 338.0 ps of insertion to
+the top's flops and memories and 43.2 ps of skew among them at SS (237.8 and
+33.6 ps at FF), 42.0 and 16.8 ps under the limits against the aim of 15. Two
+builds before it, with the same trees but another placement or a coarser
+balance, gave 49.4 and 47.3 ps of skew (run record r12), so the skew aim
+holds with little to spare.
 
 **Shift mode.** Every flop runs on ``scan_clk``. The core mux puts it on the
 trunk, and each lane's rx and ring muxes take it from that lane's partition
@@ -225,7 +227,7 @@ registers of different pins see only what the balance leaves.
 **Timing margins and correlation.** The flows extract the routed levels with
 the same tool, rules and via resistance as sign-off, so that the flow's final
 timing and sign-off's agree to within 2 ps on the same constraints; in the
-final run they agreed to within 0.4 ps at both levels (r11). Repairs keep
+final run they agreed to within 0.9 ps at both levels (r12). Repairs keep
 15 ps of setup and hold in hand at the top and 10 ps in the lane, for what
 routing takes from the global route's figures, and the routed levels are held
 to at least 5 ps of setup and hold at every corner and mode.

@@ -28,3 +28,9 @@ check's utilization less the memories and lanes).
    r10, 3f7c10f to ba901ef, top, "builds a to q, project checks", +10.8 (flow, build l), 0, +8.7 (FF), 0 (from 5 edges), 0, n/a, r10-closure.rst
    r11, cb5c1a3, lane, "one make signoff, clean checkout", +25.6, 0, +9.4 (FF), 0, 0, "5,581", r11-whole-signoff.rst
    r11, cb5c1a3, top, "one make signoff, clean checkout", +10.7, 0, +8.7 (FF), 0, 0, "10,224", r11-whole-signoff.rst
+   r12, "n, e1 to e16", top, "clock tree builds, global route or GDS", "see record", n/a, n/a, "0 to 1 edge", "0 to 516", n/a, r12-release-1.1.rst
+   r12, 97dc568, both, "clean build, views committed", +43.7 (top flow), 0, +12.2 (FF), 1 edge (cleared by the router), 0, n/a, r12-release-1.1.rst
+   r12, 6641c94, both, "make signoff, stopped: lane FAIL on spare tie net names", n/a, n/a, n/a, n/a, n/a, n/a, r12-release-1.1.rst
+   r12, 49554fc, top, "clean build and sign-off of the top: one crossing entry matched nothing", n/a, n/a, n/a, n/a, n/a, n/a, r12-release-1.1.rst
+   r12, 422de2a, lane, "one make signoff, clean checkout: PASS", +23.4, 0, +9.6 (FF), 0, 0, "5,631", r12-release-1.1.rst
+   r12, 422de2a, top, "one make signoff, clean checkout: PASS", +43.5, 0, +12.2 (FF), 1 edge (cleared by the router), 0, "10,279", r12-release-1.1.rst
