@@ -47,7 +47,14 @@ run                              result
 ``make signoff``, ``vtm_top``    SIGNOFF PASS, 31 checks passed
 project checks                   all pass
 scan shift, floorplan            pass at both levels
+``signoff run --release``,       SIGNOFF PASS, 30 checks passed, the
+``vtm_lane``                     record among them
+``signoff run --release``,       SIGNOFF PASS, 32 checks passed, the
+``vtm_top``                      record among them
 ===============================  ==============================================
+
+The release runs were made on the build of that ``make signoff``, each with
+an output folder of its own.
 
 Every check of the run passed, so the design is signed off at release 1.1.
 
@@ -106,6 +113,11 @@ The README lists the same items.
 Hand-off
 --------
 
-``make handoff`` on the build of the release writes the views listed in the
+``make handoff`` on the build of the release wrote the views listed in the
 integration notes, with ``MANIFEST.txt`` (checksums and the commit) beside
-both sign-off reports.
+both sign-off reports. ``make handoff-timing`` timed both levels in both
+modes at SS, TT and FF with the handed-off SDCs, and all 24 worst slacks came
+within 1 ps of sign-off's (the largest difference 0.65 ps, the lane's shift
+setup at TT, on a port path). The manifest names commit 422de2a and the one
+file that differed from it in the work tree, ``runs/signoff.csv``, which the
+run had renewed.
