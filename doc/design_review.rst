@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it. The table
-keeps each fault they could show, what was done about it, and the run or check
-that shows the fix holds. Bench runs are named as in the testbench document
+Before design work the plan was read against the requirements alone, apart
+from the work that wrote it, and concrete cases were worked through it. The
+table keeps each fault that the cases showed, what was done about it, and the
+run or check that shows the fix holds. Bench runs are named as in the testbench document
 (``+test=NAME``), and run records by their number in the run table.
 
 .. list-table::
@@ -232,10 +232,10 @@ specification.
 Review of the later changes
 ---------------------------
 
-Changes C1 and C2 were reviewed in the same way after the second reading: a
-reviewer who had no part in the plan had only the requirements, the plan and
-the interface specification, worked concrete cases through them and reported
-the five faults below. The cases that were worked and held (bank and
+Changes C1 and C2 were reviewed in the same way after the second reading:
+a reading of the requirements, the plan and the interface specification,
+made apart from the work that wrote the changes, worked concrete cases
+through them and found the five faults below. The cases that were worked and held (bank and
 histogram budgets per slot at both widths, histogram forwarding while a
 readout runs, clear-on-read against the die's next wordline, line coverage
 during a readout, the flip-bitmap latency, the least time between wordlines,
@@ -307,8 +307,8 @@ Review of the clocking of release 1.1
 The clock trees of the top were rebuilt for release 1.1 (a ``BUFx12f``
 trunk, one tree a net, north trees that leave the trunk a node early, long
 clock edges on M6 and M7), and spare cells and a timing ECO stage were added.
-A reviewer who had no part in that work had only the requirements and the
-plan, worked cases through them and reported the seven faults below. The
+A reading of the requirements and the plan, made apart from the work that
+it reviews, worked cases through them and found the seven faults below. The
 cases that held (the spread at the 16 gate inputs, the trunk's slew, the
 resistance of M6 and M7 against M4 and M5, the enable-to-gate paths, the
 insertion and skew across the hierarchy, hold between the top's trees, the rx
