@@ -75,20 +75,12 @@ behind a gate and is not reported, so the kit's libraries give 12.2 ps.
 
 An integrator who times the top should make the same copies, deleting the
 condition ``when : "(ENA) + (!ENA * SE)"`` from the first falling CLK to GCLK
-arc of each ``ICG`` cell in the kit's sequential libraries. Where the kit's
-libraries must stay as they are, the SE pins of the 16 gates can be made
-don't-care for the timer after the mode's SDC::
-
-    set_logic_dc [get_pins {u_partition_gate*.u_cell/SE u_sram_gate*.u_cell/SE}]
-
-With this line and the kit's libraries, every slack and clock pin count of
-the table equals the copy's, in both modes at both corners. The 16 SE pins
-then count as unconstrained endpoints, since the timer no longer carries
-``test_mode`` to them, and ``make handoff-timing-kit`` reports that as the one
-difference from the copy. ``test_mode`` changes only while the clocks are
-stopped, so these pins need no timing. The line was tried in OpenROAD's timer
-only. In a chip-level session the
-pin names take the instance path of ``vtm_top``.
+arc of each ``ICG`` cell in the kit's sequential libraries. The copies are
+the supported route. With the kit's own libraries the functional mode times
+exactly as with the copies, which ``make handoff-timing-kit`` checks at both
+corners, but shift mode leaves every register behind the 16 gates without a
+rising clock, as in the table above, and its slacks cannot be used. The
+project adds no timing exception on the gates' pins to cover this.
 
 Pins
 ----

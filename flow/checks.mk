@@ -217,6 +217,11 @@ checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) check-resets-bad-inputs 
 	! $(CHECK_PYTHON) scripts/cell_kinds.py --level cell_kinds_unknown tests/cell_kinds/unknown.def \
 	    tests/cell_kinds/unknown.v --report $(CHECK_BAD)/cell_kinds.txt
 	grep 'such as eco_patch7' $(CHECK_BAD)/cell_kinds.txt
+	$(CHECK_PYTHON) scripts/compare_liberty_timing.py --results tests/liberty_timing/good --variants copy kit \
+	    --levels vtm_top --modes func shift --corners SS --same kit=copy@func --out $(CHECK_BAD)/liberty_good.txt
+	! $(CHECK_PYTHON) scripts/compare_liberty_timing.py --results tests/liberty_timing/bad --variants copy kit \
+	    --levels vtm_top --modes func shift --corners SS --same kit=copy@func --out $(CHECK_BAD)/liberty_bad.txt
+	grep '^FAIL  kit vtm_top.func.SS setup_ps' $(CHECK_BAD)/liberty_bad.txt
 	! CLOCK_LIMITS="rx_skew 5 clock_slew 40" CLOCK_LEVEL=lane CLOCK_SDC=constraints/vtm_lane.func.sdc \
 	    CLOCK_CORNER=SS CLOCK_DATABASE=$(CHECK_DB_lane) CLOCK_PARASITICS=$(CHECK_SPEF_lane) \
 	    CLOCK_LIBS="$(CHECK_LIBS_lane_SS)" CLOCK_REPORT=$(CHECK_BAD)/clocks/lane.func.SS.txt \

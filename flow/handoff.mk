@@ -185,28 +185,26 @@ handoff-timing: $(HANDOFF_TIMING_RESULTS) scripts/compare_handoff_timing.py
 	    --out $(HANDOFF_TIMING)/compare.txt
 
 # Timing with the kit's own sequential libraries
-# The hand-off timing again at SS and FF in three sessions a case: with the
-# copies above, with the kit's own libraries, and with the kit's libraries
-# and, at the top, scripts/kit_clock_gates.sdc after the mode's SDC. The last
-# must give the copies' figures.
+# The hand-off timing again at SS and FF in two sessions a case: with the
+# copies above and with the kit's own libraries. In functional mode the two
+# must agree. In shift mode the kit's libraries pass no rising edge through
+# the top's clock gates, and the table lists what that hides.
 HANDOFF_KIT_TIMING ?= $(HANDOFF_WORK)/timing_kit
 HANDOFF_KIT_CORNERS := SS FF
-HANDOFF_KIT_VARIANTS := copy kit kit_dc
+HANDOFF_KIT_VARIANTS := copy kit
 HANDOFF_KIT_LIBS_vtm_lane = $(call CORNER_LIBS,$(1))
 HANDOFF_KIT_LIBS_vtm_top = $(call CORNER_LIBS,$(1)) $(MEMORY_LIBS) $(HANDOFF_LANE_ABSTRACT)/vtm_lane_$(1).lib
 HANDOFF_VARIANT_LIBS_copy = $(call HANDOFF_LIBS_$(1),$(2))
 HANDOFF_VARIANT_LIBS_kit = $(call HANDOFF_KIT_LIBS_$(1),$(2))
-HANDOFF_VARIANT_LIBS_kit_dc = $(call HANDOFF_KIT_LIBS_$(1),$(2))
-HANDOFF_VARIANT_SDC_kit_dc_vtm_top = scripts/kit_clock_gates.sdc
 
 define handoff_kit_timing
 $(HANDOFF_KIT_TIMING)/$(4)/$(1).$(2).$(3).txt: $(HANDOFF_WORK)/constraints/$(1).$(2).sdc $$(HANDOFF_DEF_$(1)) \
-    $(HANDOFF_WORK)/parasitics/$(1).spef scripts/handoff_liberty_timing.tcl $$(HANDOFF_VARIANT_SDC_$(4)_$(1)) \
+    $(HANDOFF_WORK)/parasitics/$(1).spef scripts/handoff_liberty_timing.tcl \
     $$(call HANDOFF_VARIANT_LIBS_$(4),$(1),$(3))
 	mkdir -p $$(dir $$@)
 	TIMING_LEFS="$$(HANDOFF_LEFS_$(1))" TIMING_LIBS="$$(call HANDOFF_VARIANT_LIBS_$(4),$(1),$(3))" \
 	    TIMING_DEF=$$(HANDOFF_DEF_$(1)) TIMING_SPEF=$(HANDOFF_WORK)/parasitics/$(1).spef \
-	    TIMING_SDC=$(HANDOFF_WORK)/constraints/$(1).$(2).sdc TIMING_EXTRA_SDC=$$(HANDOFF_VARIANT_SDC_$(4)_$(1)) \
+	    TIMING_SDC=$(HANDOFF_WORK)/constraints/$(1).$(2).sdc \
 	    TIMING_RESULT=$$@.new TIMING_PATHS=$$(basename $$@) \
 	    $$(HANDOFF_TIMING_RUN) scripts/handoff_liberty_timing.tcl > $$(basename $$@).log 2>&1
 	mv $$@.new $$@
@@ -221,7 +219,7 @@ $(foreach variant,$(HANDOFF_KIT_VARIANTS),$(foreach level,$(HANDOFF_LEVELS),$(fo
 handoff-timing-kit: $(HANDOFF_KIT_RESULTS) scripts/compare_liberty_timing.py
 	$(HANDOFF_PYTHON) scripts/compare_liberty_timing.py --results $(HANDOFF_KIT_TIMING) \
 	    --variants $(HANDOFF_KIT_VARIANTS) --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) \
-	    --corners $(HANDOFF_KIT_CORNERS) --same kit_dc=copy --out $(HANDOFF_KIT_TIMING)/compare.txt
+	    --corners $(HANDOFF_KIT_CORNERS) --same kit=copy@func --out $(HANDOFF_KIT_TIMING)/compare.txt
 
 # The hand-off folder
 # It is written afresh each time, so that it holds nothing from an earlier

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tabulate the hand-off timing with each set of sequential libraries, and hold an alternative to the copy's figures."""
+"""Tabulate the hand-off timing with each set of sequential libraries, and hold a variant to the copy's figures."""
 
 import argparse
 import os
@@ -44,8 +44,8 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--same", nargs="*", default=[], metavar="VARIANT=REFERENCE",
-                        help="a variant whose every figure must equal the reference's")
+    parser.add_argument("--same", nargs="*", default=[], metavar="VARIANT=REFERENCE[@MODE]",
+                        help="a variant whose every figure must equal the reference's, in one mode or in all")
     parser.add_argument("--limit-ps", type=float, default=0.001)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
@@ -97,12 +97,18 @@ def main():
     lines.append("")
     for pair in options.same:
         variant, _, reference = pair.partition("=")
+        reference, _, only_mode = reference.partition("@")
         if variant not in options.variants or reference not in options.variants:
             problems.append(f"--same {pair}: not among the variants")
+            continue
+        if only_mode and only_mode not in options.modes:
+            problems.append(f"--same {pair}: {only_mode} is not among the modes")
             continue
         differences = 0
         for (name_variant, name), figures in results.items():
             if name_variant != variant or figures is None:
+                continue
+            if only_mode and name.split(".")[1] != only_mode:
                 continue
             other = results.get((reference, name))
             if other is None:
@@ -116,7 +122,8 @@ def main():
                     problems.append(f"{variant} {name} {key} {figures[key]} against {reference}'s {other[key]}")
                     differences += 1
         if not differences:
-            lines.append(f"pass  {variant} gives every figure of {reference} (slacks within {options.limit_ps:g} ps)")
+            scope = f" in {only_mode} mode" if only_mode else ""
+            lines.append(f"pass  {variant} gives every figure of {reference}{scope} (slacks within {options.limit_ps:g} ps)")
     lines.extend(f"FAIL  {problem}" for problem in problems)
     if not problems:
         lines.append(f"PASS  {len(results)} sessions read")

@@ -11,9 +11,6 @@ read_spef $::env(TIMING_SPEF)
 
 # Session as in the hand-off timing
 source $::env(TIMING_SDC)
-if {[info exists ::env(TIMING_EXTRA_SDC)] && $::env(TIMING_EXTRA_SDC) ne ""} {
-  source $::env(TIMING_EXTRA_SDC)
-}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
