@@ -86,6 +86,7 @@ signoff: flow abstract-top $(BUILT_VIEWS)
 	$(MAKE) -k project-checks || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) power-by-kind || status=1; \
 	exit $$status
 
 clean:

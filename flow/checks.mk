@@ -152,6 +152,15 @@ check-cell-kinds:
 	$(CHECK_PYTHON) scripts/cell_kinds.py --level vtm_lane $(CHECK_DEF_lane) $(RESET_NETLIST_lane) \
 	    --level vtm_top $(CHECK_DEF_top) $(RESET_NETLIST_top) --report $(CHECKS_BUILD)/cell_kinds.txt
 
+# The top's cell power by kind, from the power listing of the sign-off run
+CELL_KIND_POWER_top ?= build/signoff/vtm_top/power/instances.tsv
+
+.PHONY: power-by-kind
+power-by-kind:
+	mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/cell_kinds.py --level vtm_top $(CHECK_DEF_top) $(RESET_NETLIST_top) \
+	    --power vtm_top=$(CELL_KIND_POWER_top) --report $(CHECKS_BUILD)/power_by_kind.txt
+
 # SLVT share from the final DEFs
 check-slvt:
 	mkdir -p $(CHECKS_BUILD)
@@ -215,8 +224,10 @@ checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) check-resets-bad-inputs 
 	    LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" $(PNR_RUN) scripts/list_spares.tcl \
 	    > $(CHECK_BAD)/spares_good.log 2>&1
 	! $(CHECK_PYTHON) scripts/cell_kinds.py --level cell_kinds_unknown tests/cell_kinds/unknown.def \
-	    tests/cell_kinds/unknown.v --report $(CHECK_BAD)/cell_kinds.txt
+	    tests/cell_kinds/unknown.v --power cell_kinds_unknown=tests/cell_kinds/power.tsv \
+	    --report $(CHECK_BAD)/cell_kinds.txt
 	grep 'such as eco_patch7' $(CHECK_BAD)/cell_kinds.txt
+	grep 'have no power row, such as clkbuf_0_core_clk' $(CHECK_BAD)/cell_kinds.txt
 	$(CHECK_PYTHON) scripts/compare_liberty_timing.py --results tests/liberty_timing/good --variants copy kit \
 	    --levels vtm_top --modes func shift --corners SS --same kit=copy@func --out $(CHECK_BAD)/liberty_good.txt
 	! $(CHECK_PYTHON) scripts/compare_liberty_timing.py --results tests/liberty_timing/bad --variants copy kit \

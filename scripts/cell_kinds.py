@@ -190,6 +190,48 @@ def table(level, def_path, netlist_path, components, kinds, from_synthesis, synt
     return lines, placed
 
 
+def read_power(path):
+    """Internal, switching and leakage power of each instance, in watts, from sign-off's power listing."""
+    power = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            raise LayoutError(f"{path}: unknown header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise LayoutError(f"{path}:{number}: unparsed line: {line.strip()}")
+            try:
+                power[fields[0]] = tuple(float(field) for field in fields[2:])
+            except ValueError:
+                raise LayoutError(f"{path}:{number}: unparsed line: {line.strip()}") from None
+    if not power:
+        raise LayoutError(f"{path}: no instances")
+    return power
+
+
+def power_table(path, kinds, power):
+    """Power of the level's own cells by kind, in mW; each placed instance must have a row."""
+    lines = [f"power by kind from {path}, mW", "",
+             f"{'kind':28} {'internal':>9} {'switching':>10} {'leakage':>9} {'total':>9}"]
+    missing = []
+    sums = {}
+    for kind in PLACED_KINDS + UNCOUNTED_KINDS:
+        figures = [0.0, 0.0, 0.0, 0.0]
+        for name in kinds[kind]:
+            if name not in power:
+                missing.append(name)
+                continue
+            figures = [total + 1e3 * value for total, value in zip(figures, power[name])]
+        sums[kind] = figures
+    own = [sum(sums[kind][index] for kind in PLACED_KINDS + UNCOUNTED_KINDS if kind != "partitions and memories")
+           for index in range(4)]
+    for kind in PLACED_KINDS + UNCOUNTED_KINDS:
+        lines.append(f"{kind:28} " + " ".join(f"{value:9.3f}" for value in sums[kind]))
+    lines.append(f"{'standard cells':28} " + " ".join(f"{value:9.3f}" for value in own))
+    return lines, missing
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "NETLIST"),
@@ -197,8 +239,15 @@ def main():
     parser.add_argument("--expect", action="append", default=[], metavar="NAME=CELLS",
                         help="placed count that a level must have")
     parser.add_argument("--cell-suffix", default="_ASAP7_75t_", help="part of every standard cell's master name")
+    parser.add_argument("--power", action="append", default=[], metavar="NAME=LISTING",
+                        help="sign-off's power listing of a level (instances.tsv), split by kind")
     parser.add_argument("--report", help="report file")
     options = parser.parse_args()
+
+    listings = {}
+    for item in options.power:
+        name, _, listing = item.partition("=")
+        listings[name] = listing
 
     expected = {}
     for item in options.expect:
@@ -220,10 +269,21 @@ def main():
         if kinds["other"]:
             shown = ", ".join(sorted(kinds["other"])[:10])
             failures.append(f"{level}: {len(kinds['other'])} cells of no known kind, such as {shown}")
+        if level in listings:
+            try:
+                power = read_power(listings[level])
+            except (OSError, LayoutError) as error:
+                failures.append(f"{level}: {error}")
+            else:
+                power_lines, missing = power_table(listings[level], kinds, power)
+                lines += power_lines + [""]
+                if missing:
+                    failures.append(f"{level}: {len(missing)} instances have no power row, such as "
+                                    + ", ".join(sorted(missing)[:5]))
         if level in expected and expected[level] != placed:
             failures.append(f"{level}: {placed} placed cells, {expected[level]} expected")
-    for level in set(expected) - {level for level, _, _ in options.level}:
-        failures.append(f"{level}: expected count given, but no such level read")
+    for level in (set(expected) | set(listings)) - {level for level, _, _ in options.level}:
+        failures.append(f"{level}: a count or power listing given, but no such level read")
 
     lines += [f"FAIL  cell kinds: {failure}" for failure in failures]
     lines.append("FAIL  cell kinds" if failures else "pass  cell kinds")
