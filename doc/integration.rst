@@ -189,24 +189,35 @@ Spare cells
 
 Both levels carry spare cells for metal-only fixes, about 1.5% of each
 level's cells, in clusters of 20 spread evenly over every region of standard
-cells. The design plan (Spare cells) lists a cluster. Each spare's name
-starts with ``spare_``, and each level writes a map of its spares with their
-cells, regions and clusters (``spares.tsv`` in the level's build folder).
+cells, and a few spare flops on each of the slower clocks. The design plan
+(Spare cells) lists a cluster and says where the other flops stand. Each
+spare's name starts with ``spare_``, and each level writes a map of its
+spares with their cells, regions, clusters and clocks (``spares.tsv`` in the
+level's build folder).
 
-=================  ========  ========  ===============================
-level              clusters  spares    regions
-=================  ========  ========  ===============================
-``vtm_lane``       24        480       one, the whole core
-``vtm_top``        62        1,240     strips, channels and side spaces
-=================  ========  ========  ===============================
+=================  ========  ========  ======================================  ================================
+level              clusters  spares    spare flops                             regions
+=================  ========  ========  ======================================  ================================
+``vtm_lane``       24        492       48 ``core_clk``, 4 ``rx_clk``,          one, the whole core
+                                       4 ``ring_clk``
+``vtm_top``        63        1,266     126 ``core_clk``, 4 ``ring_clk``        strips, channels and side spaces
+=================  ========  ========  ======================================  ================================
 
 A fix disconnects the spare's inputs from its tie net and connects them to the
 nets that it needs, connects its output to the load, and routes those nets
-alone. The spare flops are on the ``core_clk`` tree already, so a register fix
-needs only D and QN. ``scripts/list_spares.tcl`` lists the spares of a
-database or DEF by region and fails when a spare of the map is missing,
-renamed, resized, unplaced, out of its region or joined to logic, or when a
-region with cells has none (``make check-spares`` runs it on both levels).
+alone. Every spare flop is on a leaf of its clock's tree already, so a
+register fix needs only D and QN. ``scripts/list_spares.tcl`` lists the
+spares of a database or DEF by region, and each spare flop with its clock and
+clock net. It fails when a spare of the map is missing, renamed, resized,
+unplaced, out of its region or joined to logic, when a region with cells has
+none, when a spare flop's clock pin does not lead back to its clock's port,
+or when a clock that must have spare flops has none (``core_clk``, ``rx_clk``
+and ``ring_clk`` in the lane, ``core_clk`` and ``ring_clk`` in the top).
+``make check-spares`` runs it on both levels.
+
+The lane's ``rx_clk`` and ``ring_clk`` flops are added at the start of the
+tree step, so the map and the database of the placed lane do not have them
+yet.
 
 After a fix, the spares that it used leave the map, so that the check passes
 again.

@@ -346,6 +346,45 @@ repair sizes, moves or removes it. The flops are not held, because the tree
 builder stops at a held sink. No repair touches them all the same, since
 their data pins are on held nets and their outputs are open.
 
+The slower clocks get spare flops of their own, so that a metal fix on the
+write side of a receive FIFO or in the ring needs no flop moved to another
+tree:
+
+=========  ============  ======  ==============================================
+level      clock         flops   placed by
+=========  ============  ======  ==============================================
+vtm_lane   ``rx_clk``    4       the receive FIFOs, one pair in the south half
+                                 of their flops (by ``u_fifo1``) and one in the
+                                 north half (by ``u_fifo0``)
+vtm_lane   ``ring_clk``  4       the ring node, one pair in each half of its
+                                 flops (about 7 and 35 um from the lane's south
+                                 edge)
+vtm_top    ``ring_clk``  4       the ring head at the west end of the gate
+                                 strip, and the ring's return registers in the
+                                 north strip
+=========  ============  ======  ==============================================
+
+Four flops are enough because a fix in these domains touches a register or
+two, and both clocks are slow (3.333 ns for ``rx_clk`` and 10 ns for
+``ring_clk``), so a spare some tens of microns from the logic that it serves
+costs little of the cycle. The domain's flops are cut in two equal halves
+along the longer side of their bounding box, and each half gets a pair on the
+free sites nearest the flop closest to its centroid. Each pair is put on that
+flop's clock net before the tree is built, so the tree builder takes both as
+sinks, and its D, SI and SE go to a ``TIELOx1`` of its own, which is held like
+the others. The flops stay free and out of the scan chains.
+
+These pairs go in just ahead of the tree, after placement and its repairs
+(in the lane at the start of the tree step, in the top after the port
+buffers), and take free sites without moving any other cell. Added with the
+clusters, they had shifted 434 of the lane's 480 cluster spares by up to
+3.5 um and raised the lane's ``core_clk`` skew from 20.0 to 24.7 ps. Added
+this late, the placed lane is the same as without them, and the tree's
+legalization and repairs move 43 cluster spares by at most 3 um. In the top
+the ring head's pair joins the ring head's cell group, so that legalization
+treats it as it treats the registers beside it. Names give the region, clock
+and pair, for example ``spare_band0_rx_clk_p1_flop_0``.
+
 Timing ECO
 ----------
 

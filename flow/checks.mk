@@ -125,11 +125,14 @@ check-clock-layers:
 	$(CHECK_PYTHON) scripts/check_clock_layers.py --nets $(CHECK_CLOCK_LAYERS) --def $(CHECK_DEF_top) \
 	    --report $(CHECKS_BUILD)/clock_layers.txt
 
-# Spare cells of each level by region, against the map that placement wrote
+# Spare cells of each level by region, against the map that placement wrote,
+# and the clocks that must each have spare flops on their trees
 CHECK_SPARE_MAP_lane := $(abspath build/lane/spares.tsv)
 CHECK_SPARE_MAP_top := $(abspath build/top/spares.tsv)
+CHECK_SPARE_CLOCKS_lane := core_clk rx_clk ring_clk
+CHECK_SPARE_CLOCKS_top := core_clk ring_clk
 
-spare_session = DATABASE=$(CHECK_DB_$(1)) SPARE_MAP=$(CHECK_SPARE_MAP_$(1)) \
+spare_session = DATABASE=$(CHECK_DB_$(1)) SPARE_MAP=$(CHECK_SPARE_MAP_$(1)) SPARE_CLOCKS="$(CHECK_SPARE_CLOCKS_$(1))" \
     SPARE_REPORT=$(CHECKS_BUILD)/spares/$(1).txt $(PNR_RUN) scripts/list_spares.tcl \
     > $(CHECKS_BUILD)/spares/$(1).log 2>&1 || failed=1;
 
@@ -217,10 +220,16 @@ checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) check-resets-bad-inputs 
 	! $(CHECK_PYTHON) scripts/check_clock_layers.py --nets $(CHECK_BAD)/clock_layers.tsv --def $(CHECK_DEF_top) \
 	    --report $(CHECK_BAD)/clock_layers.txt
 	grep '^FAIL  core_trunk_channel0_clock:' $(CHECK_BAD)/clock_layers.txt
-	! DEF=tests/spares/bad.def SPARE_MAP=tests/spares/spares.tsv SPARE_REPORT=$(CHECK_BAD)/spares.txt \
+	! DEF=tests/spares/bad.def SPARE_MAP=tests/spares/spares.tsv SPARE_CLOCKS="clk rx_clk" SPARE_REPORT=$(CHECK_BAD)/spares.txt \
 	    LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" $(PNR_RUN) scripts/list_spares.tcl \
 	    > $(CHECK_BAD)/spares.log 2>&1
-	DEF=tests/spares/good.def SPARE_MAP=tests/spares/spares.tsv SPARE_REPORT=$(CHECK_BAD)/spares_good.txt \
+	grep '^FAIL spare_band0_gap0_rx_clk_p0_flop_0/CLK leads back to clk, not to rx_clk$$' $(CHECK_BAD)/spares.txt
+	grep '^FAIL rx_clk needs spare flops and has none on its tree$$' $(CHECK_BAD)/spares.txt
+	! DEF=tests/spares/good.def SPARE_MAP=tests/spares/spares.tsv SPARE_CLOCKS="clk rx_clk ring_clk" \
+	    SPARE_REPORT=$(CHECK_BAD)/spares_ring.txt LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" \
+	    $(PNR_RUN) scripts/list_spares.tcl > $(CHECK_BAD)/spares_ring.log 2>&1
+	grep '^FAIL ring_clk needs spare flops and has none on its tree$$' $(CHECK_BAD)/spares_ring.txt
+	DEF=tests/spares/good.def SPARE_MAP=tests/spares/spares.tsv SPARE_CLOCKS="clk rx_clk" SPARE_REPORT=$(CHECK_BAD)/spares_good.txt \
 	    LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" $(PNR_RUN) scripts/list_spares.tcl \
 	    > $(CHECK_BAD)/spares_good.log 2>&1
 	! $(CHECK_PYTHON) scripts/cell_kinds.py --level cell_kinds_unknown tests/cell_kinds/unknown.def \

@@ -1,4 +1,5 @@
-# Spare cells for metal-only fixes, placed after global placement
+# Spare cells for metal-only fixes, the clusters after global placement and
+# the flops of the slower clocks ahead of the clock tree
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -12,6 +13,12 @@ set share [expr {[info exists ::env(SPARE_SHARE)] ? $::env(SPARE_SHARE) : 1.5}]
 set threshold [expr {[info exists ::env(SPARE_VT)] ? $::env(SPARE_VT) : "R"}]
 set clock_port [expr {[info exists ::env(SPARE_CLOCK)] ? $::env(SPARE_CLOCK) : "core_clk"}]
 set map_file [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : "$::build_dir/spares.tsv"}]
+# SPARE_FLOP_CLOCKS names the other clock ports that get spare flops of their
+# own, SPARE_CLOCK_FLOPS of them each, in pairs. The caller sets spare_stage
+# to flops to add those, and the clusters come otherwise.
+set flop_clocks [expr {[info exists ::env(SPARE_FLOP_CLOCKS)] ? $::env(SPARE_FLOP_CLOCKS) : ""}]
+set clock_flop_count [expr {[info exists ::env(SPARE_CLOCK_FLOPS)] ? $::env(SPARE_CLOCK_FLOPS) : 4}]
+set stage [expr {[info exists ::spare_stage] ? $::spare_stage : "clusters"}]
 if {$share <= 0} {
   puts "spares: none, SPARE_SHARE is $share"
   return
@@ -43,7 +50,7 @@ foreach {kind cell count} $recipe {
   incr cluster_cells $count
 }
 foreach name [$block getInsts] {
-  if {[string match spare_* [$name getName]]} {
+  if {[string match spare_* [$name getName]] && ($stage eq "clusters" || [string match spare_*_p*_* [$name getName]])} {
     error "the design already holds spare cells ([$name getName])"
   }
 }
@@ -138,9 +145,39 @@ foreach band $bands {
   incr band_index
 }
 
-# Cells of each region, and the main clock's flops
-# Flops count as the main clock's where their clock pin leads back to its
+# Cells of each region, and the flops of each clock
+# A flop counts as a clock's where its clock pin leads back to the clock's
 # port through buffers, inverters, clock gates and the root mux.
+proc clock_sources {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend found [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|ICG|AO22)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] || [[$input getMTerm] getSigType] eq "CLOCK"} {
+          if {[$input getNet] ne "NULL" && [[$input getMTerm] getIoType] eq "INPUT"} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 set counts {}
 set clock_flops {}
 set clock_nets {}
@@ -171,39 +208,229 @@ foreach inst [$block getInsts] {
   }
   set start [[$clock_pin getNet] getName]
   if {![dict exists $clock_nets $start]} {
-    set main 0
-    set pending [list [$clock_pin getNet]]
-    set seen {}
-    while {[llength $pending] && !$main} {
-      set pending [lassign $pending net]
-      if {[dict exists $seen [$net getName]]} {
-        continue
+    dict set clock_nets $start [clock_sources [$clock_pin getNet]]
+  }
+  foreach port [dict get $clock_nets $start] {
+    dict lappend clock_flops $port [list $home $x $y $start [$inst getName]]
+  }
+}
+if {![dict exists $clock_flops $clock_port]} {
+  error "no flop of $clock_port to place the spare flops by"
+}
+set main_flops [dict get $clock_flops $clock_port]
+
+# Spare flops of the other clocks
+# They go in on free sites just ahead of the clock tree, so that every other
+# cell, the clusters among them, keeps the place that placement and its
+# repairs gave it. A clock's flops are cut into equal shares along the longer
+# side of their bounding box, and each share gets a pair of spare flops on
+# the free sites nearest the flop closest to its centroid, on that flop's
+# clock net, so that the tree builder takes them as sinks beside it. Each
+# pair has a tie cell of its own, since a cluster may lie far from the
+# clock's flops.
+if {$stage eq "flops"} {
+  set ::spare_site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set ::spare_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend ::spare_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set ::spare_taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      for {set x [$box xMin]} {$x < [$box xMax]} {incr x $::spare_site} {
+        dict set ::spare_taken $y,$x 1
       }
-      dict set seen [$net getName] 1
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $clock_port} {
-          set main 1
-        }
+    }
+  }
+
+  # Blocks, hard blockages and the regions of cell groups are kept clear,
+  # but for the group of the flop that the spares stand by.
+  set obstacles $blocks
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == 0} {
+      set box [$blockage getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set group_boxes {}
+  foreach cell_group [$block getGroups] {
+    set group_region [$cell_group getRegion]
+    if {$group_region ne "NULL"} {
+      dict set group_boxes [$cell_group getName] [lmap box [$group_region getBoundaries] {
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    }
+  }
+
+  # Nearest free stretch of sites to (x, y) inside one of the boxes and clear
+  # of the obstacles, rows taken in order of distance. The rows and the taken
+  # sites are globals, since the flows source this file inside a proc.
+  proc free_sites {master x y inside obstacles} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set sites [expr {($width + $::spare_site - 1) / $::spare_site}]
+    set best ""
+    foreach row [lsort -integer -index 0 [lmap row $::spare_rows {list [expr {abs([lindex $row 0] - $y)}] {*}$row}]] {
+      lassign $row distance row_y row_west row_east orient
+      if {$best ne "" && $distance >= $best_cost} {
+        break
       }
-      foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        if {![$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|ICG|AO22)} [[$driver getMaster] getName]]} {
-          continue
+      set first [expr {$row_west + round(double($x - $row_west) / $::spare_site) * $::spare_site}]
+      for {set step 0} {$step < 400} {incr step} {
+        set cost [expr {$distance + $step * $::spare_site}]
+        if {$best ne "" && $cost >= $best_cost} {
+          break
         }
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal] || [[$input getMTerm] getSigType] eq "CLOCK"} {
-            if {[$input getNet] ne "NULL" && [[$input getMTerm] getIoType] eq "INPUT"} {
-              lappend pending [$input getNet]
+        foreach candidate [list [expr {$first - $step * $::spare_site}] [expr {$first + $step * $::spare_site}]] {
+          if {$candidate < $row_west || $candidate + $width > $row_east} {
+            continue
+          }
+          set free 0
+          foreach box $inside {
+            lassign $box x0 y0 x1 y1
+            if {$candidate >= $x0 && $candidate + $width <= $x1 && $row_y >= $y0 && $row_y + $height <= $y1} {
+              set free 1
             }
           }
+          foreach box $obstacles {
+            lassign $box x0 y0 x1 y1
+            if {$candidate < $x1 && $candidate + $width > $x0 && $row_y < $y1 && $row_y + $height > $y0} {
+              set free 0
+            }
+          }
+          for {set k 0} {$free && $k < $sites} {incr k} {
+            if {[dict exists $::spare_taken $row_y,[expr {$candidate + $k * $::spare_site}]]} {
+              set free 0
+            }
+          }
+          if {$free} {
+            set best [list $candidate $row_y $orient]
+            set best_cost $cost
+            break
+          }
+        }
+        if {$best ne "" && $best_cost == $cost} {
+          break
         }
       }
     }
-    dict set clock_nets $start $main
+    if {$best eq ""} {
+      error "no free sites for a spare [$master getName] near ($x, $y)"
+    }
+    lassign $best found_x found_y
+    for {set k 0} {$k < $sites} {incr k} {
+      dict set ::spare_taken $found_y,[expr {$found_x + $k * $::spare_site}] 1
+    }
+    return $best
   }
-  if {[dict get $clock_nets $start]} {
-    lappend clock_flops [list $home $x $y $start]
+
+  set flop_master [$db findMaster SDFHx1_ASAP7_75t_$threshold]
+  set tie_master [$db findMaster TIELOx1_ASAP7_75t_$threshold]
+  set map_lines {}
+  set held_cells {}
+  set held_nets {}
+  foreach port $flop_clocks {
+    if {![dict exists $clock_flops $port]} {
+      error "no flop of $port to place its spare flops by"
+    }
+    set flops [dict get $clock_flops $port]
+    set xs [lmap flop $flops {lindex $flop 1}]
+    set ys [lmap flop $flops {lindex $flop 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set flops [lsort -integer -index $axis $flops]
+    set pairs [expr {($clock_flop_count + 1) / 2}]
+
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+      set portion [lrange $flops [expr {$pair * [llength $flops] / $pairs}] [expr {($pair + 1) * [llength $flops] / $pairs - 1}]]
+      if {![llength $portion]} {
+        error "$port has fewer flops than spare pairs"
+      }
+      set center_x [expr {[tcl::mathop::+ {*}[lmap flop $portion {lindex $flop 1}]] / double([llength $portion])}]
+      set center_y [expr {[tcl::mathop::+ {*}[lmap flop $portion {lindex $flop 2}]] / double([llength $portion])}]
+      set best ""
+      foreach flop $portion {
+        set distance [expr {abs([lindex $flop 1] - $center_x) + abs([lindex $flop 2] - $center_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set anchor $flop
+        }
+      }
+      lassign $anchor region anchor_x anchor_y net neighbour
+      set neighbour_group [[$block findInst $neighbour] getGroup]
+      set inside [list [lrange [lindex $regions [lsearch -exact -index 0 $regions $region]] 1 4]]
+      set kept_clear $obstacles
+      dict for {name boxes} $group_boxes {
+        if {$neighbour_group ne "NULL" && $name eq [$neighbour_group getName]} {
+          set inside $boxes
+        } else {
+          lappend kept_clear {*}$boxes
+        }
+      }
+      if {$neighbour_group ne "NULL" && ![dict exists $group_boxes [$neighbour_group getName]]} {
+        set neighbour_group NULL
+      }
+      set stem spare_${region}_[string map {[ _ ] ""} $port]_p$pair
+
+      set members {}
+      set in_pair [expr {min(2, $clock_flop_count - 2 * $pair)}]
+      for {set index 0} {$index < $in_pair} {incr index} {
+        set inst [odb::dbInst_create $block $flop_master ${stem}_flop_$index]
+        [$inst findITerm CLK] connect [$block findNet $net]
+        lappend members $inst
+      }
+      set tie [odb::dbInst_create $block $tie_master ${stem}_tielo]
+      set tie_net [odb::dbNet_create $block ${stem}_tielo_net]
+      [$tie findITerm L] connect $tie_net
+      lappend members $tie
+      lappend held_cells [$tie getName]
+      lappend held_nets [$tie_net getName]
+      foreach inst [lrange $members 0 end-1] {
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {CLOCK POWER GROUND}} {
+            $iterm connect $tie_net
+          }
+        }
+      }
+
+      foreach inst $members {
+        set master [$inst getMaster]
+        lassign [free_sites $master [expr {$anchor_x - [$master getWidth] / 2}] \
+          [expr {$anchor_y - [$master getHeight] / 2}] $inside $kept_clear] x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        if {$neighbour_group ne "NULL"} {
+          $neighbour_group addInst $inst
+        }
+        lappend map_lines [join [list [$inst getName] [$master getName] $region p$pair \
+          [expr {$inst eq $tie ? "-" : $port}] [format %.3f [expr {double($x) / $dbu}]] \
+          [format %.3f [expr {double($y) / $dbu}]]] "\t"]
+      }
+      puts [format "spares: %d flops of %s on %s by %s at (%.2f, %.2f) um, the flop nearest the centroid of %d" \
+        $in_pair $port $net $neighbour [expr {double($anchor_x) / $dbu}] [expr {double($anchor_y) / $dbu}] \
+        [llength $portion]]
+    }
   }
+  if {[llength $held_cells]} {
+    set_dont_touch [get_cells $held_cells]
+    set_dont_touch [get_nets $held_nets]
+  }
+
+  # The map keeps the clusters and takes these in place of any earlier ones
+  set channel [open $map_file]
+  set kept [lsearch -all -inline -not -regexp [split [string trimright [read $channel] "\n"] "\n"] {^[^\t]*\t[^\t]*\t[^\t]*\tp[0-9]+\t}]
+  close $channel
+  set channel [open $map_file w]
+  puts $channel [join [concat $kept $map_lines] "\n"]
+  close $channel
+  puts "spares: [llength $map_lines] cells beside the flops of [join $flop_clocks {, }], tie cells among them, added to $map_file"
+  return
 }
 
 # Cluster sites
@@ -264,13 +491,10 @@ foreach site $sites {
 
   # A region without such a flop keeps its spare flops at the site, on the
   # clock net of the nearest flop elsewhere.
-  set candidates [lsearch -all -inline -exact -index 0 $clock_flops $region]
+  set candidates [lsearch -all -inline -exact -index 0 $main_flops $region]
   set local [llength $candidates]
   if {!$local} {
-    set candidates $clock_flops
-  }
-  if {![llength $candidates]} {
-    error "no flop of $clock_port to place the spare flops by"
+    set candidates $main_flops
   }
   set best ""
   foreach candidate $candidates {
@@ -322,7 +546,8 @@ foreach site $sites {
     }
     $inst setPlacementStatus PLACED
     lassign [$inst getLocation] x y
-    lappend map_lines [join [list [$inst getName] [$master getName] $region $cluster \
+    set clock [expr {[string match SDF* [$master getName]] ? $clock_port : "-"}]
+    lappend map_lines [join [list [$inst getName] [$master getName] $region $cluster $clock \
       [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]]] "\t"]
     incr spare_count
   }
@@ -337,7 +562,7 @@ set_dont_touch [get_nets $held_nets]
 
 # Map and summary
 set channel [open $map_file w]
-puts $channel "# spare\tcell\tregion\tcluster\tx (um)\ty (um) at insertion"
+puts $channel "# spare\tcell\tregion\tcluster\tclock\tx (um)\ty (um) at insertion"
 puts $channel [join $map_lines "\n"]
 close $channel
 foreach region $regions {

@@ -23,15 +23,49 @@ foreach line [split [read $channel] "\n"] {
     continue
   }
   set fields [split $line "\t"]
-  if {[llength $fields] != 6} {
+  if {[llength $fields] != 7} {
     puts "list_spares: FAIL unread line in $::env(SPARE_MAP): $line"
     exit 1
   }
-  dict set spares [lindex $fields 0] [lrange $fields 1 3]
+  dict set spares [lindex $fields 0] [lrange $fields 1 4]
 }
 close $channel
 if {![dict size $spares]} {
   lappend failures "the map lists no spares"
+}
+
+# Clocks that must have spare flops
+set needed_clocks [expr {[info exists ::env(SPARE_CLOCKS)] ? $::env(SPARE_CLOCKS) : ""}]
+
+# Ports behind a clock net, through the tree's buffers and inverters, clock
+# gates, delay cells and the root muxes
+proc clock_sources {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend found [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG|AO22)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      foreach input [$driver getITerms] {
+        set mterm [$input getMTerm]
+        if {[$input getNet] ne "NULL" && [$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
 }
 
 # Regions
@@ -142,12 +176,14 @@ foreach name $named {
 
 # Each spare: present, unchanged, placed in its region, and apart from logic
 # A flop's clock pin is the one pin that may share a net with logic, and it
-# must be on a driven clock net. Only the tie cells drive other spares. A
-# spare that is not in the map is reported once, by its name.
+# must be on a driven clock net that leads back to the port of the flop's
+# clock in the map. Only the tie cells drive other spares. A spare that is
+# not in the map is reported once, by its name.
 set found {}
 set kinds {}
+set spare_flops {}
 dict for {name entry} $spares {
-  lassign $entry cell region cluster
+  lassign $entry cell region cluster clock
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     lappend failures "$name ($cell) is missing or renamed"
@@ -183,6 +219,15 @@ dict for {name entry} $spares {
       continue
     }
     if {[$mterm getSigType] eq "CLOCK"} {
+      set sources [clock_sources $net]
+      set reached [expr {$clock in $sources}]
+      if {$clock eq "-"} {
+        lappend failures "$name is a flop with no clock in the map"
+      } elseif {!$reached} {
+        lappend failures "$name/$pin leads back to [expr {[llength $sources] ? [join $sources {, }] : "no port"}], not to $clock"
+      }
+      dict lappend spare_flops $clock [list $name $region [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [$net getName] $reached]
       set driven [llength [$net getBTerms]]
       foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
@@ -209,8 +254,22 @@ dict for {name entry} $spares {
       }
     }
   }
+  if {$clock ne "-" && [$inst findITerm CLK] eq "NULL"} {
+    lappend failures "$name has no clock pin, but the map gives it $clock"
+  }
   dict lappend found $region $name
   dict incr kinds $cell
+}
+
+# Every clock named as needing them has spare flops
+set clocked {}
+dict for {clock flops} $spare_flops {
+  dict set clocked $clock [llength [lsearch -all -exact -index 5 $flops 1]]
+}
+foreach clock $needed_clocks {
+  if {![dict exists $clocked $clock] || ![dict get $clocked $clock]} {
+    lappend failures "$clock needs spare flops and has none on its tree"
+  }
 }
 
 # Every region with cells holds spares
@@ -241,11 +300,30 @@ dict for {cell count} $kinds {
   lappend lines [format "  %-24s %5d" $cell $count]
 }
 lappend lines ""
+lappend lines "spare flops by clock (tree: the clock pin leads back to the clock's port)"
+lappend lines [format "  %-40s %-10s %-16s %9s %9s  %-4s %s" flop clock region "x (um)" "y (um)" tree "clock net"]
+dict for {clock flops} $spare_flops {
+  foreach flop $flops {
+    lassign $flop name region x y net reached
+    lappend lines [format "  %-40s %-10s %-16s %9.2f %9.2f  %-4s %s" $name $clock $region $x $y \
+      [expr {$reached ? "yes" : "no"}] $net]
+  }
+}
+lappend lines ""
+lappend lines [format "  %-10s %6s %6s  %s" clock flops tree needed]
+foreach clock [lsort -unique [concat $needed_clocks [dict keys $spare_flops]]] {
+  lappend lines [format "  %-10s %6d %6d  %s" $clock \
+    [expr {[dict exists $spare_flops $clock] ? [llength [dict get $spare_flops $clock]] : 0}] \
+    [expr {[dict exists $clocked $clock] ? [dict get $clocked $clock] : 0}] [expr {$clock in $needed_clocks ? "yes" : "no"}]]
+}
+lappend lines ""
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }
+set flop_counts [lmap clock [dict keys $clocked] {string cat $clock " " [dict get $clocked $clock]}]
 lappend lines "list_spares: [expr {[llength $failures] ? "FAIL, [llength $failures] faults" : "PASS"}],\
-[dict size $spares] spares in the map, $total_spares found in [dict size $found] of [dict size $regions] regions"
+[dict size $spares] spares in the map, $total_spares found in [dict size $found] of [dict size $regions] regions,\
+spare flops on their trees: [expr {[llength $flop_counts] ? [join $flop_counts {, }] : "none"}]"
 set text [join $lines "\n"]
 puts $text
 if {[info exists ::env(SPARE_REPORT)]} {

@@ -46,8 +46,10 @@ export SCAN_ENABLE_PORT = scan_en
 # the flops in place. Each ends on core_clk flops, since the top's lockup
 # latch behind the lane hangs on the lane's core_clk net.
 # The hook stitches them and then adds the spare cells (flow/spares.tcl).
+# The spare flops of rx_clk and ring_clk follow at the start of the tree step.
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/post_global_place.tcl
 export SPARE_MAP = $(LANE_OUT)/spares.tsv
+export SPARE_FLOP_CLOCKS = rx_clk ring_clk
 export SCAN_END_CLOCK = core_clk
 export SCAN_REPORT = $(LANE_OUT)/scan_chains.txt
 export SCAN_MAP = $(LANE_OUT)/scan_map.tsv

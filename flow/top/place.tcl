@@ -254,6 +254,11 @@ foreach entry $along_edge {
 set_dont_touch $buffers
 puts "port buffers: [llength $buffers] placed by their pins"
 
+# Spare flops of ring_clk on free sites beside its flops, added last like the
+# port buffers
+set ::spare_stage flops
+source [file dirname [info script]]/../spares.tcl
+
 check_placement
 
 # Timing and congestion

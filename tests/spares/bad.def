@@ -72,7 +72,7 @@ ROW ROW_64 asap7sc7p5t 1080 18360 N DO 700 BY 1 STEP 54 0 ;
 ROW ROW_65 asap7sc7p5t 1080 18630 FS DO 700 BY 1 STEP 54 0 ;
 ROW ROW_66 asap7sc7p5t 1080 18900 N DO 700 BY 1 STEP 54 0 ;
 ROW ROW_67 asap7sc7p5t 1080 19170 FS DO 700 BY 1 STEP 54 0 ;
-COMPONENTS 12 ;
+COMPONENTS 16 ;
     - u_blk fakeregfile_32x46 + FIXED ( 17000 1620 ) N + HALO 1000 1000 1000 1000 ;
     - u_logic0 INVx2_ASAP7_75t_R + PLACED ( 3024 5400 ) N ;
     - u_reg SDFHx1_ASAP7_75t_R + PLACED ( 5022 5400 ) N ;
@@ -85,24 +85,32 @@ COMPONENTS 12 ;
     - spare_band0_gap0_c0_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 6534 2700 ) N ;
     - u_logic1 NAND2x1_ASAP7_75t_R + PLACED ( 30024 5400 ) N ;
     - u_logic2 INVx2_ASAP7_75t_R + PLACED ( 32022 5400 ) N ;
+    - u_rx_clkbuf BUFx2_ASAP7_75t_R + PLACED ( 3024 9720 ) N ;
+    - u_rx_reg SDFHx1_ASAP7_75t_R + PLACED ( 5022 9720 ) N ;
+    - spare_band0_gap0_rx_clk_p0_tielo TIELOx1_ASAP7_75t_R + PLACED ( 4752 10260 ) N ;
+    - spare_band0_gap0_rx_clk_p0_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 5022 10260 ) N ;
 END COMPONENTS
-PINS 5 ;
+PINS 6 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;
     - d + NET d + DIRECTION INPUT + USE SIGNAL ;
     - se + NET se + DIRECTION INPUT + USE SIGNAL ;
     - si + NET si + DIRECTION INPUT + USE SIGNAL ;
     - q + NET q + DIRECTION OUTPUT + USE SIGNAL ;
+    - rx_clk + NET rx_clk + DIRECTION INPUT + USE SIGNAL ;
 END PINS
-NETS 10 ;
-    - clk ( PIN clk ) ( u_reg CLK ) ( spare_band0_gap0_c0_flop_0 CLK ) + USE SIGNAL ;
-    - d ( PIN d ) ( u_logic0 A ) + USE SIGNAL ;
+NETS 13 ;
+    - clk ( PIN clk ) ( u_reg CLK ) ( spare_band0_gap0_c0_flop_0 CLK ) ( spare_band0_gap0_rx_clk_p0_flop_0 CLK ) + USE SIGNAL ;
+    - d ( PIN d ) ( u_logic0 A ) ( u_rx_reg D ) + USE SIGNAL ;
     - n0 ( u_logic0 Y ) ( u_reg D ) + USE SIGNAL ;
-    - se ( PIN se ) ( u_reg SE ) + USE SIGNAL ;
-    - si ( PIN si ) ( u_reg SI ) + USE SIGNAL ;
+    - se ( PIN se ) ( u_reg SE ) ( u_rx_reg SE ) + USE SIGNAL ;
+    - si ( PIN si ) ( u_reg SI ) ( u_rx_reg SI ) + USE SIGNAL ;
     - q ( PIN q ) ( u_reg QN ) ( u_logic1 B ) + USE SIGNAL ;
     - spare_band0_gap0_c0_tielo ( spare_band0_gap0_c0_tielo L ) ( spare_band0_gap0_c0_inv_0 A ) ( spare_band0_gap0_c0_buf_0 A ) ( spare_band0_gap0_c0_xor2_7 A ) ( spare_band0_gap0_c0_xor2_7 B ) ( spare_band0_gap0_c0_flop_0 D ) ( spare_band0_gap0_c0_flop_0 SE ) ( spare_band0_gap0_c0_flop_0 SI ) + USE SIGNAL ;
     - spare_band0_gap0_c0_tiehi ( spare_band0_gap0_c0_tiehi H ) ( spare_band0_gap0_c0_nand2_0 A ) ( spare_band0_gap0_c0_nand2_0 B ) + USE SIGNAL ;
     - n1 ( spare_band0_gap0_c0_nand2_0 Y ) ( u_logic1 A ) + USE SIGNAL ;
     - n2 ( u_logic1 Y ) ( u_logic2 A ) + USE SIGNAL ;
+    - rx_clk ( PIN rx_clk ) ( u_rx_clkbuf A ) + USE SIGNAL ;
+    - rx_clk_leaf ( u_rx_clkbuf Y ) ( u_rx_reg CLK ) + USE SIGNAL ;
+    - spare_band0_gap0_rx_clk_p0_tielo_net ( spare_band0_gap0_rx_clk_p0_tielo L ) ( spare_band0_gap0_rx_clk_p0_flop_0 D ) ( spare_band0_gap0_rx_clk_p0_flop_0 SE ) ( spare_band0_gap0_rx_clk_p0_flop_0 SI ) + USE SIGNAL ;
 END NETS
 END DESIGN
