@@ -441,11 +441,9 @@ set sites {}
 set total_cells 0
 foreach region $regions {
   lassign $region name x0 y0 x1 y1
-  if {![dict exists $counts $name]} {
-    puts "spares: region $name holds no cells and gets no spares"
-    continue
-  }
-  set cells [dict get $counts $name]
+  # A region that placement left empty still gets a cluster, since the
+  # clock tree and hold repair later put cells there too
+  set cells [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
   incr total_cells $cells
   set clusters [expr {max(1, round($cells * $share / 100.0 / $cluster_cells))}]
   set width [expr {double($x1 - $x0)}]
