@@ -19,6 +19,18 @@ proc scan_stitch::is_buffer {master_name} {
     return [regexp {^(BUF|HB[0-9]|INV|CKINV)} $master_name]
 }
 
+# Clock gates named in SCAN_TREE_THROUGH gate only a few registers inside
+# the tree above them, which balances them with the rest of that tree, so
+# their registers share its chains without lockup latches.
+proc scan_stitch::through_gate {inst} {
+    foreach pattern [option SCAN_TREE_THROUGH ""] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc scan_stitch::is_sequential {master} {
     variable sequential
     set name [$master getName]
@@ -82,7 +94,8 @@ proc scan_stitch::clock_root {net} {
         }
         set inst [$object getInst]
         set master_name [[$inst getMaster] getName]
-        if {![is_buffer $master_name]} {
+        set through [through_gate $inst]
+        if {![is_buffer $master_name] && !$through} {
             set root "[$inst getName]/[[$object getMTerm] getName]"
             set ports [upstream_ports $inst 4]
             if {$ports ne ""} {
@@ -90,7 +103,7 @@ proc scan_stitch::clock_root {net} {
             }
             break
         }
-        set input [$inst getFirstInput]
+        set input [expr {$through ? [$inst findITerm CLK] : [$inst getFirstInput]}]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             set root "undriven [$current getName]"
             set ports {}

@@ -80,7 +80,7 @@ $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/WORST_PATHS.txt $(TOP
     $(TOP_BUILD)/gates.odb
 	$(TOP_ENV) TOP_FROM=gates SCAN_STITCH_TCL=$(abspath flow/scan_stitch.tcl) SCAN_END_CLOCK=core_clk \
 	    SCAN_STAGE_CELL=$(TOP_SCAN_STAGE_CELL) SCAN_REPORT=$(abspath $(TOP_BUILD)/scan_chains.txt) \
-	    SCAN_MAP=$(abspath $(TOP_BUILD)/scan_map.tsv) \
+	    SCAN_MAP=$(abspath $(TOP_BUILD)/scan_map.tsv) SCAN_TREE_THROUGH='u_mem*_gate.u_cell' \
 	    SPARE_FLOP_CLOCKS=ring_clk \
 	    $(PNR_RUN) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
@@ -103,11 +103,17 @@ $(TOP_BUILD)/groute.odb $(TOP_BUILD)/groute.def &: $(TOP_FLOW)/groute.tcl $(TOP_
 $(TOP_BUILD)/droute.odb $(TOP_BUILD)/droute.def &: $(TOP_FLOW)/droute.tcl $(TOP_BUILD)/groute.odb
 	$(TOP_TREE_ENV) TOP_FROM=groute $(PNR_RUN) $(TOP_FLOW)/droute.tcl > $(TOP_BUILD)/droute.log 2>&1
 
-# Fill, the final database, netlist and DEF, from the timing ECO's database
+# Threshold recovery on the timing ECO's database, on its extracted wires
+$(TOP_BUILD)/threshold.odb $(TOP_BUILD)/threshold.def $(TOP_BUILD)/threshold.txt &: $(TOP_FLOW)/threshold.tcl \
+    $(TOP_BUILD)/eco/eco.txt $(TOP_BUILD)/eco/eco.spef
+	$(TOP_TREE_ENV) TOP_FROM=eco/eco TOP_SPEF=$(abspath $(TOP_BUILD)/eco/eco.spef) \
+	    $(PNR_RUN) $(TOP_FLOW)/threshold.tcl > $(TOP_BUILD)/threshold.log 2>&1
+
+# Fill, the final database, netlist and DEF
 $(TOP_BUILD)/final/vtm_top.odb $(TOP_BUILD)/final/vtm_top.def $(TOP_BUILD)/final/vtm_top.v &: \
-    $(TOP_FLOW)/final.tcl $(TOP_BUILD)/eco/eco.txt
+    $(TOP_FLOW)/final.tcl $(TOP_BUILD)/threshold.odb
 	mkdir -p $(TOP_BUILD)/final
-	$(TOP_TREE_ENV) TOP_FROM=eco/eco $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final.log 2>&1
+	$(TOP_TREE_ENV) TOP_FROM=threshold $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
 # Parasitics as sign-off extracts them, and timing on them
 $(TOP_BUILD)/final/vtm_top.spef: $(TOP_BUILD)/final/vtm_top.def flow/extract.tcl

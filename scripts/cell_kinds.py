@@ -42,6 +42,7 @@ ADDED_NAMES = [
     ("clock tree", r"core_trunk_\w+"),
     ("clock tree", r"core_(leaf|leaf_north|lane_clock|balance)\d+"),
     ("clock tree", r"core_north_feed\d+(_repeater\d+)?"),
+    ("clock tree", r"core_access_balance\d+"),
     ("clock tree", r"scan_clk_(root|west|east)(_repeater\d+)?"),
     ("clock tree", r"(scan_balance|lane_pin_delay)\d+"),
     # chain stitching, and the top's scan_en and test_mode chains per lane

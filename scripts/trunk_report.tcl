@@ -72,6 +72,21 @@ proc is_clocked {master} {
   return 0
 }
 
+# A memory wrapper's own clock gate, which lies inside a region's tree
+proc behind_gate {inst} {
+  set gclk [$inst findITerm GCLK]
+  set clk [$inst findITerm CLK]
+  if {$gclk eq "NULL" || $clk eq "NULL" || [$clk getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clk getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -85,6 +100,8 @@ proc clock_sinks {net} {
           set found [concat $found [clock_sinks [$output getNet]]]
         }
       }
+    } elseif {[behind_gate $inst]} {
+      set found [concat $found [clock_sinks [[$inst findITerm GCLK] getNet]]]
     } elseif {![dict exists $::latches [$inst getName]] && [is_clocked [$inst getMaster]]} {
       lappend found $iterm
     }
@@ -146,7 +163,7 @@ proc stats {values} {
 # The 16 gates, by lane and kind
 foreach inst [$block getInsts] {
   set gclk [$inst findITerm GCLK]
-  if {$gclk eq "NULL" || $gclk eq ""} {
+  if {$gclk eq "NULL" || $gclk eq "" || [behind_gate $inst]} {
     continue
   }
   foreach load [clock_sinks [$gclk getNet]] {

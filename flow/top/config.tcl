@@ -35,6 +35,11 @@ set shift_sdc_file [file normalize [file dirname [info script]]/../../constraint
 
 # Cells that repairs must not pick
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+# Hold repair takes the kit's larger delay cells, which the list above bars
+# elsewhere, and no plain buffers. With buffers it put up to four before a
+# memory input, whose model asks 50 ps of hold, and one delay cell serves.
+set hold_delay_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_barred_cells {BUFx*_ASAP7_75t_*}
 
 # Floorplan
 set top_utilization 0.62
@@ -132,6 +137,8 @@ set trunk_spacing {M6:M7 *2}
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set tree_skew 20
+# Most flops that one north tree takes
+set north_tree_sinks 700
 # The trees aim at 40 ps edges on register pins at the slow corner, with
 # 20 ps of skew inside each. Left at the SDC's limit, the trees behind the
 # SRAM-group gates drove 70 fF from one buffer and came about 20 ps later.
@@ -145,6 +152,9 @@ set tree_slew_fix 65
 set balance_buffer BUFx6f_ASAP7_75t_SL
 set balance_step 14
 set balance_rounds 8
+# An access gate whose registers come this much before the mean of their
+# tree takes one balance buffer, in ps
+set access_balance_step 10
 
 # Repair behind the tree
 # Against the extraction that sign-off uses, setup lost up to 7 ps between
@@ -176,7 +186,9 @@ foreach vt {R L SL} {
 set place_density 0.55
 set test_buffer BUFx4_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
-set buffered_ports {rx_* ring_in_*}
+# The scan outputs and ro_ready had buffers of the repairs in release 1.1,
+# which buffered them against crosstalk, and need their own since.
+set buffered_ports {rx_* ring_in_* ro_ready scan_out*}
 # In shift mode the rx inputs meet the lanes' rx registers some 100 ps after
 # the top's mean arrival, from which their budget counts, so their port
 # buffer is a delay cell. With plain buffers they took 1,000 delay cells more

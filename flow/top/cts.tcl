@@ -135,6 +135,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
+
+  # The memory wrappers' own gates lie behind an SRAM-group gate
+  set source [driver $net]
+  if {$source ne "" && [[$source getInst] findITerm GCLK] ne "NULL"} {
+    continue
+  }
   if {$root_net eq ""} {
     set root_net $net
   } elseif {$net ne $root_net} {
@@ -225,6 +231,45 @@ foreach iterm $loads {
   set leaf [expr {$y > $strip_high ? "core_leaf_north$nearest" : "core_leaf$nearest"}]
   dict set sink_leaf $iterm $leaf
   dict lappend leaf_places $leaf [list $x [um $y]]
+}
+
+# The readout arbiter's 2,000 flops stand in the north strip between the
+# middle columns. A north tree that took 1,100 of them was built with two
+# levels in one layout and three, 30 ps later, in the next, and it was then
+# the latest tree. The larger of two neighbouring north trees hands its flops
+# nearest the other column over to it, until it holds no more than
+# north_tree_sinks.
+foreach index [lrange $lane_indices 0 end-1] {
+  set west core_leaf_north$index
+  set east core_leaf_north[expr {$index + 1}]
+  foreach {from to} [list $west $east $east $west] {
+    set moved 0
+    while {[dict exists $leaf_places $from] && [llength [dict get $leaf_places $from]] > $north_tree_sinks} {
+      set candidates {}
+      dict for {iterm leaf} $sink_leaf {
+        if {$leaf eq $from} {
+          lassign [$iterm getAvgXY] found x y
+          lappend candidates [list $iterm [um $x] [um $y]]
+        }
+      }
+      set candidates [lsort -real -index 1 {*}[expr {$from eq $west ? "-decreasing" : ""}] $candidates]
+      set excess [expr {[llength $candidates] - $north_tree_sinks}]
+      foreach entry [lrange $candidates 0 [expr {$excess - 1}]] {
+        lassign $entry iterm x y
+        dict set sink_leaf $iterm $to
+        dict lappend leaf_places $to [list $x $y]
+        incr moved
+      }
+      set kept {}
+      foreach entry [lrange $candidates $excess end] {
+        lappend kept [list [lindex $entry 1] [lindex $entry 2]]
+      }
+      dict set leaf_places $from $kept
+    }
+    if {$moved} {
+      puts "north trees: $moved flops from $from to $to"
+    }
+  }
 }
 
 # The sink place nearest to (x, y), which lies in a row of the top's cells
@@ -474,6 +519,21 @@ foreach iterm [[$ring_port getNet] getITerms] {
   lappend tree_nets [[[$iterm getInst] findITerm Y] getNet]
 }
 set tree_nets [lsort -unique [lmap net $tree_nets {$net getName}]]
+
+# The memory wrappers' access gates each drive 16 to 24 registers beside
+# them, as a leaf buffer does, and the builder takes them for sinks whose
+# time behind the gate it counts. They get the drive of the regional gates.
+set access_gates 0
+foreach name $tree_nets {
+  foreach iterm [sinks [$block findNet $name]] {
+    set gate [$iterm getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+      incr access_gates
+    }
+  }
+}
+puts "$access_gates access gates on the trees' nets"
 # Each net gets a tree of its own. Built in one call, the trees were balanced
 # against each other, and the builder gave three to five of the eight
 # SRAM-group trees a fourth level (about 30 ps) or a fifth to meet the latest.
@@ -490,6 +550,8 @@ proc tree_depth {net} {
     set inst [$iterm getInst]
     if {[string match clkbuf_* [$inst getName]]} {
       set deepest [expr {max($deepest, 1 + [tree_depth [[$inst findITerm Y] getNet]])}]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set deepest [expr {max($deepest, 1 + [tree_depth [[$inst findITerm GCLK] getNet]])}]
     }
   }
   return $deepest
@@ -547,7 +609,11 @@ estimate_parasitics -placement
 # Balance of the trees below the taps
 # The tree builder balances each net on its own. We delay the roots of the
 # trees that come early, by buffers behind the gate or the leaf buffer,
-# until each lies within the balance step of the latest at the slow corner.
+# until the latest sink of each lies within the balance step of the latest
+# sink of all at the slow corner. A delay therefore never moves the latest
+# sink, which sets the insertion delay. Balanced by their mean arrivals
+# instead, the trees behind the memories' access gates, whose sinks spread
+# wider than the others', set the skew in the top 1 ps over its aim.
 # A step of 10 ps with a smaller buffer for the last one ratcheted: a buffer
 # on a tree root with a long wire added up to 40 ps, that tree became the
 # latest, and the latest rose from 357 to 425 ps in ten rounds.
@@ -563,12 +629,28 @@ proc arrival {iterm {scene ss} {clock core_clk}} {
   return [expr {($early + $late) / 2}]
 }
 
+# Access gates below a tree's root, through its buffers
+proc sinks_below_gates {net} {
+  set found {}
+  foreach iterm [sinks $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set found [concat $found [sinks_below_gates [[$inst findITerm Y] getNet]]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
 proc sinks_below {net} {
   set found {}
   foreach iterm [sinks $net] {
     set inst [$iterm getInst]
     if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       set found [concat $found [sinks_below [[$inst findITerm Y] getNet]]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set found [concat $found [sinks_below [[$inst findITerm GCLK] getNet]]]
     } else {
       lappend found $iterm
     }
@@ -588,23 +670,26 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 for {set round 1} {$round <= $balance_rounds} {incr round} {
-  set means {}
+  set latest_sinks {}
   foreach root $tree_roots {
-    set total 0.0
-    set sinks [sinks_below [$root getNet]]
-    foreach sink $sinks {
-      set total [expr {$total + [arrival $sink]}]
+    set latest_sink 0.0
+    foreach sink [sinks_below [$root getNet]] {
+      set latest_sink [expr {max($latest_sink, [arrival $sink])}]
     }
-    dict set means $root [expr {$total / [llength $sinks]}]
+    dict set latest_sinks $root $latest_sink
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set latest [tcl::mathfunc::max {*}[dict values $latest_sinks]]
   set early {}
-  dict for {root mean} $means {
-    if {$latest - $mean > $balance_step} {
+  dict for {root latest_sink} $latest_sinks {
+    if {$latest - $latest_sink > $balance_step} {
       lappend early $root
     }
+    if {$latest_sink == $latest} {
+      set latest_root [[$root getInst] getName]
+    }
   }
-  puts [format "balance round %d: latest tree %.1f ps, %d trees early" $round $latest [llength $early]]
+  puts [format "balance round %d: latest sink %.1f ps (%s), %d trees early" $round $latest $latest_root \
+    [llength $early]]
   if {![llength $early]} {
     break
   }
@@ -641,6 +726,46 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
+# Access gates against the rest of their tree
+# A gate's 7 to 16 registers lie within a few microns, but the gates drive
+# unlike wires, and a group can come 10 to 20 ps before the rest of its
+# memory's tree. Such a gate takes a balance buffer before its clock pin.
+set access_balanced 0
+foreach root $tree_roots {
+  set sinks [sinks_below [$root getNet]]
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [arrival $sink]}]
+  }
+  set tree_mean [expr {$total / [llength $sinks]}]
+  set early {}
+  foreach iterm [sinks_below_gates [$root getNet]] {
+    set gate [$iterm getInst]
+    set group [sinks_below [[$gate findITerm GCLK] getNet]]
+    set group_total 0.0
+    foreach sink $group {
+      set group_total [expr {$group_total + [arrival $sink]}]
+    }
+    if {$tree_mean - $group_total / [llength $group] > $access_balance_step} {
+      lappend early $gate
+    }
+  }
+  if {![llength $early]} {
+    continue
+  }
+  global_route -start_incremental
+  foreach gate $early {
+    set name core_access_balance$access_balanced
+    lassign [$gate getLocation] x y
+    lappend balance_cells [insert_buffer -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell $balance_buffer \
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name $name]
+    incr access_balanced
+  }
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+puts "access gates: $access_balanced take a balance buffer"
+
 if {[llength $balance_cells]} {
   set_dont_touch $balance_cells
 }
@@ -684,7 +809,11 @@ estimate_parasitics -placement
 
 # Timing repair behind the tree, then the rows made legal again
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
+set_dont_use $hold_barred_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_barred_cells
+set_dont_use $hold_delay_cells
 detailed_placement
 estimate_parasitics -placement
 check_layout

@@ -128,6 +128,18 @@ foreach inst [$block getInsts] {
   if {$gclk eq "NULL" || $gclk eq ""} {
     continue
   }
+
+  # The memory wrappers' own gates lie behind an SRAM-group gate
+  set upstream [[$inst findITerm CLK] getNet]
+  set behind_gate 0
+  foreach iterm [$upstream getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      set behind_gate 1
+    }
+  }
+  if {$behind_gate} {
+    continue
+  }
   set lane ""
   foreach load [[$gclk getNet] getITerms] {
     set name [[$load getInst] getName]

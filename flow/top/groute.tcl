@@ -9,7 +9,11 @@ estimate_parasitics -global_routing
 # Design repair is left out here. Against wires that switch nearby it put
 # 15,000 to 19,000 buffers on long nets and cost the reset paths 200 ps.
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
+set_dont_use $hold_barred_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_barred_cells
+set_dont_use $hold_delay_cells
 detailed_placement
 
 # The second route keeps no tracks in reserve, so that the gcell edges that

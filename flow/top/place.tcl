@@ -69,8 +69,11 @@ foreach port {test_mode scan_en} {
 # leave such nets alone unless told, so scan_en, test_mode and scan_clk
 # would keep all their loads on one wire. Later repairs see no timing on
 # these nets and would take the buffers out again, so the trees are held.
+# The trees run up to 700 um over the lanes, and the routed wires gave their
+# buffers edges up to 376 ps against the kit's 320 ps, so the repair keeps a
+# fifth of the limit in hand.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 20
 set test_buffers {}
 foreach port {test_mode scan_en scan_clk} {
   set nets [list [[$block findBTerm $port] getNet]]
@@ -103,11 +106,11 @@ repair_timing -setup
 detailed_placement
 
 # Port buffers
-# Every data input that meets logic gets one buffer on free sites beside
-# its pin, in line with what it feeds, and held there. We add them after the
-# repairs, so that the placement before them stays as it was. The centre of
-# the gate strip routes only narrowly, and it changed with every change made
-# ahead of it.
+# Every data port of the list that meets logic gets one buffer on free sites
+# beside its pin, in line with what it feeds or what drives it, and held
+# there. We add them after the repairs, so that the placement before them
+# stays as it was. The centre of the gate strip routes only narrowly, and it
+# changed with every change made ahead of it.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -117,7 +120,8 @@ foreach clock [all_clocks] {
 set ports {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports} {
+  set direction [$bterm getIoType]
+  if {$direction ni {INPUT OUTPUT} || $name in $clock_ports} {
     continue
   }
   set wanted 0
@@ -230,22 +234,29 @@ foreach entry $along_edge {
     dict set taken $buffer_y,[expr {$buffer_x + $k * $site}] 1
   }
 
-  # The buffer takes over the port's loads. Cells placed by hand hold
-  # dont_touch, which would refuse the move.
+  # The buffer takes over the input port's loads, or the output port's
+  # driver. Cells placed by hand hold dont_touch, which would refuse the move.
   set stem [string map {[ _ ] ""} [$bterm getName]]
   set port_net [$bterm getNet]
   set buffered [odb::dbNet_create $block ${stem}_buffered]
-  foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $buffered
-    $inst setDoNotTouch $held
-  }
   set buffer [odb::dbInst_create $block $buffer_master ${stem}_buffer]
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $buffered
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $buffered
+      $inst setDoNotTouch $held
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered
+  } else {
+    $bterm disconnect
+    $bterm connect $buffered
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered
+  }
   $buffer setOrient $orient
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus FIRM
