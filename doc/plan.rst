@@ -99,6 +99,21 @@ histogram     2         die, step    four 16-bit bins each, states 0 to 3 and 4
 A 16-bit bin holds the worst case of all 8,192 cells of a die's window flipping
 at one step.
 
+Each wrapper registers every memory input and output on its memory's clock.
+The address and write-data registers load only when the memory reads them:
+the address registers on an access (``ce``, or ``ren`` and ``wen`` for the
+two addresses of a histogram memory), the data registers on a write. Their
+clocks are gated by ``ICG`` cells with ``test_mode`` at SE, one for the
+address and one for each 16 data bits, so that a gate drives 7 to 16
+registers that lie together by their memory pins. The memory ignores these
+inputs on every other edge, so every cycle at the wrapper's ports stays as it
+was. On the sign-off workload a bank is accessed on 5 to 6% of the edges and
+written on 2.5%, a histogram memory read and written on 3% each, and before
+the gates the 5,600 address and data registers of the top took
+9.5 mW of its 44.5 mW of cell power (run r12). The control and read-data
+registers stay on the memory's clock, since they must change on edges on
+which the memory is idle.
+
 Clocking
 --------
 
@@ -144,12 +159,21 @@ trees were balanced against each other by the builder, which gave three to
 five of the eight SRAM-group trees a fourth or fifth level of about 30 ps;
 the latest tree sets the insertion delay, so that cost every build up to
 30 ps. Built alone, each SRAM-group tree (1,360 sinks) has three levels below
-its gate. The flow then delays the roots of early trees until each lies within
-20 ps of the latest on a global route. The delay buffers go ahead of a leaf
-buffer, or beside the first buffers of a gate's tree, so that the gate or leaf
-buffer still drives the tree's first edge. The gates are ``ICGx4`` in the
-fastest threshold, and the trees aim at 40 ps edges at the slow corner with
-20 ps of skew inside each.
+its gate. The memory wrappers' 48 access gates of each lane are sinks of that
+tree. Each drives its 7 to 16 registers directly, as a leaf buffer would, and
+the builder counts the time behind each gate when it balances. With one gate
+for each memory's whole address and data (136 registers), the gate and its own
+tree added 30 ps to every SRAM-group tree. The flow then delays the roots of
+early trees until the latest sink of each lies within 14 ps of the latest
+sink of all, on a global route, so no delay moves the latest sink, and an
+access gate whose registers come more than 10 ps before the mean of its tree
+takes a delay buffer before its clock pin. The delay buffers go ahead of a
+leaf buffer, or beside the first buffers of a gate's tree, so that the gate
+or leaf buffer still drives the tree's first edge. The gates are ``ICGx4`` in the fastest threshold, and the trees
+aim at 40 ps edges at the slow corner with 20 ps of skew inside each. A north
+tree takes at most 700 flops: the readout arbiter's 2,000 flops stand
+between the middle columns, and a north tree that took 1,100 of them came out
+with two levels in one placement and three, 30 ps later, in the next.
 
 Clock paths are held to 100 ps of transition at both levels, at the slow
 corner and in both modes. The trees aim at 40 ps on register pins (sign-off
@@ -401,6 +425,15 @@ figures before and after, and sign-off's ``frozen`` check holds the final
 layout to the stage's start for ports, logic, clock tree, placement and pins.
 A functional fix of a released layout uses the spare cells in the same way.
 
+In the top a threshold recovery follows the ECO, still before fill, since
+fill takes the threshold of the cells beside it. On the ECO's extracted wires
+it moves every SLVT cell that drives no clock net to RVT, or to LVT where RVT
+would leave its pins under the 15 ps setup margin at SS, and keeps it in SLVT
+where neither holds the margin or its hold slack falls. The thresholds share
+footprints and pins, so no wire changes. Clock cells keep SLVT. Its report
+(``build/top/threshold.txt``) gives the counts and the worst slacks before
+and after.
+
 Budgets
 -------
 
@@ -420,14 +453,60 @@ The cell budgets count synthesized cells, which is what sign-off's capacity
 depends on. The layout adds cells of its own: scan flops and lockup latches,
 clock trees, repair buffers, hold delay cells, port buffers, tie cells and
 the spares. The lane grows by about 70%, mostly in scan and hold cells at its
-bank inputs. The top grows to about two and a half times its synthesized
-count, and half of its placed cells are repair buffers, about 38,000. They
-are not the placer's: placed with its timing-driven repair turned off
-(``-keep_resize_below_overflow 0``), the top came out with 36,181 repair
-buffers against 37,309, because the design repair then buffered 11,151 long
-wires and 1,195 nets into or over the lanes and memories, whose inputs want
-edges under 190 ps, and the setup repair added 11,432 more. Timed one net at
-a time on the placed top, 159 of 217 sampled nets kept 15 ps of slack and
-their edge limits without their buffers, so the repairs buffer more than
-timing needs. A leaner repair was not tried in a full layout. The run records
-count each level's cells by kind (``scripts/cell_kinds.py``).
+bank inputs. The top of release 1.1 (run r12) placed 80,161 cells against
+29,656 synthesized, with 40,672 repair buffers, 358 remapped gates and 5,894
+hold delay cells. Every one of them was traced through its buffer tree to the
+root driver and the final loads, and classed by the connection it serves
+(``scripts/buffer_study.tcl`` and ``scripts/buffer_study.py``). Each class's
+repair buffers were then taken out at once from the routed top, which was
+routed globally again and timed at SS for setup and at FF for hold:
+
+=====================  =======  =====  =====  ============  ===================  ============
+class                  repair   hold   SLVT   length (um),  edge limit at the    nets that
+                       buffers  cells  cells  median / max  loads (ps)           keep margin
+=====================  =======  =====  =====  ============  ===================  ============
+scan_en and test_mode  1,721    0      0      699 / 724     320, lane Liberty    1 of 2
+resets                 134      0      82     3 / 546       315, lane Liberty    9 of 15
+scan chains            387      124    227    100 / 707     320, cell Liberty    73 of 111
+readout selects        365      27     221    79 / 256      320, cell Liberty    3 of 39
+bank write data        10,566   0      1,919  72 / 191      320, cell Liberty    4,928 of 4,955
+bank address           498      0      37     67 / 179      320, cell Liberty    125 of 176
+bank controls          129      0      51     62 / 120      320, cell Liberty    94 of 94
+wrapper to memory      8,574    4,534  213    13 / 155      227, memory Liberty  3,732 of 8,245
+memory to wrapper      583      0      148    81 / 124      320, cell Liberty    565 of 565
+read data to lanes     7,952    63     2,064  33 / 198      306, lane Liberty    6,653 of 6,740
+flip bitmaps north     3,864    210    233    66 / 669      320, cell Liberty    1,907 of 1,946
+readout                4,404    213    2,152  75 / 475      319, lane Liberty    1,290 of 1,853
+ring                   1,387    195    47     15 / 426      268, lane Liberty    400 of 517
+rx inputs              24       524    0      3.5 / 3.6     305, lane Liberty    540 of 540
+clock gate controls    84       4      37     46 / 404      308, lane Liberty    21 of 40
+clock network                          795
+=====================  =======  =====  =====  ============  ===================  ============
+
+A net keeps the margin with 15 ps of setup at SS and of hold at FF and every
+edge within its limit. The long wires of the bank buses and read data run on
+M5 and M7, those of the readout and ring on M2 to M4. The edge limits at the
+loads come from the lane's timing view, the memories' Liberty (0.227 ns) and
+the kit's cells (320 ps); the SDCs limit only clock paths. Placement had put
+in 35,747 of the buffers, almost all by its timing-driven repair, and the
+clock stage 4,925. On the bank buses and read data, 19,145 buffers served
+neither timing nor edges: every net of those classes kept 15 ps without them,
+and the worst setup of the top rose when the write data's buffers went. They
+were the router's buffering against crosstalk on inputs of blocks and wires
+over blocks, which no limit or sign-off check asks for. The buffers on the
+wrapper-to-memory nets had come to carry hold, since the hold repair counted
+on their delay: without them only 3,755 of those nets kept 15 ps of hold.
+Losses add up over paths that cross several de-buffered nets: with every
+class removed, 1,477 of 1,755 failing setup paths crossed two or more, and an
+earlier count that timed one net at a time read 5 to 6 points better. Of the
+top's 8,226 SLVT cells, the clock stage's setup repair had chosen 5,855,
+resizing 41,335 cells for 33 failing endpoints, most of them on paths that
+already met, and the global route's repair 1,697. The run record r13 gives
+the tables in full.
+
+Release 1.2 acts at these causes. The top's repairs no longer buffer against
+crosstalk (``tools/``, hooks), hold repair takes the kit's delay cells, a
+threshold recovery follows the ECO (Timing ECO), and the memory wrappers'
+address and data registers idle on gated clocks (Memories). The run records
+count each level's cells by kind (``scripts/cell_kinds.py``) and the top's
+cell power by kind (``make power-by-kind``).
