@@ -90,13 +90,15 @@ foreach port {test_mode scan_en scan_clk} {
   }
 }
 
-# The trees' inverters drive on to gates across the strip, and held at the
-# size that synthesis gave them, one of them broke the slew limit once
-# routed. They take the drive of the test buffer before they are held.
+# The trees' inverters and buffers drive on to gates across the strip, and
+# held at the size that synthesis or the repair gave them, they broke the
+# slew limit once routed (a BUFx2 reached 381 ps over 170 um of wire). They
+# take the drive of the test buffer before they are held.
 foreach name $test_buffers {
   set inst [$block findInst $name]
-  if {[regexp {^INVx(\d+)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive threshold] && $drive < 4} {
-    $inst swapMaster [[ord::get_db] findMaster INVx4$threshold]
+  if {[regexp {^(INV|BUF)x(\d+)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind drive threshold] \
+    && $drive < 4} {
+    $inst swapMaster [[ord::get_db] findMaster ${kind}x4$threshold]
   }
 }
 set_dont_touch $test_buffers
