@@ -379,10 +379,11 @@ release's layouts.
        spare flop sits on ``rx_clk`` or ``ring_clk``.
      - minor
      - Spare flops of such a region stay on their site beside the cluster and
-       take the nearest ``core_clk`` leaf. Spare flops of the other clocks
-       are not provided, and a fix in those domains must move a clock pin to
-       another tree.
-     - The spare listing on both final databases (r12).
+       take the nearest ``core_clk`` leaf. Since release 1.2 each lane has
+       four spare flops on ``rx_clk`` and four on ``ring_clk``, and the top
+       four on ``ring_clk``, beside those clocks' flops and on their trees.
+     - The spare listing on both final databases, which fails where a clock
+       that needs spare flops has none (r12, r13).
    * - K7
      - The plan had no ECO stage, and an ECO that splits a listed clock net
        would leave it unchecked.
