@@ -186,9 +186,10 @@ foreach vt {R L SL} {
 set place_density 0.55
 set test_buffer BUFx4_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
-# The scan outputs and ro_ready had buffers of the repairs in release 1.1,
-# which buffered them against crosstalk, and need their own since.
-set buffered_ports {rx_* ring_in_* ro_ready scan_out*}
+# The resets, ro_ready and the scan outputs had buffers of the repairs in
+# release 1.1, which buffered them against crosstalk, and need their own
+# since.
+set buffered_ports {rx_* ring_in_* ro_ready core_rst_n ring_rst_n scan_out*}
 # In shift mode the rx inputs meet the lanes' rx registers some 100 ps after
 # the top's mean arrival, from which their budget counts, so their port
 # buffer is a delay cell. With plain buffers they took 1,000 delay cells more
