@@ -108,9 +108,10 @@ repair_timing -setup
 detailed_placement
 
 # Port buffers
-# Every data port of the list that meets logic gets one buffer on free sites
-# beside its pin, in line with what it feeds or what drives it, and held
-# there. We add them after the repairs, so that the placement before them
+# Every data port of the list gets one buffer on free sites beside its pin,
+# in line with what it feeds or what drives it, and held there. A port that
+# met only buffers here can meet logic after the clock stage's repair takes
+# buffers out, as ring_rst_n did. We add them after the repairs, so that the placement before them
 # stays as it was. The centre of the gate strip routes only narrowly, and it
 # changed with every change made ahead of it.
 set clock_ports {}
@@ -132,14 +133,8 @@ foreach bterm [$block getBTerms] {
       set wanted 1
     }
   }
-  if {!$wanted} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend ports $bterm
-      break
-    }
+  if {$wanted} {
+    lappend ports $bterm
   }
 }
 
