@@ -161,7 +161,12 @@ the latest tree sets the insertion delay, so that cost every build up to
 30 ps. Built alone, each SRAM-group tree (1,360 sinks) has three levels below
 its gate. The memory wrappers' 48 access gates of each lane are sinks of that
 tree. Each drives its 7 to 16 registers directly, as a leaf buffer would, and
-the builder counts the time behind each gate when it balances. With one gate
+the builder counts the time behind each gate when it balances. Each gate is
+moved to the centre of its registers before the trees are built: placement
+had left some 40 to 50 um from them, toward the logic of their enables, and
+the far registers' clock pins then reached 65 ps at the typical corner. No
+spare flop stands by a gated register, since it would load only when the
+gate opens. With one gate
 for each memory's whole address and data (136 registers), the gate and its own
 tree added 30 ps to every SRAM-group tree. The flow then delays the roots of
 early trees until the latest sink of each lies within 14 ps of the latest
@@ -360,7 +365,8 @@ single region. Within a region the clusters stand on a grid of rows that
 follows its shape, each row with an even share of them.
 
 The two spare flops of a cluster stand beside the nearest flop of
-``core_clk`` in the region and share its clock net, so the tree gives them a
+``core_clk`` in the region that no memory wrapper's access gate clocks, and
+share its clock net, so the tree gives them a
 leaf as it does their neighbour. A fix then only has to connect D and QN.
 Their D, SI and SE are tied low, and they stay out of the scan chains. Since
 they are scan flops, the floorplan check counts them with the others.

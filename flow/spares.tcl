@@ -18,6 +18,11 @@ set map_file [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : "$::bui
 # to flops to add those, and the clusters come otherwise.
 set flop_clocks [expr {[info exists ::env(SPARE_FLOP_CLOCKS)] ? $::env(SPARE_FLOP_CLOCKS) : ""}]
 set clock_flop_count [expr {[info exists ::env(SPARE_CLOCK_FLOPS)] ? $::env(SPARE_CLOCK_FLOPS) : 4}]
+# SPARE_GATED_CLOCKS names clock gates, by a pattern of their instance names,
+# that open only on some cycles, as the memory wrappers' access gates do. A
+# spare flop on such a gate's net would load only on those cycles and would
+# lengthen the gate's short net, so no spare flop stands by their flops.
+set gated_clocks [expr {[info exists ::env(SPARE_GATED_CLOCKS)] ? $::env(SPARE_GATED_CLOCKS) : ""}]
 set stage [expr {[info exists ::spare_stage] ? $::spare_stage : "clusters"}]
 if {$share <= 0} {
   puts "spares: none, SPARE_SHARE is $share"
@@ -207,6 +212,19 @@ foreach inst [$block getInsts] {
     continue
   }
   set start [[$clock_pin getNet] getName]
+  set gated 0
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pattern $gated_clocks {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+          set gated 1
+        }
+      }
+    }
+  }
+  if {$gated} {
+    continue
+  }
   if {![dict exists $clock_nets $start]} {
     dict set clock_nets $start [clock_sources [$clock_pin getNet]]
   }

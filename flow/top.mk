@@ -81,7 +81,7 @@ $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/WORST_PATHS.txt $(TOP
 	$(TOP_ENV) TOP_FROM=gates SCAN_STITCH_TCL=$(abspath flow/scan_stitch.tcl) SCAN_END_CLOCK=core_clk \
 	    SCAN_STAGE_CELL=$(TOP_SCAN_STAGE_CELL) SCAN_REPORT=$(abspath $(TOP_BUILD)/scan_chains.txt) \
 	    SCAN_MAP=$(abspath $(TOP_BUILD)/scan_map.tsv) SCAN_TREE_THROUGH='u_mem*_gate.u_cell' \
-	    SPARE_FLOP_CLOCKS=ring_clk \
+	    SPARE_FLOP_CLOCKS=ring_clk SPARE_GATED_CLOCKS='u_mem*_gate.u_cell' \
 	    $(PNR_RUN) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
 # The shift mode's constraints, held to the same checks on the placed top

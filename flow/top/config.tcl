@@ -155,6 +155,11 @@ set balance_rounds 8
 # An access gate whose registers come this much before the mean of their
 # tree takes one balance buffer, in ps
 set access_balance_step 10
+# Access gates whose registers see a slower edge than this at the slow
+# corner take the next size of the list; sign-off holds register clock pins
+# to 60 ps at the typical corner, about 75 ps at the slow one
+set access_gate_cells {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set access_slew_fix 60
 
 # Repair behind the tree
 # Against the extraction that sign-off uses, setup lost up to 7 ps between

@@ -665,6 +665,45 @@ foreach index $lane_indices {
 foreach leaf [dict keys $leaf_nets] {
   lappend tree_roots [[$block findInst $leaf] findITerm Y]
 }
+# Access gates on long nets
+# Placement leaves some access gates 50 to 75 um from the far end of their
+# registers, since the pin channels where the registers stand are full, and
+# the far registers' clock pins came to 64 ps at the typical corner with
+# ICGx4, over sign-off's limit of 60 (about 80 ps at the slow corner). A
+# gate whose registers see an edge slower than the fix level at the slow
+# corner takes the next larger gate, in up to two rounds, before the trees
+# are balanced, so that the balance sees it. Moved beside their registers
+# instead, the gates were legalized to the channels' ends, up to 114 um away.
+proc register_edge {gate} {
+  set worst 0.0
+  foreach sink [sinks [[$gate findITerm GCLK] getNet]] {
+    set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set access_gates {}
+foreach root $tree_roots {
+  lappend access_gates {*}[lmap iterm [sinks_below_gates [$root getNet]] {$iterm getInst}]
+}
+set access_resized 0
+for {set round 1} {$round <= 2} {incr round} {
+  set slow 0
+  foreach gate $access_gates {
+    set size [lsearch -exact $access_gate_cells [[$gate getMaster] getName]]
+    if {$size >= 0 && $size < [llength $access_gate_cells] - 1 && [register_edge $gate] > $access_slew_fix} {
+      $gate swapMaster [[ord::get_db] findMaster [lindex $access_gate_cells $size+1]]
+      incr slow
+    }
+  }
+  puts "access gate round $round: $slow gates drive registers slower than $access_slew_fix ps, made larger"
+  incr access_resized $slow
+  if {!$slow} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 set balance_cells {}
 global_route -allow_congestion
 estimate_parasitics -global_routing
