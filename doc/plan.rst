@@ -161,12 +161,15 @@ the latest tree sets the insertion delay, so that cost every build up to
 30 ps. Built alone, each SRAM-group tree (1,360 sinks) has three levels below
 its gate. The memory wrappers' 48 access gates of each lane are sinks of that
 tree. Each drives its 7 to 16 registers directly, as a leaf buffer would, and
-the builder counts the time behind each gate when it balances. Each gate is
-moved to the centre of its registers before the trees are built: placement
-had left some 40 to 50 um from them, toward the logic of their enables, and
-the far registers' clock pins then reached 65 ps at the typical corner. No
-spare flop stands by a gated register, since it would load only when the
-gate opens. With one gate
+the builder counts the time behind each gate when it balances. Placement
+leaves some gates 50 to 75 um from their farthest register, since the pin
+channels where the registers stand are full, and those registers' clock pins
+then reached 64 ps at the typical corner, over sign-off's 60. A gate whose
+registers see an edge over 60 ps at the slow corner is made larger
+(``ICGx5``, then ``ICGx8DC``) before the trees are balanced. Moved beside
+its registers instead, a gate was legalized to the end of its channel, up to
+114 um away. No spare flop stands by a gated register, since it would load
+only when the gate opens. With one gate
 for each memory's whole address and data (136 registers), the gate and its own
 tree added 30 ps to every SRAM-group tree. The flow then delays the roots of
 early trees until the latest sink of each lies within 14 ps of the latest
