@@ -200,13 +200,14 @@ level              clusters  spares    spare flops                             r
 =================  ========  ========  ======================================  ================================
 ``vtm_lane``       24        492       48 ``core_clk``, 4 ``rx_clk``,          one, the whole core
                                        4 ``ring_clk``
-``vtm_top``        63        1,266     126 ``core_clk``, 4 ``ring_clk``        strips, channels and side spaces
+``vtm_top``        49        986       98 ``core_clk``, 4 ``ring_clk``         strips, channels and side spaces
 =================  ========  ========  ======================================  ================================
 
 A fix disconnects the spare's inputs from its tie net and connects them to the
 nets that it needs, connects its output to the load, and routes those nets
 alone. Every spare flop is on a leaf of its clock's tree already, so a
-register fix needs only D and QN. ``scripts/list_spares.tcl`` lists the
+register fix needs only D and QN. None is behind a memory wrapper's access
+gate, whose clock runs only on an access. ``scripts/list_spares.tcl`` lists the
 spares of a database or DEF by region, and each spare flop with its clock and
 clock net. It fails when a spare of the map is missing, renamed, resized,
 unplaced, out of its region or joined to logic, when a region with cells has

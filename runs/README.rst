@@ -34,3 +34,9 @@ check's utilization less the memories and lanes).
    r12, 49554fc, top, "clean build and sign-off of the top: one crossing entry matched nothing", n/a, n/a, n/a, n/a, n/a, n/a, r12-release-1.1.rst
    r12, 422de2a, lane, "one make signoff, clean checkout: PASS", +23.4, 0, +9.6 (FF), 0, 0, "5,631", r12-release-1.1.rst
    r12, 422de2a, top, "one make signoff, clean checkout: PASS", +43.5, 0, +12.2 (FF), 1 edge (cleared by the router), 0, "10,279", r12-release-1.1.rst
+   r13, 00e2df1, both, "clean build, views committed as 2d71b04", +15.1 (top flow), 0, +12.3 (FF), 0, 0, n/a, r13-release-1.2.rst
+   r13, 2d71b04, both, "make signoff, clean checkout: lane PASS, top FAIL on clock pins at TT (64.8 ps, limit 60)", +15.3, 0, +12.3 (FF), 0, 0, n/a, r13-release-1.2.rst
+   r13, 83106d1, top, "clean build, second layout for the clock aims", +15.4 (top flow), 0, +12.1 (FF), 0, 0, n/a, r13-release-1.2.rst
+   r13, 0c9c110, both, "clean build, views committed as 7eb4b59", +15.1 (top flow), 0, +5.6 (FF), 0, 0, n/a, r13-release-1.2.rst
+   r13, 7eb4b59, lane, "one make signoff, clean checkout: PASS", +22.5, 0, +9.8 (FF), 0, 0, "5,644", r13-release-1.2.rst
+   r13, 7eb4b59, top, "one make signoff, clean checkout: PASS", +14.9, 0, +4.7 (FF), 0, 0, "7,652", r13-release-1.2.rst

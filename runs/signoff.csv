@@ -6,19 +6,19 @@ vtm_lane,bench_core_cycles_per_word_with_readouts,2.047
 vtm_lane,bench_readout_cycles_first_to_last,640
 vtm_lane,bench_readout_cycles_from_rise,653
 vtm_lane,bench_readout_slots_lost_per_record,128
-vtm_lane,cell_area_um2,5630.9
+vtm_lane,cell_area_um2,5644.09
 vtm_lane,core_area_um2,6610.86
 vtm_lane,die_area_um2,6981.12
 vtm_lane,excepted_endpoints,1004
 vtm_lane,exceptions,22
-vtm_lane,hold_slack_ns,0.009562
+vtm_lane,hold_slack_ns,0.009779
 vtm_lane,max_delays_ns,22.899
 vtm_lane,period_ns,0.709
-vtm_lane,power_mw,16.0477
-vtm_lane,setup_slack_ns,0.023432
+vtm_lane,power_mw,16.0165
+vtm_lane,setup_slack_ns,0.022511
 vtm_lane,synth_cells,29131
 vtm_lane,timed_endpoints,35966
-vtm_lane,wire_length_um,173546
+vtm_lane,wire_length_um,173164
 vtm_top,bench_both_dies_waiting_cycles,392
 vtm_top,bench_core_cycles_per_word,2
 vtm_top,bench_core_cycles_per_word_between_readouts,2
@@ -26,16 +26,16 @@ vtm_top,bench_core_cycles_per_word_with_readouts,2.047
 vtm_top,bench_readout_cycles_first_to_last,640
 vtm_top,bench_readout_cycles_from_rise,653
 vtm_top,bench_readout_slots_lost_per_record,128
-vtm_top,cell_area_um2,10279.4
+vtm_top,cell_area_um2,7652.4
 vtm_top,core_area_um2,178116
 vtm_top,die_area_um2,179086
-vtm_top,excepted_endpoints,206
+vtm_top,excepted_endpoints,204
 vtm_top,exceptions,20
-vtm_top,hold_slack_ns,0.012199
+vtm_top,hold_slack_ns,0.004655
 vtm_top,max_delays_ns,27.936
 vtm_top,period_ns,0.709
-vtm_top,power_mw,581.735
-vtm_top,setup_slack_ns,0.043465
-vtm_top,synth_cells,29656
-vtm_top,timed_endpoints,80744
-vtm_top,wire_length_um,1.53027e+06
+vtm_top,power_mw,567.249
+vtm_top,setup_slack_ns,0.014904
+vtm_top,synth_cells,30072
+vtm_top,timed_endpoints,81504
+vtm_top,wire_length_um,1.45802e+06
