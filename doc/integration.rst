@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places ``vtm_top`` in the tester ASIC.
 Ports, registers and behaviour are in the interface specification, and the
 floorplan and clocking in the design plan. The figures come from the layout
-of the final ``make signoff`` (run record r12). Figures that rest on the
+of the final ``make signoff`` (run record r13). Figures that rest on the
 memories' typical-only timing model, or on the lane's abstract, are
 estimates, and are marked so.
 
@@ -53,33 +53,36 @@ loses its rising edge.
 
 The hand-off timing therefore reads a copy of each kit sequential library in
 which the first falling arc has no condition, which ``make handoff-timing``
-makes. ``make handoff-timing-kit`` times the layouts of release 1.0 (run r11)
+makes. ``make handoff-timing-kit`` times the layouts of release 1.2 (run r13)
 with the handed-off SDCs both ways at SS and FF:
 
 .. csv-table::
    :header: "level, mode, corner", "setup, copy / kit (ps)", "hold, copy / kit (ps)", "clock pins without a rising edge, copy / kit", "unconstrained endpoints, copy / kit"
 
-   "``vtm_top`` func SS", "10.7 / 10.7", "35.5 / 35.5", "0 / 0", "0 / 0"
-   "``vtm_top`` func FF", "148.2 / 148.2", "8.7 / 8.7", "0 / 0", "0 / 0"
-   "``vtm_top`` shift SS", "3819.2 / 4315.7", "35.5 / 35.5", "0 / 10,880", "0 / 34,237"
-   "``vtm_top`` shift FF", "4264.5 / 4488.2", "8.7 / 12.2", "0 / 10,880", "0 / 34,237"
+   "``vtm_top`` func SS", "14.9 / 14.9", "39.5 / 39.5", "0 / 0", "0 / 0"
+   "``vtm_top`` func FF", "190.8 / 190.8", "4.7 / 4.7", "0 / 0", "0 / 0"
+   "``vtm_top`` shift SS", "3792.6 / 4165.0", "39.5 / 39.5", "0 / 10,940", "0 / 34,621"
+   "``vtm_top`` shift FF", "4254.1 / 4457.1", "4.7 / 14.5", "0 / 10,940", "0 / 34,621"
    "``vtm_lane``, both modes, SS and FF", "equal", "equal", "0 / 0", "0 / 0"
 
-The 10,880 clock pins are the 10,816 flops and 48 memories of ``u_mem0`` to
-``u_mem7`` and the ``core_clk`` and ``ring_clk`` pins of the eight lanes, out
-of 13,822 register clock pins. The lane holds no clock gate, so its own
-timing does not depend on the library. With the kit's libraries the shift
-slacks look better than they are. The worst shift hold at FF, 8.7 ps from
-``u_mem3.u_bank3.rdata[40]`` to the lockup latch ``scan_lockup_6_2``, starts
-behind a gate and is not reported, so the kit's libraries give 12.2 ps.
+With the kit's libraries all 400 clock gates of the top pass no rising edge
+in shift mode: the 16 regional gates and the memory wrappers' 384 access
+gates, each with ``test_mode`` at its SE pin. The 10,940 clock pins behind
+them are the flops and memories of ``u_mem0`` to ``u_mem7`` and the
+``core_clk`` and ``ring_clk`` pins of the eight lanes, out of 13,923 register
+clock pins. The lane holds no clock gate, so its own timing does not depend
+on the library. With the kit's libraries the shift slacks look better than
+they are. The worst shift hold at FF, 4.7 ps from
+``u_mem3.u_bank2.memory_wdata[51]`` into its memory's data input, starts
+behind a gate and is not reported, so the kit's libraries give 14.5 ps.
 
 An integrator who times the top should make the same copies, deleting the
 condition ``when : "(ENA) + (!ENA * SE)"`` from the first falling CLK to GCLK
 arc of each ``ICG`` cell in the kit's sequential libraries. The copies are
 the supported route. With the kit's own libraries the functional mode times
 exactly as with the copies, which ``make handoff-timing-kit`` checks at both
-corners, but shift mode leaves every register behind the 16 gates without a
-rising clock, as in the table above, and its slacks cannot be used. The
+corners, but shift mode leaves every register behind the 400 gates without
+a rising clock, as in the table above, and its slacks cannot be used. The
 project adds no timing exception on the gates' pins to cover this.
 
 Pins
@@ -234,8 +237,9 @@ and 2 mW for each 128x64 register file, as the requirements state. The
 package's feed points are not known yet: sign-off feeds each level over its
 own supply pins, so its drop figures leave out the package and the bumps,
 and those of the top rest on the memories' fixed power figures (estimates).
-In the final run (r12) the lane dropped 0.34% and the top 1.34% (estimate),
-1.68% together against the rail's 2%. At the typical corner the workload
-took 16.0 mW in each lane, and 581.7 mW in the top's own cells and memories
-(the lanes not counted), 537.2 mW of that in the memories, from their
-Liberty and the fixed figures above (estimate).
+In the final run (r13) the lane dropped 0.29% and the top 1.09% (estimate),
+1.38% together against the rail's 2%. At the typical corner the workload
+took 16.0 mW in each lane. Sign-off's figure for the top, 567.2 mW, counts
+the eight lanes at that figure and the memories from their Liberty and the
+fixed figures above: 537.0 mW for the lanes and memories together and
+30.3 mW for the top's own standard cells (estimate).

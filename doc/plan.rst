@@ -518,4 +518,7 @@ crosstalk (``tools/``, hooks), hold repair takes the kit's delay cells, a
 threshold recovery follows the ECO (Timing ECO), and the memory wrappers'
 address and data registers idle on gated clocks (Memories). The run records
 count each level's cells by kind (``scripts/cell_kinds.py``) and the top's
-cell power by kind (``make power-by-kind``).
+cell power by kind (``make power-by-kind``). The top of release 1.2 (run r13)
+places 47,946 cells against 30,072 synthesized, with 7,321 repair buffers,
+7,116 hold delay cells (5,624 of them before the memories' inputs) and 1,252
+SLVT cells, and its standard cells draw 30.3 mW on the workload at TT.

@@ -1,3 +1,168 @@
+Release 1.2
+===========
+
+Release 1.2 of Paonia-VTM is the layout of commit 7eb4b59: both levels as
+one ``make signoff`` built and judged them from a clean checkout (run record
+r13). It keeps release 1.1's outline, memories and their places, W = 64, the
+function and every cycle of the interface specification, and the lane's
+layout but for its spare flops. Later commits change only documents, run
+records and the sign-off record, and no input of the layouts or of sign-off.
+
+Changes from release 1.1
+------------------------
+
+=========================================  ====================================================
+change                                     effect
+=========================================  ====================================================
+no buffering against crosstalk in the      placement's repair buffers on release 1.1's netlist
+top's repairs                              fell from 38,212 to 6,721; no limit asks for it and
+                                           sign-off times without crosstalk
+memory wrappers: address registers load    the top's cell power fell from 44.5 to 30.3 mW at
+on an access and write-data registers on   TT, most of it in scan flops and the clock tree;
+a write, on gated clocks of 7 to 16        every cycle at the wrapper ports is unchanged
+registers each (384 access gates)
+access gates as leaves of the SRAM-group   the tree builder counts the time behind each gate;
+trees, north trees of at most 700 flops,   a gate and a tree behind it had made every
+balance by each tree's latest sink         SRAM-group tree 30 to 45 ps later
+hold repair with the kit's delay cells     one cell where two to four buffers stood
+``HB3xp67`` and ``HB4xp67`` only
+threshold recovery after the ECO           SLVT cells off the clock trees go to RVT or LVT
+                                           while every pin keeps 15 ps of setup and its hold;
+                                           the top's SLVT share fell from 10.26% to 2.67%
+port buffers on every listed port of the   sign-off's electrical check had found inputs meeting
+top, and a slew margin of 20% on the test  logic unbuffered and a scan-enable buffer at 376 ps
+port trees                                 once the crosstalk buffers were gone
+spare flops on ``rx_clk`` and              four a clock in each lane and four on the top's
+``ring_clk`` (review row K6)               ``ring_clk``, on those trees' leaves, listed with
+                                           their clocks
+access gates on long nets made larger,     sign-off's clocks check had found 24 register clock
+no spare flop on a gated clock             pins at up to 64.8 ps at TT (limit 60) on the first
+                                           candidate; none is over 55 ps now
+every spare region gets a cluster          a region that placement left empty had got cells
+                                           later and failed the spare check
+the kit's hand-off timing drops the        the library copy is the supported route; no
+``set_logic_dc`` variant                   exception on a gate pin
+cell power by kind                         ``make power-by-kind`` splits sign-off's power
+                                           listing into internal, switching and leakage for
+                                           each kind of cell
+=========================================  ====================================================
+
+Targets
+-------
+
+On the final layouts of the release (run record r13), against release 1.1:
+
+==================================  ============  ===========  ===========  ======
+target                              limit         1.1 (r12)    1.2 (r13)    result
+==================================  ============  ===========  ===========  ======
+repair buffers in the top           20,000        41,030       7,321        met
+placed cells in the top, spares     62,000        80,161       47,946       met
+included
+the top's standard-cell power, TT   40.0 mW       44.5 mW      30.3 mW      met
+the top's SLVT share                3%            10.26%       2.61%        met
+hold delay cells in the top         5,894         5,894        7,116        missed
+==================================  ============  ===========  ===========  ======
+
+The hold cells stand mostly before the memories' inputs (5,624), whose model
+asks 50 ps of hold from wrapper registers on the memory's own tree; three
+attempts are in r13.
+
+Verdicts
+--------
+
+===============================  ==============================================
+run                              result
+===============================  ==============================================
+``make signoff``, ``vtm_lane``   SIGNOFF PASS, 29 checks passed
+``make signoff``, ``vtm_top``    SIGNOFF PASS, 31 checks passed
+project checks                   all pass
+scan shift, floorplan            pass at both levels
+``signoff run --release``,       SIGNOFF PASS, 30 checks passed, the
+``vtm_lane``                     record among them
+``signoff run --release``,       SIGNOFF PASS, 32 checks passed, the
+``vtm_top``                      record among them
+===============================  ==============================================
+
+The release runs were made on the build of that ``make signoff``, each with
+an output folder of its own.
+
+Every check of sign-off passed at both levels, so the design is signed off at
+release 1.2. Of the project's own checks, ``make handoff-timing`` failed on
+one slack of 24 (Hand-off below), and the open items below stand.
+
+Clock figures
+-------------
+
+By the project's clock check on the final layouts (latest late and earliest
+early arrival, derates off, SS), with the build of 83106d1, whose top layout
+differs, beside it:
+
+=====================================  =======  ========  ========  ========
+figure                                 limit    aim       1.2       83106d1
+=====================================  =======  ========  ========  ========
+insertion to the top's flops and       380 ps   365 ps    343.6 ps  348.2 ps
+memories
+skew among them                        60 ps    45 ps     48.4 ps   52.7 ps
+spread at the 16 gate inputs (trunk    20 ps    10 ps     2.4 ps    2.6 ps
+report, SS)
+clock-path transition, every pin,      100 ps   n/a       88.2 ps   89.3 ps
+both levels, modes and corners
+insertion to lane flops (flat)         650 ps   400 ps    377.5 ps  n/a
+skew across the hierarchy (flat)       120 ps   80 ps     82.2 ps   n/a
+=====================================  =======  ========  ========  ========
+
+Open items
+----------
+
+=============================================  ==================================
+item                                           figure
+=============================================  ==================================
+hold delay cells in the top                    7,116 against release 1.1's 5,894;
+                                               three attempts in r13
+skew in the top against the plan's aim         48.4 ps against 45 (limit 60);
+                                               three attempts in r13
+the top's hold by sign-off against the plan's  4.7 ps at FF against 5 ps (the
+routed floor                                   flow reads 5.6 ps)
+the top's mutant of lane 0's SRAM-group gate   survives the locked bench; by
+enable                                         reasoning a change of power only
+hand-off timing of the lane's shift setup      1.04 ps from sign-off's at SS,
+                                               against the 1 ps that
+                                               ``make handoff-timing`` allows
+skew across the hierarchy against the plan's   82.2 ps against 80 (limit 120)
+aim
+throughput with readouts at W = 64             2.047 core cycles per word over a
+                                               wordline pair (2.00 between
+                                               readouts)
+ring reset just after a transfer starts        the shadows keep the old set for
+                                               the reset; not settled by the
+                                               specification, no run
+estimates                                      the top's timing through the
+                                               memories, its power and static
+                                               drop rest on the memories'
+                                               typical-only models
+=============================================  ==================================
+
+The README and the pending list give the same items.
+
+Hand-off
+--------
+
+``make handoff`` on the build of the release wrote the views listed in the
+integration notes, with ``MANIFEST.txt`` (checksums and the commit) beside
+both sign-off reports. The manifest names commit 7eb4b59 and the one file
+that differed from it in the work tree, ``runs/signoff.csv``, which the run
+had renewed. ``make handoff-timing`` timed both levels in both modes at SS,
+TT and FF with the handed-off SDCs and failed on one of its 24 slacks: the
+lane's shift setup at SS came 1.04 ps under sign-off's (3851.3 against
+3852.3 ps), over the 1 ps that it allows. The path starts at the port
+``ring_in_reg[3]``, whose budget counts in the hand-off SDC from one named
+register, and sign-off's session took another register's arrival, about 1 ps
+earlier, as its mean. The other 23 came within 0.8 ps. ``make
+handoff-timing-kit`` passed: the kit's own libraries give every functional
+figure of the copies, and in shift mode leave the registers behind all 400
+gates without a rising clock (integration notes).
+
+
 Release 1.1
 ===========
 

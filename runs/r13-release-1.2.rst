@@ -5,8 +5,8 @@ Release 1.1 (r12) placed 80,161 cells in the top against 29,656 synthesized,
 41,030 of them repair buffers and remaps and 5,894 hold delay cells, with
 44.5 mW of standard-cell power and 10.26% SLVT. This record gives the study of
 where those cells came from, the builds that tried each fix, the three
-attempts at each target that was missed, and the one ``make signoff`` of the
-release.
+attempts at each target that was missed, a first ``make signoff`` that failed
+one check, and the ``make signoff`` of the release.
 
 .. image:: r13-top-final.png
    :width: 600
@@ -363,3 +363,29 @@ Open after this run:
   gated lane's memories see no access; the locked bench sees the ports alone,
   and no better test was written in this release.
 - Skew across the hierarchy, 82.2 ps, against the plan's aim of 80 ps.
+
+Hand-off and release runs
+-------------------------
+
+On the build of that ``make signoff``: ``make handoff`` wrote the views and
+their manifest (commit 7eb4b59, with ``runs/signoff.csv`` renewed in the work
+tree). ``make handoff-timing`` failed on one of its 24 slacks::
+
+    vtm_lane  shift  SS     setup    3852.302   3851.267     -1.035
+    FAIL  vtm_lane shift SS setup: -1.035 ps
+
+The path runs from the port ``ring_in_reg[3]`` to ``u_ring_node.ring_out_data[21]``.
+In the hand-off SDC the port's budget counts from the clock arrival at
+``u_pattern.g_half[1].g_page[0].g_round[1].high_sum[2]`` (137.7 ps in the
+timing report), in sign-off's session from the register that its
+``at_mean_arrival`` took, ``u_ring_node.shadow_seed_middle1[6]`` (136.6 ps).
+The hand-off's own arrival session had put that pin 0.6 ps from its mean, so
+the two sessions do not see the same arrivals; the cause was not found in
+this release. The other 23 slacks came within 0.8 ps. ``make
+handoff-timing-kit`` passed (the integration notes give its table).
+
+``signoff run --release`` ran on the same build at each level, each with an
+output folder of its own::
+
+    SIGNOFF PASS vtm_lane: 30 passed; not applicable: macros, antenna, levels, faults
+    SIGNOFF PASS vtm_top: 32 passed; not applicable: antenna, faults
