@@ -10,6 +10,7 @@ include flow/lane.mk
 -include flow/equiv.mk
 -include flow/handoff.mk
 -include flow/checks.mk
+-include flow/release.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
