@@ -248,8 +248,8 @@ its place, so that every wordline ends even when its last word was lost.
 
 Whether a FIFO reads full in a given rx cycle depends on the synchronizer delay
 of the read pointer, so the exact words dropped from a backed-up FIFO are not
-specified. The counters count exactly the words dropped, and every word not
-dropped is processed.
+specified. The counters count exactly the words dropped, up to their stop (see
+`Registers`_), and every word not dropped is processed.
 
 The rx port has no ready signal. The PHY sends at most one word per rx_clk
 cycle, which is the line rate (300 M words per second per lane).
@@ -461,10 +461,14 @@ reg       name                acc    contents                              reset
 16        ``STATUS``          RO     [0] active tag of die 0, [1] active   0
                                      tag of die 1, [2] lane ready, [3]
                                      ``gate_idle``
-17        ``FIFO_DROPS_0``    RO     FIFO drops of die 0, 16 bits          0
-18        ``FIFO_DROPS_1``    RO     FIFO drops of die 1, 16 bits          0
-19        ``WINDOW_DROPS_0``  RO     window drops of die 0, 16 bits        0
-20        ``WINDOW_DROPS_1``  RO     window drops of die 1, 16 bits        0
+17        ``FIFO_DROPS_0``    RO     FIFO drops of die 0, 16 bits, held    0
+                                     at 65,535
+18        ``FIFO_DROPS_1``    RO     FIFO drops of die 1, 16 bits, held    0
+                                     at 65,535
+19        ``WINDOW_DROPS_0``  RO     window drops of die 0, 16 bits, held  0
+                                     at 65,535
+20        ``WINDOW_DROPS_1``  RO     window drops of die 1, 16 bits, held  0
+                                     at 65,535
 ========  ==================  =====  ====================================  =====
 
 Head registers (hop 0):
@@ -478,12 +482,14 @@ reg       name                acc    contents                              reset
 ========  ==================  =====  ====================================  =====
 
 The counters count in their own domain (FIFO drops in rx_clk, window drops in
-core_clk), wrap at 16 bits, and are cleared by the reset of their domain. The
-ring reads a snapshot that is renewed continuously through a toggle handshake,
-so a value read over the ring is at most 8 ring cycles old. ``STATUS`` is a
-snapshot in the same way. The core side of a snapshot stops while its lane is
-gated, so ``STATUS`` then holds the value copied last before gating, and
-``GATE_STATUS`` is the register to read for the gate state.
+core_clk). From release 1.3 a counter that reaches its top value holds it until
+the reset of its own domain clears it, and no other reset changes it. In
+release 1.2 and earlier the counters wrap at 16 bits. The ring reads a snapshot
+that is renewed continuously through a toggle handshake, so a value read over
+the ring is at most 8 ring cycles old. ``STATUS`` is a snapshot in the same
+way. The core side of a snapshot stops while its lane is gated, so ``STATUS``
+then holds the value copied last before gating, and ``GATE_STATUS`` is the
+register to read for the gate state.
 
 Ring transfers
 --------------
