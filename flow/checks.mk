@@ -149,6 +149,47 @@ check-spares:
 	cat $(CHECKS_BUILD)/spares.txt; \
 	test $$failed = 0
 
+# The small design of tests/spares, with and without a patch report. The
+# check must pass good.def and the patched DEF with its own report, and fail
+# every other case at the fault that it holds.
+SPARE_BAD = $(CHECK_BAD)/spares
+SPARE_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+
+spare_case = DEF=$(1) SPARE_MAP=tests/spares/spares.tsv SPARE_CLOCKS="$(or $(4),clk rx_clk)" \
+    $(if $(2),SPARE_TAKEN=$(2)) SPARE_REPORT=$(SPARE_BAD)/$(3).txt LEFS="$(SPARE_LEFS)" \
+    $(PNR_RUN) scripts/list_spares.tcl > $(SPARE_BAD)/$(3).log 2>&1
+
+.PHONY: check-spares-bad-inputs
+check-spares-bad-inputs: TOOL_THREADS = $(CHECK_THREADS)
+check-spares-bad-inputs: scripts/list_spares.tcl
+	mkdir -p $(SPARE_BAD)
+	$(call spare_case,tests/spares/good.def,,good)
+	! $(call spare_case,tests/spares/good.def,,ring,clk rx_clk ring_clk)
+	grep -Fx 'FAIL ring_clk needs spare flops and has none on its tree' $(SPARE_BAD)/ring.txt
+	! $(call spare_case,tests/spares/bad.def,,bad)
+	grep -Fx 'FAIL spare_band0_gap0_rx_clk_p0_flop_0/CLK leads back to clk, not to rx_clk' $(SPARE_BAD)/bad.txt
+	grep -Fx 'FAIL rx_clk needs spare flops and has none on its tree' $(SPARE_BAD)/bad.txt
+	grep '^list_spares: FAIL, 9 faults,' $(SPARE_BAD)/bad.txt
+	$(call spare_case,tests/spares/patched.def,tests/spares/taken.tsv,patched)
+	! $(call spare_case,tests/spares/patched.def,,patched_unlisted)
+	grep -Fx 'FAIL spare_band0_gap0_c0_inv_0/Y is on eco_window_drops0_hold_n with u_reg/SI' $(SPARE_BAD)/patched_unlisted.txt
+	! $(call spare_case,tests/spares/patched.def,tests/spares/taken_omitted.tsv,omitted)
+	grep -Fx 'FAIL spare_band0_gap0_c0_nand2_0/A is on u_window.window_drops0\[15\] with u_rx_reg/QN' \
+	    $(SPARE_BAD)/omitted.txt
+	! $(call spare_case,tests/spares/patched.def,tests/spares/taken_wrong_net.tsv,wrong_net)
+	grep -Fx 'FAIL spare_band0_gap0_c0_nand2_0/B is on n0, not on d as in the patch report' $(SPARE_BAD)/wrong_net.txt
+	grep '^list_spares: FAIL, 1 faults,' $(SPARE_BAD)/wrong_net.txt
+	! $(call spare_case,tests/spares/bad.def,tests/spares/taken_bad.tsv,bad_taken)
+	grep -Fx 'FAIL spare_band0_gap0_c0_buf_0 stands at (35.046, 2.700) um, not at (4.002, 2.700) um as in the patch report' \
+	    $(SPARE_BAD)/bad_taken.txt
+	grep '^list_spares: FAIL, 9 faults,' $(SPARE_BAD)/bad_taken.txt
+	sed 's/ spare_band0_gap0_c0_nand2_0 NAND2x1_/ spare_band0_gap0_c0_nand2_0 NAND2x2_/' tests/spares/patched.def \
+	    > $(SPARE_BAD)/resized.def
+	! cmp -s tests/spares/patched.def $(SPARE_BAD)/resized.def
+	! $(call spare_case,$(SPARE_BAD)/resized.def,tests/spares/taken.tsv,resized)
+	grep -Fx 'FAIL spare_band0_gap0_c0_nand2_0 is now NAND2x2_ASAP7_75t_R, not NAND2x1_ASAP7_75t_R' $(SPARE_BAD)/resized.txt
+	@echo "the spare check passed good.def and the patched DEF with its report, and failed each bad case at its fault"
+
 # Placed cells of each level by kind
 check-cell-kinds:
 	mkdir -p $(CHECKS_BUILD)
@@ -213,25 +254,13 @@ check-flat: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/flat_timing.tcl scripts
 CHECK_BAD := $(CHECKS_BUILD)/bad
 
 checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) check-resets-bad-inputs check-clock-slew-bad-inputs \
-    check-floorplan-bad-inputs
+    check-floorplan-bad-inputs check-spares-bad-inputs
 	mkdir -p $(CHECK_BAD)/clocks
 	sed 's/\tM6-M7$$/\tM2-M3/' $(CHECK_CLOCK_LAYERS) > $(CHECK_BAD)/clock_layers.tsv
 	! cmp -s $(CHECK_CLOCK_LAYERS) $(CHECK_BAD)/clock_layers.tsv
 	! $(CHECK_PYTHON) scripts/check_clock_layers.py --nets $(CHECK_BAD)/clock_layers.tsv --def $(CHECK_DEF_top) \
 	    --report $(CHECK_BAD)/clock_layers.txt
 	grep '^FAIL  core_trunk_channel0_clock:' $(CHECK_BAD)/clock_layers.txt
-	! DEF=tests/spares/bad.def SPARE_MAP=tests/spares/spares.tsv SPARE_CLOCKS="clk rx_clk" SPARE_REPORT=$(CHECK_BAD)/spares.txt \
-	    LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" $(PNR_RUN) scripts/list_spares.tcl \
-	    > $(CHECK_BAD)/spares.log 2>&1
-	grep '^FAIL spare_band0_gap0_rx_clk_p0_flop_0/CLK leads back to clk, not to rx_clk$$' $(CHECK_BAD)/spares.txt
-	grep '^FAIL rx_clk needs spare flops and has none on its tree$$' $(CHECK_BAD)/spares.txt
-	! DEF=tests/spares/good.def SPARE_MAP=tests/spares/spares.tsv SPARE_CLOCKS="clk rx_clk ring_clk" \
-	    SPARE_REPORT=$(CHECK_BAD)/spares_ring.txt LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" \
-	    $(PNR_RUN) scripts/list_spares.tcl > $(CHECK_BAD)/spares_ring.log 2>&1
-	grep '^FAIL ring_clk needs spare flops and has none on its tree$$' $(CHECK_BAD)/spares_ring.txt
-	DEF=tests/spares/good.def SPARE_MAP=tests/spares/spares.tsv SPARE_CLOCKS="clk rx_clk" SPARE_REPORT=$(CHECK_BAD)/spares_good.txt \
-	    LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" $(PNR_RUN) scripts/list_spares.tcl \
-	    > $(CHECK_BAD)/spares_good.log 2>&1
 	! $(CHECK_PYTHON) scripts/cell_kinds.py --level cell_kinds_unknown tests/cell_kinds/unknown.def \
 	    tests/cell_kinds/unknown.v --power cell_kinds_unknown=tests/cell_kinds/power.tsv \
 	    --report $(CHECK_BAD)/cell_kinds.txt

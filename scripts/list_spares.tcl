@@ -34,6 +34,37 @@ if {![dict size $spares]} {
   lappend failures "the map lists no spares"
 }
 
+# Spares taken by a metal fix
+# SPARE_TAKEN names the fix's patch report, with a row for each pin of each
+# spare that the fix took and "-" as the net of an open pin. Without it no
+# spare is taken and every spare must stay apart from logic.
+set taken {}
+if {[info exists ::env(SPARE_TAKEN)]} {
+  set channel [open $::env(SPARE_TAKEN)]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 2]]
+        || ![string is double -strict [lindex $fields 3]]} {
+      puts "list_spares: FAIL unread line in $::env(SPARE_TAKEN): $line"
+      exit 1
+    }
+    lassign $fields name cell x y pin net
+    if {![dict exists $taken $name]} {
+      dict set taken $name [dict create cell $cell x $x y $y pins {}]
+    } elseif {[dict get $taken $name cell] ne $cell || [dict get $taken $name x] != $x || [dict get $taken $name y] != $y} {
+      lappend failures "$name has more than one cell or place in the patch report"
+    }
+    if {[dict exists $taken $name pins $pin]} {
+      lappend failures "$name/$pin is in the patch report twice"
+    }
+    dict set taken $name pins $pin $net
+  }
+  close $channel
+}
+
 # Clocks that must have spare flops
 set needed_clocks [expr {[info exists ::env(SPARE_CLOCKS)] ? $::env(SPARE_CLOCKS) : ""}]
 
@@ -178,10 +209,14 @@ foreach name $named {
 # A flop's clock pin is the one pin that may share a net with logic, and it
 # must be on a driven clock net that leads back to the port of the flop's
 # clock in the map. Only the tie cells drive other spares. A spare that is
-# not in the map is reported once, by its name.
+# not in the map is reported once, by its name. A taken spare must stand where
+# the patch report puts it, with each pin on the net that the report gives,
+# and the output of a taken spare counts as logic for the others.
 set found {}
 set kinds {}
 set spare_flops {}
+set taken_pins {}
+set taken_count 0
 dict for {name entry} $spares {
   lassign $entry cell region cluster clock
   set inst [$block findInst $name]
@@ -205,6 +240,45 @@ dict for {name entry} $spares {
     lappend failures [format "%s stands in %s at (%.2f, %.2f) um, not in %s" $name \
       [expr {$home eq "" ? "no region" : $home}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $region]
   }
+
+  if {[dict exists $taken $name]} {
+    set listed [dict get $taken $name]
+    if {[dict get $listed cell] ne $cell} {
+      lappend failures "$name is [dict get $listed cell] in the patch report and $cell in the map"
+    }
+    lassign [$inst getLocation] left bottom
+    set listed_left [expr {round([dict get $listed x] * $dbu)}]
+    set listed_bottom [expr {round([dict get $listed y] * $dbu)}]
+    if {$left != $listed_left || $bottom != $listed_bottom} {
+      lappend failures [format "%s stands at (%.3f, %.3f) um, not at (%.3f, %.3f) um as in the patch report" $name \
+        [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
+        [expr {double($listed_left) / $dbu}] [expr {double($listed_bottom) / $dbu}]]
+    }
+    set pins [dict get $listed pins]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$mterm getName]
+      set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+      lappend taken_pins [list $name [$master getName] [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] $pin $net]
+      set where [expr {$net eq "-" ? "open" : "on $net"}]
+      if {![dict exists $pins $pin]} {
+        lappend failures "$name/$pin is $where and not in the patch report"
+      } elseif {[dict get $pins $pin] ne $net} {
+        set listed_net [dict get $pins $pin]
+        lappend failures "$name/$pin is $where, not [expr {$listed_net eq "-" ? "open" : "on $listed_net"}] as in the patch report"
+      }
+      dict unset pins $pin
+    }
+    foreach pin [dict keys $pins] {
+      lappend failures "$name has no pin $pin, which the patch report lists"
+    }
+    incr taken_count
+    continue
+  }
+
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -249,6 +323,8 @@ dict for {name entry} $spares {
       set owner [[$other getInst] getName]
       if {![string match spare_* $owner]} {
         lappend failures "$name/$pin is on [$net getName] with $owner/[[$other getMTerm] getName]"
+      } elseif {[dict exists $taken $owner] && [$other isOutputSignal]} {
+        lappend failures "$name/$pin is on [$net getName] with $owner/[[$other getMTerm] getName], a taken spare"
       } elseif {[$mterm getIoType] eq "OUTPUT" && ![string match *tie* $name] && $other ne $iterm} {
         lappend failures "$name/$pin drives $owner/[[$other getMTerm] getName]"
       }
@@ -259,6 +335,11 @@ dict for {name entry} $spares {
   }
   dict lappend found $region $name
   dict incr kinds $cell
+}
+foreach name [dict keys $taken] {
+  if {![dict exists $spares $name]} {
+    lappend failures "$name is in the patch report and not in the map"
+  }
 }
 
 # Every clock named as needing them has spare flops
@@ -316,13 +397,22 @@ foreach clock [lsort -unique [concat $needed_clocks [dict keys $spare_flops]]] {
     [expr {[dict exists $spare_flops $clock] ? [llength [dict get $spare_flops $clock]] : 0}] \
     [expr {[dict exists $clocked $clock] ? [dict get $clocked $clock] : 0}] [expr {$clock in $needed_clocks ? "yes" : "no"}]]
 }
+if {[info exists ::env(SPARE_TAKEN)]} {
+  lappend lines ""
+  lappend lines "spares taken by the patch, as placed and connected"
+  lappend lines [format "  %-40s %-24s %9s %9s  %-4s %s" spare cell "x (um)" "y (um)" pin net]
+  foreach row $taken_pins {
+    lappend lines [format "  %-40s %-24s %9.3f %9.3f  %-4s %s" {*}$row]
+  }
+}
 lappend lines ""
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }
+set taken_note [expr {[info exists ::env(SPARE_TAKEN)] ? " $taken_count taken by the patch," : ""}]
 set flop_counts [lmap clock [dict keys $clocked] {string cat $clock " " [dict get $clocked $clock]}]
 lappend lines "list_spares: [expr {[llength $failures] ? "FAIL, [llength $failures] faults" : "PASS"}],\
-[dict size $spares] spares in the map, $total_spares found in [dict size $found] of [dict size $regions] regions,\
+[dict size $spares] spares in the map, $total_spares found in [dict size $found] of [dict size $regions] regions,$taken_note\
 spare flops on their trees: [expr {[llength $flop_counts] ? [join $flop_counts {, }] : "none"}]"
 set text [join $lines "\n"]
 puts $text
