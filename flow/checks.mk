@@ -132,7 +132,10 @@ CHECK_SPARE_MAP_top := $(abspath build/top/spares.tsv)
 CHECK_SPARE_CLOCKS_lane := core_clk rx_clk ring_clk
 CHECK_SPARE_CLOCKS_top := core_clk ring_clk
 
+# After a metal fix, CHECK_SPARE_TAKEN_lane or CHECK_SPARE_TAKEN_top names the
+# fix's patch report, and the spares that it lists must be on exactly its nets.
 spare_session = DATABASE=$(CHECK_DB_$(1)) SPARE_MAP=$(CHECK_SPARE_MAP_$(1)) SPARE_CLOCKS="$(CHECK_SPARE_CLOCKS_$(1))" \
+    $(if $(CHECK_SPARE_TAKEN_$(1)),SPARE_TAKEN=$(CHECK_SPARE_TAKEN_$(1))) \
     SPARE_REPORT=$(CHECKS_BUILD)/spares/$(1).txt $(PNR_RUN) scripts/list_spares.tcl \
     > $(CHECKS_BUILD)/spares/$(1).log 2>&1 || failed=1;
 
