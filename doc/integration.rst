@@ -223,8 +223,13 @@ The lane's ``rx_clk`` and ``ring_clk`` flops are added at the start of the
 tree step, so the map and the database of the placed lane do not have them
 yet.
 
-After a fix, the spares that it used leave the map, so that the check passes
-again.
+After a fix, the map stays as placement wrote it, and the fix's patch report
+lists each spare that it took with the net of every pin.
+``make check-spares CHECK_SPARE_TAKEN_lane=FILE`` (or
+``CHECK_SPARE_TAKEN_top``) gives the report to the check, which then holds
+each listed spare to exactly those nets and every other spare apart from
+logic, as before. A spare that the fix took and the report leaves out fails
+as joined to logic.
 
 Power
 -----
