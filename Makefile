@@ -11,6 +11,7 @@ include flow/lane.mk
 -include flow/handoff.mk
 -include flow/checks.mk
 -include flow/release.mk
+-include flow/counters.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
