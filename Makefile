@@ -15,13 +15,13 @@ include flow/lane.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: all test model cases unit bench bench-w32 quick-signoff flow handoff check-scan \
+.PHONY: all test model cases unit unit-gating-mutant bench bench-w32 quick-signoff flow handoff check-scan \
         check-floorplan early ci signoff clean
 
 all: test flow
 
 # Tests
-test: model cases unit bench bench-w32
+test: model cases unit unit-gating-mutant bench bench-w32
 
 model:
 	$(PYTHON) model/vtm_model.py --self-test
@@ -35,6 +35,11 @@ unit:
 	VERILATE="$(SIM_VERILATE)" tests/unit/run_lane_pipe.sh
 	VERILATE="$(SIM_VERILATE)" tests/unit/run_cdc.sh
 	VERILATE="$(SIM_VERILATE)" tests/unit/run_top.sh
+	VERILATE="$(SIM_VERILATE)" tests/unit/run_gating.sh
+
+# The clock gate bench must fail on sign-off's top mutant 14, made in a copy of the RTL
+unit-gating-mutant:
+	VERILATE="$(SIM_VERILATE)" tests/unit/run_gating_mutant.sh
 
 bench:
 	VERILATOR="$(SIM_VERILATE)" BUILD=build/sim/w64 tests/run_bench.sh
