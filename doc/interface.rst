@@ -519,7 +519,29 @@ begins at that edge or earlier still uses the set committed before.
 After each reset of the transfer's crossing (a core or a ring reset) both
 committed sets are sent once. A ring reset returns the pending and the
 committed sets to their reset values, and a core reset alone leaves them as
-they are.
+they are. The copy after a ring reset reaches the shadows within 20 ring cycles
+of the release of ``ring_rst_n``.
+
+A ring reset clears a transfer whose sets have not reached the shadows. The core
+side of the transfer takes the reset on its third edge after ``ring_rst_n``
+falls, and the shadows load on the third core edge after the transfer's start. A
+reset that comes on the same edge as the load wins, so a commit's set reaches
+the shadows only if ``ring_rst_n`` stays high until the first core edge after
+the transfer's start. When the ring reset falls earlier, after the node has
+executed the commit, the shadows keep the set committed before until the copy
+that follows the release, and every wordline that starts in that time uses it.
+When it falls at that core edge or later, the shadows hold the new set until the
+copy. For example, with the commit executed on ring edge 0 the transfer starts on
+ring edge 1, and a ring reset that falls 0.2 ns after edge 1, before the next
+core edge, leaves the old set in the shadows for the whole reset.
+
+This is a known limitation. A wordline whose first word comes 16 ring cycles or
+more after the commit, while such a reset is still held, takes the set committed
+before and not the new one. A ring master that resets the ring should therefore
+start no wordline from the fall of ``ring_rst_n`` until 20 ring cycles after its
+release. The testbench's run ``transfer_reset`` checks this behaviour with a ring
+reset in each core cycle from three before the transfer's start to four after
+it, once at the least length and once held past those 16 ring cycles.
 
 When requests meet
 ------------------
@@ -562,6 +584,11 @@ reset or not ready
 word at a step above 0 for an entry that      zero flips, entry not written,
 step 0 of the wordline did not write          zeros in the readout
 ring word while ``ring_rst_n`` is low         lost
+ring reset after a commit's execution and     the transfer is cleared, and
+before the first core edge after its          wordlines take the set committed
+transfer's start                              before until the reset's copy (a
+                                              known limitation, see
+                                              `Ring transfers`_)
 ============================================  ==================================
 
 Memory timing
