@@ -17,7 +17,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 
 .PHONY: all test model cases unit unit-gating-mutant bench bench-w32 quick-signoff flow handoff check-scan \
-        check-floorplan early ci signoff clean
+        check-floorplan early ci signoff signoff-1.2 check-scan-eco clean
 
 all: test flow
 
@@ -81,12 +81,31 @@ check-scan:
 handoff: flow abstract-top handoff-files
 
 # The whole sign-off, outside CI
-# Every part runs even when an earlier one fails, and the target fails at the
-# end. The abstracts are rebuilt first, so that sign-off compares them with
-# the committed views. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# make signoff builds release 1.2's database, then release 1.3's patch on it,
+# and signs off release 1.3 at both levels with the project's checks on the
+# patched layouts. make signoff-1.2 signs off release 1.2 as it was. Every
+# part runs even when an earlier one fails, and the target fails at the end.
+# The abstracts are rebuilt first, so that sign-off compares them with the
+# committed views. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: flow abstract-top $(BUILT_VIEWS)
+ECO_CHECK_VARS = CHECK_LANE_FINAL=$(abspath $(ECO_LANE_FINAL)) CHECK_LANE_ABSTRACT=$(abspath $(ECO_LANE_ABSTRACT)) \
+    CHECK_SPARE_TAKEN_lane=$(abspath $(ECO_LANE)/plan/spares.tsv) CHECKS_BUILD=build/eco/checks \
+    RESET_NETLIST_lane=$(abspath $(ECO_LANE_SYNTH)/vtm_lane.v) \
+    CELL_KIND_POWER_top=build/signoff/vtm_top_eco/power/instances.tsv
+
+signoff: flow abstract-top eco-lane eco-lane-views $(ECO_BUILT_VIEWS) eco-top
+	status=0; \
+	$(SIGNOFF) run signoff/vtm_lane_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/vtm_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k project-checks $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) check-scan-eco || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) power-by-kind $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) unit-counters-netlist || status=1; \
+	exit $$status
+
+signoff-1.2: flow abstract-top $(BUILT_VIEWS)
 	status=0; \
 	$(SIGNOFF) run signoff/vtm_lane.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/vtm_top.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -95,6 +114,11 @@ signoff: flow abstract-top $(BUILT_VIEWS)
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) power-by-kind || status=1; \
 	exit $$status
+
+# Shift simulation through every chain of the patched lane and of the top
+check-scan-eco:
+	TOOL_THREADS=4 tests/scan/run_scan.sh lane $(ECO_LANE_FINAL)/vtm_lane.odb
+	TOOL_THREADS=4 tests/scan/run_scan.sh top build/top/final/vtm_top.odb
 
 clean:
 	rm -rf build/*
