@@ -89,20 +89,21 @@ handoff: flow abstract-top handoff-files
 # committed views. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-ECO_CHECK_VARS = CHECK_LANE_FINAL=$(abspath $(ECO_LANE_FINAL)) CHECK_LANE_ABSTRACT=$(abspath $(ECO_LANE_ABSTRACT)) \
-    CHECK_SPARE_TAKEN_lane=$(abspath $(ECO_LANE)/plan/spares.tsv) CHECKS_BUILD=build/eco/checks \
-    RESET_NETLIST_lane=$(abspath $(ECO_LANE_SYNTH)/vtm_lane.v) \
+PATCH_CHECK_VARS = CHECK_LANE_FINAL=$(abspath $(PATCH_LANE_FINAL)) CHECK_LANE_ABSTRACT=$(abspath $(PATCH_LANE_ABSTRACT)) \
+    CHECK_SPARE_TAKEN_lane=$(abspath $(PATCH_LANE)/plan/spares.tsv) CHECKS_BUILD=build/eco/checks \
+    RESET_NETLIST_lane=$(abspath $(PATCH_LANE_SYNTH)/vtm_lane.v) \
     CELL_KIND_POWER_top=build/signoff/vtm_top_eco/power/instances.tsv
 
-signoff: flow abstract-top eco-lane eco-lane-views $(ECO_BUILT_VIEWS) eco-top
+signoff: flow abstract-top eco-lane eco-lane-views $(PATCH_BUILT_VIEWS) eco-top
 	status=0; \
 	$(SIGNOFF) run signoff/vtm_lane_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/vtm_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k project-checks $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) -k project-checks $(PATCH_CHECK_VARS) || status=1; \
 	$(MAKE) check-scan-eco || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) power-by-kind $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) power-by-kind $(PATCH_CHECK_VARS) || status=1; \
 	$(MAKE) unit-counters-netlist || status=1; \
+	$(MAKE) equiv-eco-lane || status=1; \
 	exit $$status
 
 signoff-1.2: flow abstract-top $(BUILT_VIEWS)
@@ -117,7 +118,7 @@ signoff-1.2: flow abstract-top $(BUILT_VIEWS)
 
 # Shift simulation through every chain of the patched lane and of the top
 check-scan-eco:
-	TOOL_THREADS=4 tests/scan/run_scan.sh lane $(ECO_LANE_FINAL)/vtm_lane.odb
+	TOOL_THREADS=4 tests/scan/run_scan.sh lane $(PATCH_LANE_FINAL)/vtm_lane.odb
 	TOOL_THREADS=4 tests/scan/run_scan.sh top build/top/final/vtm_top.odb
 
 clean:

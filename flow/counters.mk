@@ -7,8 +7,8 @@ COUNTERS_BUILD := build/eco/unit-counters
 .PHONY: unit-counters unit-counters-netlist
 
 unit-counters: eco-sources
-	VERILATE="$(SIM_VERILATE)" BUILD_DIR=$(COUNTERS_BUILD)/rtl $(ECO_SRC)/tests/unit/run_counters.sh
+	VERILATE="$(SIM_VERILATE)" BUILD_DIR=$(COUNTERS_BUILD)/rtl $(PATCH_SRC)/tests/unit/run_counters.sh
 
 unit-counters-netlist: eco-sources
 	VERILATE="$(SIM_VERILATE)" BUILD_DIR=$(COUNTERS_BUILD)/netlist NETLIST=$(COUNTERS_NETLIST) \
-	    $(ECO_SRC)/tests/unit/run_counters.sh
+	    $(PATCH_SRC)/tests/unit/run_counters.sh

@@ -1195,9 +1195,30 @@ def check(arguments):
           f"on {arguments.words * 64} random states")
 
 
+def rename(arguments):
+    """A copy of the layout's netlist with each adopted spare flop named as the register it stands for."""
+    patched = Netlist(arguments.patched, LIBERTY) if arguments.patched else None
+    names = {}
+    for line in open(arguments.registers):
+        if line.strip() and not line.startswith("#"):
+            spare, register = line.split()
+            instance = patched.registers().get(register) if patched else None
+            if instance is None:
+                raise PatchError(f"the patched netlist has no register {register}")
+            names[spare] = instance
+    text = open(arguments.base).read()
+    for spare, instance in names.items():
+        text, count = re.subn(r"(\s)" + re.escape(spare) + r"(\s*\()", lambda m: m.group(1) + "\\" + instance + " " + m.group(2), text)
+        if count != 1:
+            raise PatchError(f"{spare} appears {count} times as an instance in {arguments.base}")
+    with open(arguments.out, "w") as handle:
+        handle.write(text)
+    print(f"renamed {len(names)} spare flops")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("command", choices=["derive", "check"])
+    parser.add_argument("command", choices=["derive", "check", "rename"])
     parser.add_argument("--base", required=True, help="routed netlist (check: the patched layout's)")
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -1214,7 +1235,13 @@ def main():
     parser.add_argument("--out", default=".")
     arguments = parser.parse_args()
     try:
-        derive(arguments) if arguments.command == "derive" else check(arguments)
+        if arguments.command == "rename":
+            LIBERTY.update(read_liberty(arguments.liberty))
+            rename(arguments)
+        elif arguments.command == "derive":
+            derive(arguments)
+        else:
+            check(arguments)
     except PatchError as error:
         print(f"eco_patch: {error}", file=sys.stderr)
         sys.exit(1)
