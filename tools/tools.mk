@@ -37,3 +37,6 @@ EQUIV_REFERENCE = $(SYNTH_EXE) ref
 EQUIV_PREPARE = python3 tools/equiv/prepare.py --reference-command "$(EQUIV_REFERENCE)" \
     --template tools/equiv/job.yaml.in --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S)
 EQUIV_NETLIST_RUN = $(PNR_EXE) -exit -no_init -no_splash -threads $(EQUIV_THREADS) tools/equiv/write_netlist.tcl
+
+# Hooks of the metal-only patch's routing (flow/eco_spares.tcl)
+PATCH_ROUTE_HOOKS := tools/hooks/eco_route_mend.tcl
