@@ -49,11 +49,12 @@ bench:
 bench-w32:
 	VERILATOR="$(SIM_VERILATE)" CELLS_PER_WORD=32 BUILD=build/sim/w32 tests/run_bench.sh
 
-# Sign-off's quick checks at both levels, each in its own folder
-# Sign-off's checks of the sources at both levels, each in its own folder
-quick-signoff:
-	$(SIGNOFF) run signoff/vtm_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff-quick/vtm_lane
-	$(SIGNOFF) run signoff/vtm_top.toml --only lock,design,bench,mutants,coverage --out build/signoff-quick/vtm_top
+# Sign-off's checks of the sources at both levels, each in its own folder.
+# Release 1.2's RTL and bench are locked as signed off, so these run on
+# release 1.3's configurations, whose sources are the patched copy.
+quick-signoff: eco-sources
+	$(SIGNOFF) run signoff/vtm_lane_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-quick/vtm_lane_eco
+	$(SIGNOFF) run signoff/vtm_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-quick/vtm_top_eco
 
 # Layout at full size, both levels to GDS
 flow: gds-lane abstract-lane final-top gds-top
@@ -66,7 +67,7 @@ early: place-lane place-top
 	$(SIGNOFF) run signoff/vtm_lane.toml --early build/lane/place.def --out build/signoff-early/vtm_lane
 	$(SIGNOFF) run signoff/vtm_top.toml --early build/top/place.def --out build/signoff-early/vtm_top
 
-CI_STEPS := test quick-signoff flow check-floorplan check-resets early equiv ci-judge
+CI_STEPS := test quick-signoff flow check-floorplan check-resets early equiv eco-lane equiv-eco-lane ci-judge
 
 # make stops at the first failing step, so the closing line counts only passes
 ci: $(CI_STEPS)
@@ -94,7 +95,7 @@ PATCH_CHECK_VARS = CHECK_LANE_FINAL=$(abspath $(PATCH_LANE_FINAL)) CHECK_LANE_AB
     RESET_NETLIST_lane=$(abspath $(PATCH_LANE_SYNTH)/vtm_lane.v) \
     CELL_KIND_POWER_top=build/signoff/vtm_top_eco/power/instances.tsv
 
-signoff: flow abstract-top eco-lane eco-lane-views $(PATCH_BUILT_VIEWS) eco-top
+signoff: flow abstract-top eco-lane $(PATCH_LANE_FINAL)/vtm_lane.gds eco-lane-views $(PATCH_BUILT_VIEWS) eco-top
 	status=0; \
 	$(SIGNOFF) run signoff/vtm_lane_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/vtm_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \

@@ -131,15 +131,15 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 
-# Many search rounds on a full level spread the damage, so each call runs one
-# round and leaves the rest to its window repair at the end. A further call
-# goes on from its wires, so it is called again while that helps.
+# On a full level, many search rounds in one call spread the damage to
+# neighbouring wires, so each call runs one round. A further call goes on
+# from the wires of the last, and the hooks in ECO_ROUTE_HOOKS may mend what
+# is left between calls.
 set drc_report $::env(ECO_DRC)
 set violations -1
 for {set call 1} {$call <= 12} {incr call} {
   file delete $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter 1 -droute_time_limit $::env(ECO_ROUTE_TIME_LIMIT) -verbose 1
-  set before $violations
   set violations 0
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
@@ -154,8 +154,9 @@ for {set call 1} {$call <= 12} {incr call} {
   if {$violations == 0} {
     break
   }
-  # The router's own marker repair, between calls
-  puts "ECO marker repair: [finish_route] left"
+  foreach hook $::env(ECO_ROUTE_HOOKS) {
+    source $hook
+  }
 }
 
 # No cell may have moved or changed

@@ -53,7 +53,7 @@ PATCH_RUN = $(PYTHON) scripts/eco_patch.py
 
 .PHONY: eco-lane eco-lane-plan eco-lane-views
 eco-lane-plan: $(PATCH_LANE)/plan/patch.txt
-eco-lane: $(PATCH_LANE_FINAL)/vtm_lane.def $(PATCH_LANE_FINAL)/vtm_lane.gds $(PATCH_LANE_FINAL)/vtm_lane.spef \
+eco-lane: $(PATCH_LANE_FINAL)/vtm_lane.def $(PATCH_LANE_FINAL)/vtm_lane.spef \
     $(PATCH_LANE_FINAL)/check.txt $(PATCH_LANE_FINAL)/vtm_lane_checks.txt \
     $(foreach corner,SS FF,$(PATCH_LANE)/timing_final_$(corner).txt $(PATCH_LANE)/timing_final_shift_$(corner).txt)
 eco-lane-views: $(PATCH_LANE_ABSTRACT)/vtm_lane.lef
@@ -73,7 +73,7 @@ $(PATCH_LANE)/route/vtm_lane.odb: $(PATCH_LANE)/plan/patch.txt $(LANE_FINAL)/vtm
 	ECO_FROM=$(LANE_FINAL)/vtm_lane.odb ECO_SPARES=$(PATCH_LANE)/plan/spares.tsv ECO_REWIRED=$(PATCH_LANE)/plan/rewired.tsv \
 	    ECO_SIGNAL_LAYERS=$(ECO_LANE_SIGNAL_LAYERS) ECO_CLOCK_LAYERS=$(ECO_LANE_CLOCK_LAYERS) \
 	    ECO_LAYER_ADJUSTMENT=$(ECO_LANE_LAYER_ADJUSTMENT) \
-	    ECO_ROUTE_TIME_LIMIT=$(ECO_ROUTE_TIME_LIMIT) \
+	    ECO_ROUTE_TIME_LIMIT=$(ECO_ROUTE_TIME_LIMIT) ECO_ROUTE_HOOKS="$(PATCH_ROUTE_HOOKS)" \
 	    ECO_DRC=$(PATCH_LANE)/route/drc.rpt ECO_SUMMARY=$(PATCH_LANE)/route/summary.txt ECO_TO=$(PATCH_LANE)/route/vtm_lane \
 	    $(PNR_RUN) flow/eco_spares.tcl > $(PATCH_LANE)/route/route.log 2>&1 || { tail -20 $(PATCH_LANE)/route/route.log; exit 1; }
 
