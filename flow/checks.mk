@@ -193,10 +193,13 @@ check-spares-bad-inputs: scripts/list_spares.tcl
 	grep -Fx 'FAIL spare_band0_gap0_c0_nand2_0 is now NAND2x2_ASAP7_75t_R, not NAND2x1_ASAP7_75t_R' $(SPARE_BAD)/resized.txt
 	@echo "the spare check passed good.def and the patched DEF with its report, and failed each bad case at its fault"
 
-# Placed cells of each level by kind
+# Placed cells of each level by kind, against the synthesized netlist that
+# the layout was made from
+CELL_KIND_NETLIST_lane = $(RESET_NETLIST_lane)
+
 check-cell-kinds:
 	mkdir -p $(CHECKS_BUILD)
-	$(CHECK_PYTHON) scripts/cell_kinds.py --level vtm_lane $(CHECK_DEF_lane) $(RESET_NETLIST_lane) \
+	$(CHECK_PYTHON) scripts/cell_kinds.py --level vtm_lane $(CHECK_DEF_lane) $(CELL_KIND_NETLIST_lane) \
 	    --level vtm_top $(CHECK_DEF_top) $(RESET_NETLIST_top) --report $(CHECKS_BUILD)/cell_kinds.txt
 
 # The top's cell power by kind, from the power listing of the sign-off run
