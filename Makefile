@@ -93,6 +93,7 @@ SIGNOFF_FLAGS ?=
 PATCH_CHECK_VARS = CHECK_LANE_FINAL=$(abspath $(PATCH_LANE_FINAL)) CHECK_LANE_ABSTRACT=$(abspath $(PATCH_LANE_ABSTRACT)) \
     CHECK_SPARE_TAKEN_lane=$(abspath $(PATCH_LANE)/plan/spares.tsv) CHECKS_BUILD=build/eco/checks \
     RESET_NETLIST_lane=$(abspath $(PATCH_LANE_SYNTH)/vtm_lane.v) CELL_KIND_NETLIST_lane=$(abspath $(LANE_BUILD)/synth/vtm_lane.v) \
+    RTL_DIR=$(abspath $(PATCH_SRC)/rtl) \
     CELL_KIND_POWER_top=build/signoff/vtm_top_eco/power/instances.tsv
 
 signoff: flow abstract-top eco-lane $(PATCH_LANE_FINAL)/vtm_lane.gds eco-lane-views $(PATCH_BUILT_VIEWS) eco-top
