@@ -443,6 +443,57 @@ footprints and pins, so no wire changes. Clock cells keep SLVT. Its report
 (``build/top/threshold.txt``) gives the counts and the worst slacks before
 and after.
 
+Functional ECO
+--------------
+
+A functional change to a released layout is made in metal on the spares,
+with every cell where the release put it. The change is written as RTL and
+synthesized as the release was, and ``scripts/eco_patch.py`` finds the patch
+from the two netlists. It simulates both on the same random register states
+and inputs, with some of the vectors weighted towards ones or zeros so that
+wide conditions such as a full counter occur, and lists the registers whose
+next state differs. For each group of them (one register bus) it takes the
+cone of the routed netlist that feeds only that group, and tries each net of
+the cone, or at its edge, as the one net to replace. A net can serve when,
+over every value of the cone's inputs, one of its two values gives the new
+next state. The new function of that net is then built from the fewest
+spare gates, up to three, out of nets that do not depend on it, such as the
+counter's own carries. A register that only the new RTL has takes a free
+spare flop of its clock near the registers that it reads and feeds. Each
+gate goes to the nearest free spare of its kind, within 60 um of the cells
+that it joins. The script stops with an error where no net serves, where a
+kind has no free spare in reach or where a new register has no spare flop of
+its clock (``make check-eco-patch-bad-input`` gives it a reach of 1 um).
+
+``flow/eco_spares.tcl`` then joins the spares to their nets on the released
+database, moves the rewired pins, and routes only the nets whose pins
+changed. Each detailed routing call runs one round, since many rounds in one
+call spread the damage to neighbouring wires on a level this full, and the
+calls repeat until the router reports no violation. No cell is added,
+moved or resized, and the script fails where one is. The patched netlist is
+then compared with the new RTL's on random states (``check``), proved equal
+to the new RTL (``make equiv-eco-lane``), and signed off with a ``[frozen]``
+table that holds it to the released layout.
+
+Release 1.3 takes 14 of the lane's 492 spares:
+
+============  ==========  =====  ============================================
+kind          in the map  taken  for
+============  ==========  =====  ============================================
+NAND2x1       48          3      both stop flags, one FIFO counter
+NOR2x1        48          5      both stop flags, the other FIFO counter
+AOI21x1       24          1      a FIFO counter's enable
+AO22x1        24          3      the window counters' enables, a FIFO counter's
+SDFHx1        56          2      the window counters' stop flags (core_clk)
+other kinds   262         0
+============  ==========  =====  ============================================
+
+The window counters' stop flags are registers of the new RTL, since a
+compare of the whole count on the counter's own step missed the core clock
+by up to 152 ps on spare gates. A flag follows the count one cycle late, which
+is exact because a window drop comes at most every other core cycle. The FIFO
+counters run on ``rx_clk`` and stop on the count itself.
+
 Budgets
 -------
 

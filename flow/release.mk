@@ -203,3 +203,13 @@ equiv-eco-lane: $(PATCH_LANE_FINAL)/vtm_lane.v $(PATCH_SRC)/applied.txt
 	    --liberty $(SLOW_LIBS) --registers $(PATCH_LANE)/plan/registers.tsv --out $(PATCH_BUILD)/equiv/vtm_lane.v
 	$(MAKE) --no-print-directory equiv-lane EQUIV_RTL_DIR=$(PATCH_SRC)/rtl EQUIV_LANE_NETLIST=$(PATCH_BUILD)/equiv/vtm_lane.v \
 	    EQUIV_LANE_WORK=$(PATCH_BUILD)/equiv/lane LANE_SYNTH=$(PATCH_LANE_SYNTH)
+
+# The patch script on an input that it cannot place: with a reach of 1 um no
+# spare is near enough, and it must stop with an error that says so
+.PHONY: check-eco-patch-bad-input
+check-eco-patch-bad-input: $(PATCH_LANE_SYNTH)/vtm_lane.v $(LANE_FINAL)/vtm_lane.v $(LANE_FINAL)/vtm_lane.def
+	mkdir -p $(PATCH_BUILD)/bad-input
+	! $(PATCH_RUN) derive --base $(LANE_FINAL)/vtm_lane.v --patched $(PATCH_LANE_SYNTH)/vtm_lane.v \
+	    --liberty $(SLOW_LIBS) --placed $(LANE_FINAL)/vtm_lane.def --spares $(LANE_BUILD)/spares.tsv \
+	    --hold scan_en=0 --exclude 'scan_out*' --reach 1 --out $(PATCH_BUILD)/bad-input > $(PATCH_BUILD)/bad-input/derive.log 2>&1
+	grep 'eco_patch: .*no free' $(PATCH_BUILD)/bad-input/derive.log
