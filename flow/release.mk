@@ -213,3 +213,18 @@ check-eco-patch-bad-input: $(PATCH_LANE_SYNTH)/vtm_lane.v $(LANE_FINAL)/vtm_lane
 	    --liberty $(SLOW_LIBS) --placed $(LANE_FINAL)/vtm_lane.def --spares $(LANE_BUILD)/spares.tsv \
 	    --hold scan_en=0 --exclude 'scan_out*' --reach 1 --out $(PATCH_BUILD)/bad-input > $(PATCH_BUILD)/bad-input/derive.log 2>&1
 	grep 'eco_patch: .*no free' $(PATCH_BUILD)/bad-input/derive.log
+
+# Worst slacks through the patch's nets, each mode and corner in a session of
+# its own
+PATCH_SLACK_CASES := func.SS func.FF shift.SS shift.FF
+
+.PHONY: eco-patch-slacks
+eco-patch-slacks: $(foreach case,$(PATCH_SLACK_CASES),$(PATCH_LANE)/slacks/$(case).tsv)
+
+$(PATCH_LANE)/slacks/%.tsv: $(PATCH_LANE_FINAL)/vtm_lane.odb $(PATCH_LANE_FINAL)/vtm_lane.spef scripts/patch_slacks.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< SDC=constraints/vtm_lane.$(word 1,$(subst ., ,$*)).sdc LEFS="$(CELL_LEFS)" \
+	    LIBS="$(call CORNER_LIBS,$(word 2,$(subst ., ,$*)))" PARASITICS=$(PATCH_LANE_FINAL)/vtm_lane.spef \
+	    PATCH_SPARES=$(PATCH_LANE)/plan/spares.tsv REPORT=$@.new \
+	    $(PNR_RUN) scripts/patch_slacks.tcl > $(PATCH_LANE)/slacks/$*.log 2>&1
+	mv $@.new $@
