@@ -96,7 +96,8 @@ PATCH_CHECK_VARS = CHECK_LANE_FINAL=$(abspath $(PATCH_LANE_FINAL)) CHECK_LANE_AB
     RTL_DIR=$(abspath $(PATCH_SRC)/rtl) \
     CELL_KIND_POWER_top=build/signoff/vtm_top_eco/power/instances.tsv
 
-signoff: flow abstract-top eco-lane $(PATCH_LANE_FINAL)/vtm_lane.gds eco-lane-views $(PATCH_BUILT_VIEWS) eco-top
+signoff: flow abstract-top eco-lane $(PATCH_LANE_FINAL)/vtm_lane.gds eco-lane-views $(PATCH_BUILT_VIEWS) eco-top \
+    eco-top-views
 	status=0; \
 	$(SIGNOFF) run signoff/vtm_lane_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/vtm_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \

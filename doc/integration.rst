@@ -4,9 +4,31 @@ Integration notes
 These notes are for the chip team that places ``vtm_top`` in the tester ASIC.
 Ports, registers and behaviour are in the interface specification, and the
 floorplan and clocking in the design plan. The figures come from the layout
-of the final ``make signoff`` (run record r13). Figures that rest on the
+of the final ``make signoff`` of release 1.2 (run record r13), and of release
+1.3 where they say so (run record r14). Figures that rest on the
 memories' typical-only timing model, or on the lane's abstract, are
 estimates, and are marked so.
+
+Release 1.3
+-----------
+
+Release 1.3 changes each lane's four drop counters, which now stop at 65,535
+(interface specification, Registers). The change is in metal on the lane's
+spare cells, so every cell of both levels stands where release 1.2 put it,
+and the top's own layout is release 1.2's. For the chip:
+
+- The lane's GDS changes on M1 to M6 and V1 to V5. M7 to M9, V6 to V8 and
+  every base layer are release 1.2's. The top's GDS takes the patched lane
+  and is otherwise unchanged.
+- The lane's LEF is unchanged. Its Liberty views are written again from the
+  patched layout (``views/eco/vtm_lane/``); their arcs move by the routing of
+  the patch, and the top is timed with them (run record r14).
+- The top's own LEF, netlist, DEF and SPEF are release 1.2's.
+- ``make signoff`` builds both releases and signs off release 1.3; the
+  patched lane's files are in ``build/eco/lane/final``, its views in
+  ``build/eco/lane/abstract``, and the top's DEF and GDS of release 1.3 in
+  ``build/eco/top/final``. ``make signoff-1.2`` signs off release 1.2 alone.
+  ``make handoff`` still writes release 1.2's views.
 
 Hand-off views
 --------------

@@ -109,11 +109,13 @@ from = ["scan_lockup_*_*"]
 to = ["u_lane*.scan_in"]
 reason = "scan data behind a lockup latch into a lane's chain, read only in shift mode, where every flop runs on scan_clk"
 
-# The committed abstracts equal the ones rebuilt from this layout
+# The committed abstracts equal the ones rebuilt from this layout; release 1.3
+# keeps the top's views of release 1.2 while they equal those rebuilt with the
+# patched lane's views
 [[rebuilt]]
 committed = "views/vtm_top/*.lef"
-built = "build/views/vtm_top/*.lef"
+built = "build/eco/views/vtm_top/*.lef"
 
 [[rebuilt]]
 committed = "views/vtm_top/*.lib"
-built = "build/views/vtm_top/*.lib"
+built = "build/eco/views/vtm_top/*.lib"
