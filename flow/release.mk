@@ -238,10 +238,19 @@ PATCH_BUILT_TOP_VIEWS := $(addprefix $(PATCH_VIEWS_BUILD)/vtm_top/,$(PATCH_TOP_V
 .PHONY: eco-top-views
 eco-top-views: $(PATCH_BUILT_TOP_VIEWS)
 
-$(PATCH_TOP_ABSTRACT)/vtm_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(PATCH_TOP_ABSTRACT)/vtm_top_$(corner).lib) &: \
-    $(PATCH_LANE_ABSTRACT)/vtm_lane.lef
-	$(MAKE) --no-print-directory abstract-top TOP_ABSTRACT=$(PATCH_TOP_ABSTRACT) \
-	    HANDOFF_LANE_ABSTRACT=$(abspath $(PATCH_LANE_ABSTRACT))
+$(PATCH_TOP_ABSTRACT)/vtm_top.sdc: $(HANDOFF_CONSTRAINTS)/vtm_top.func.sdc
+	mkdir -p $(PATCH_TOP_ABSTRACT)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PATCH_TOP_ABSTRACT)/vtm_top_%.lib: $(TOP_ABSTRACT_SOURCE) $(HANDOFF_WORK)/parasitics/vtm_top.spef \
+    $(PATCH_TOP_ABSTRACT)/vtm_top.sdc $(PATCH_LANE_ABSTRACT)/vtm_lane_%.lib flow/top/abstract.tcl
+	DATABASE=$< SPEF=$(HANDOFF_WORK)/parasitics/vtm_top.spef SDC=$(PATCH_TOP_ABSTRACT)/vtm_top.sdc \
+	    LIBS="$(call CORNER_LIBS,$*) $(MEMORY_LIBS) $(abspath $(PATCH_LANE_ABSTRACT))/vtm_lane_$*.lib" CORNER=$* TIMING_VIEW=$@ \
+	    $(PNR_RUN) flow/top/abstract.tcl > $(PATCH_TOP_ABSTRACT)/$*.log 2>&1
+
+$(PATCH_TOP_ABSTRACT)/vtm_top.lef: $(TOP_ABSTRACT_SOURCE) flow/top/abstract_lef.tcl
+	mkdir -p $(PATCH_TOP_ABSTRACT)
+	DATABASE=$< ABSTRACT_LEF=$@ $(PNR_RUN) flow/top/abstract_lef.tcl > $(PATCH_TOP_ABSTRACT)/lef.log 2>&1
 
 $(PATCH_VIEWS_BUILD)/vtm_top/%.lef: $(PATCH_TOP_ABSTRACT)/%.lef
 	mkdir -p $(dir $@)
