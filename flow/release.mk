@@ -160,9 +160,10 @@ $(PATCH_VIEWS_BUILD)/vtm_lane/%.lib: $(PATCH_LANE_ABSTRACT)/%.lib
 	  sed '1{/generated-by:/d}' $<; } > $@
 
 .PHONY: eco-views
-eco-views: $(PATCH_BUILT_VIEWS)
-	mkdir -p views/eco/vtm_lane
+eco-views: $(PATCH_BUILT_VIEWS) $(PATCH_BUILT_TOP_VIEWS)
+	mkdir -p views/eco/vtm_lane views/eco/vtm_top
 	cp $(PATCH_BUILT_VIEWS) views/eco/vtm_lane/
+	cp $(PATCH_BUILT_TOP_VIEWS) views/eco/vtm_top/
 
 # The top of release 1.3
 # Its layout is release 1.2's. The router writes that database as the same

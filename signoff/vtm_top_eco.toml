@@ -109,13 +109,12 @@ from = ["scan_lockup_*_*"]
 to = ["u_lane*.scan_in"]
 reason = "scan data behind a lockup latch into a lane's chain, read only in shift mode, where every flop runs on scan_clk"
 
-# The committed abstracts equal the ones rebuilt from this layout; release 1.3
-# keeps the top's views of release 1.2 while they equal those rebuilt with the
-# patched lane's views
+# The committed abstracts equal the ones rebuilt from this layout with the
+# patched lane's timing views
 [[rebuilt]]
-committed = "views/vtm_top/*.lef"
+committed = "views/eco/vtm_top/*.lef"
 built = "build/eco/views/vtm_top/*.lef"
 
 [[rebuilt]]
-committed = "views/vtm_top/*.lib"
+committed = "views/eco/vtm_top/*.lib"
 built = "build/eco/views/vtm_top/*.lib"
