@@ -1,3 +1,106 @@
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with one functional change, made in metal on the
+lane's spare cells: each lane's four drop counters (``FIFO_DROPS_0`` and
+``FIFO_DROPS_1`` on ``rx_clk``, ``WINDOW_DROPS_0`` and ``WINDOW_DROPS_1`` on
+``core_clk``) stop at 65,535 and hold that value until the reset of their own
+domain clears it (interface specification, Registers). Every other register,
+cycle, port and reset effect is release 1.2's. The RTL, model and test
+changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy,
+so ``rtl/``, ``tb/`` and ``tests/cases/`` stay as signed off in release 1.2 and
+``make`` still builds release 1.2's database (run record r14).
+
+Build
+-----
+
+``make signoff`` builds release 1.2 from the repository's scripts, then the
+patch on its final lane, and signs off release 1.3 at both levels.
+``make signoff-1.2`` signs off release 1.2 alone, as in run r13. The patch's
+steps can also run alone: ``make eco-sources``, ``make eco-lane`` (the
+derivation, the routing, the patched lane's checks and timing),
+``make eco-lane-views``, ``make eco-top`` and ``make equiv-eco-lane``.
+
+The change
+----------
+
+============================  ================================================
+item                          release 1.3
+============================  ================================================
+FIFO drop counters            stop on the count itself (``rx_clk``, 3.333 ns);
+                              two and three spare gates on the enables
+window drop counters          stop on a flag registered one cycle late, exact
+                              because a window drop comes at most every other
+                              core cycle; one spare gate on each enable, and a
+                              spare flop with three gates for each flag
+spares taken                  14 of the lane's 492: 3 NAND2, 5 NOR2, 1 AOI21,
+                              3 AO22, 2 SDFH on ``core_clk``
+cells added, removed,         none (sign-off's ``frozen`` at both levels)
+resized or moved
+masks changed (lane)          M1 to M6 and V1 to V5, where the router moved
+                              586 neighbouring nets besides the patch's 40
+masks unchanged               every base layer, M7 to M9 and V6 to V8 of the
+                              lane, and every layer of the top
+views                         the lane's Liberty and the top's Liberty; both
+                              LEFs are release 1.2's
+============================  ================================================
+
+A stop on a compare of the whole count, tried first, missed the core clock by
+152 ps on spare gates; the registered flag took the lane back to +17.5 ps.
+
+Verdicts
+--------
+
+================================  =============================================
+run                               result
+================================  =============================================
+``make signoff`` of 0def492,      SIGNOFF PASS, 28 checks passed; ``lock``
+``vtm_lane_eco``                  passed in a run of its own (run record r14)
+``make signoff`` of 0def492,      SIGNOFF FAIL on ``rebuilt`` alone: no
+``vtm_top_eco``                   committed top views with the patched lane
+``vtm_top_eco`` again, a7ed4c8,   SIGNOFF PASS, 31 checks passed
+same build
+project checks, scan shift,       all pass on the patched layouts (cells by
+floorplan, counters, equivalence  kind after b8aa993)
+``signoff run --release``         not run for release 1.3
+``make handoff-timing``           not run for release 1.3
+================================  =============================================
+
+Release 1.2 and 1.3
+-------------------
+
+======================================  ==============  ==============
+figure                                  1.2 (r13)       1.3 (r14)
+======================================  ==============  ==============
+lane setup at SS, sign-off              +22.5 ps        +17.5 ps
+lane hold at FF, sign-off               +9.8 ps         +9.8 ps
+top setup at SS / hold at FF            +14.9 / +4.7    +14.9 / +4.7
+flat setup at SS / hold at FF           +15.1 / +5.6    +15.1 / +5.6
+placed cells, lane / top                34,987/47,946   34,987/47,946
+lane wire                               173,164 um      173,784 um
+power, lane / top, TT                   16.02/567.2 mW  16.02/567.3 mW
+IR drop, lane / top                     0.29% / 1.09%   0.29% / 1.09%
+SLVT share, lane / top                  3.68% / 2.61%   3.68% / 2.61%
+======================================  ==============  ==============
+
+Every target that release 1.2 met is met by release 1.3 (README).
+
+Open items
+----------
+
+- ``signoff run --release`` and ``make handoff-timing`` were not run for
+  release 1.3, and ``make handoff`` still writes release 1.2's views.
+- The patch changes the lane's M1 to M6 and V1 to V5, because the router
+  moved 586 neighbouring nets; holding them while the patch routes was not
+  tried.
+- The window counters' hold at 65,535 is reached by the bench's own run
+  ``drop_stop`` and the lane's counter test, not by sign-off's twelve runs
+  (one branch of 269 uncovered in sign-off).
+- The ring reset just after a transfer is stated as a known limitation in the
+  interface specification (Ring transfers) and checked by the bench; a fix is
+  left for a release of its own.
+- Release 1.2's open items stand.
+
 Release 1.2
 ===========
 

@@ -40,3 +40,6 @@ check's utilization less the memories and lanes).
    r13, 0c9c110, both, "clean build, views committed as 7eb4b59", +15.1 (top flow), 0, +5.6 (FF), 0, 0, n/a, r13-release-1.2.rst
    r13, 7eb4b59, lane, "one make signoff, clean checkout: PASS", +22.5, 0, +9.8 (FF), 0, 0, "5,644", r13-release-1.2.rst
    r13, 7eb4b59, top, "one make signoff, clean checkout: PASS", +14.9, 0, +4.7 (FF), 0, 0, "7,652", r13-release-1.2.rst
+   r14, "first RTL patch, not committed", lane, "patch built: window counters stopped on a whole-count compare, setup -152.1 ps at SS; RTL patch changed", -152.1 (flow), n/a, n/a, n/a, 0, n/a, r14-release-1.3.rst
+   r14, 0def492, both, "make signoff, clean checkout: lane PASS, top FAIL on rebuilt (no committed top views with the patched lane)", +17.5, 0, +9.8 (FF), n/a, 0, "5,644", r14-release-1.3.rst
+   r14, a7ed4c8, top, "whole sign-off again on the same build, top views committed: PASS", +14.9, 0, +4.7 (FF), n/a, 0, "7,652", r14-release-1.3.rst

@@ -19,6 +19,26 @@ vtm_lane,setup_slack_ns,0.022511
 vtm_lane,synth_cells,29131
 vtm_lane,timed_endpoints,35966
 vtm_lane,wire_length_um,173164
+vtm_lane_eco,bench_both_dies_waiting_cycles,392
+vtm_lane_eco,bench_core_cycles_per_word,2
+vtm_lane_eco,bench_core_cycles_per_word_between_readouts,2
+vtm_lane_eco,bench_core_cycles_per_word_with_readouts,2.047
+vtm_lane_eco,bench_readout_cycles_first_to_last,640
+vtm_lane_eco,bench_readout_cycles_from_rise,653
+vtm_lane_eco,bench_readout_slots_lost_per_record,128
+vtm_lane_eco,cell_area_um2,5644.09
+vtm_lane_eco,core_area_um2,6610.86
+vtm_lane_eco,die_area_um2,6981.12
+vtm_lane_eco,excepted_endpoints,1004
+vtm_lane_eco,exceptions,22
+vtm_lane_eco,hold_slack_ns,0.009775
+vtm_lane_eco,max_delays_ns,22.899
+vtm_lane_eco,period_ns,0.709
+vtm_lane_eco,power_mw,16.0176
+vtm_lane_eco,setup_slack_ns,0.017512
+vtm_lane_eco,synth_cells,29023
+vtm_lane_eco,timed_endpoints,35970
+vtm_lane_eco,wire_length_um,173784
 vtm_top,bench_both_dies_waiting_cycles,392
 vtm_top,bench_core_cycles_per_word,2
 vtm_top,bench_core_cycles_per_word_between_readouts,2
@@ -39,3 +59,23 @@ vtm_top,setup_slack_ns,0.014904
 vtm_top,synth_cells,30072
 vtm_top,timed_endpoints,81504
 vtm_top,wire_length_um,1.45802e+06
+vtm_top_eco,bench_both_dies_waiting_cycles,392
+vtm_top_eco,bench_core_cycles_per_word,2
+vtm_top_eco,bench_core_cycles_per_word_between_readouts,2
+vtm_top_eco,bench_core_cycles_per_word_with_readouts,2.047
+vtm_top_eco,bench_readout_cycles_first_to_last,640
+vtm_top_eco,bench_readout_cycles_from_rise,653
+vtm_top_eco,bench_readout_slots_lost_per_record,128
+vtm_top_eco,cell_area_um2,7652.4
+vtm_top_eco,core_area_um2,178116
+vtm_top_eco,die_area_um2,179086
+vtm_top_eco,excepted_endpoints,204
+vtm_top_eco,exceptions,20
+vtm_top_eco,hold_slack_ns,0.004655
+vtm_top_eco,max_delays_ns,27.936
+vtm_top_eco,period_ns,0.709
+vtm_top_eco,power_mw,567.258
+vtm_top_eco,setup_slack_ns,0.014904
+vtm_top_eco,synth_cells,30072
+vtm_top_eco,timed_endpoints,81504
+vtm_top_eco,wire_length_um,1.45802e+06
