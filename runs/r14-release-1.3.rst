@@ -180,8 +180,8 @@ netlist
 ``make equiv-eco-lane``          exit 0
 ===============================  ==============================================
 
-The clone stood where ``../shared`` does not exist, so sign-off could not
-compare the locked files and gave ``lock`` as not applicable. The lane's
+The clone stood where the locked files were out of reach, so sign-off could
+not compare them and gave ``lock`` as not applicable. The lane's
 ``lock`` was then run alone from the same checkout with the locked folder in
 reach: PASS, 2 of 2 items. ``record`` is not applicable on a first run of a
 configuration, and the run wrote the rows of both release 1.3 configurations

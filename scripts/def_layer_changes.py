@@ -67,7 +67,7 @@ def main():
     added = 0.0
     for name in sorted(set(before) | set(after)):
         old, new = before.get(name, {}), after.get(name, {})
-        if old == new:
+        if {layer: sorted(items) for layer, items in old.items()} == {layer: sorted(items) for layer, items in new.items()}:
             continue
         changed_nets.append(name)
         added += wire_length(new, arguments.units) - wire_length(old, arguments.units)
