@@ -67,11 +67,28 @@ early: place-lane place-top
 	$(SIGNOFF) run signoff/vtm_lane.toml --early build/lane/place.def --out build/signoff-early/vtm_lane
 	$(SIGNOFF) run signoff/vtm_top.toml --early build/top/place.def --out build/signoff-early/vtm_top
 
-CI_STEPS := test quick-signoff flow check-floorplan check-resets early equiv eco-lane equiv-eco-lane ci-judge
+# CI runs two streams side by side: the tests and sign-off's checks of the
+# sources (mostly single-threaded simulation), and the layout at TOOL_THREADS
+# with the checks that read it. They share only the patched sources, which
+# are made first. Each stream stops at its first failing step; the sources'
+# log is printed once both have ended.
+CI_SOURCE_STEPS := test quick-signoff
+CI_LAYOUT_STEPS := flow check-floorplan check-resets early equiv eco-lane equiv-eco-lane ci-judge
+CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 
-# make stops at the first failing step, so the closing line counts only passes
-ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+ci: eco-sources
+	mkdir -p build/ci
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(CI_SOURCE_STEPS) > build/ci/sources.log 2>&1 & sources=$$!; \
+	layout=0; $(MAKE) --no-print-directory $(CI_LAYOUT_STEPS) || layout=1; \
+	echo "ci: layout stream ended after $$(( $$(date +%s) - start )) s"; \
+	source=0; wait $$sources || source=1; \
+	echo "ci: sources stream ended after $$(( $$(date +%s) - start )) s, its log follows"; \
+	cat build/ci/sources.log; \
+	if [ $$source -ne 0 ] || [ $$layout -ne 0 ]; then \
+	    echo "ci: failed (sources stream $$source, layout stream $$layout)"; exit 1; \
+	fi; \
+	echo "ci: $(words $(CI_STEPS)) passed, 0 failed, in $$(( $$(date +%s) - start )) s"
 
 # Shift simulation through every chain of both levels' final layouts
 check-scan:
