@@ -1,6 +1,12 @@
 # Metal-only patch of a routed level: the taken spares are joined to their
 # nets, the rewired pins move to the patch's nets, and only the nets whose
 # pins changed are routed again. No cell is added, moved or resized.
+#
+# Every other routed net is held while the router runs: its wire is set
+# aside and its shapes stand in as special wires, which the router takes as
+# fixed. So no neighbouring net moves, and only the layers that the patch's
+# own nets use change. The nets whose pins changed keep their wires, so
+# that the router only cuts off a lost pin's branch where that serves.
 
 read_db $::env(ECO_FROM)
 set block [ord::get_db_block]
@@ -115,15 +121,15 @@ foreach row [read_rows $::env(ECO_REWIRED)] {
   incr rewired
 }
 
-# Nets left without pins go, the others lose their wires
+# Nets left without pins go; the others keep their wires
 set removed 0
 foreach name [dict keys $touched] {
   set net [find_net $name 0]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
     odb::dbNet_destroy $net
     dict unset touched $name
     incr removed
@@ -131,15 +137,66 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 
-# On a full level, many search rounds in one call spread the damage to
-# neighbouring wires, so each call runs one round. A further call goes on
-# from the wires of the last, and the hooks in ECO_ROUTE_HOOKS may mend what
-# is left between calls.
+# Held nets: each routed signal net that the patch leaves alone. Its wire is
+# detached from it, to be attached again after routing, and a special wire
+# with the same shapes, vias included, stands in for it.
+proc hold_nets {block touched} {
+  set held {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  foreach item $held {
+    lassign $item net wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+set held [hold_nets $block $touched]
+puts "ECO held nets: [llength $held]"
+
+# With its neighbours held, the patch's nets cannot spread damage, so each
+# call runs up to ECO_ROUTE_ITERATIONS rounds. A further call goes on from
+# the wires of the last, and the hooks in ECO_ROUTE_HOOKS may mend what is
+# left between calls.
 set drc_report $::env(ECO_DRC)
 set violations -1
 for {set call 1} {$call <= 12} {incr call} {
   file delete $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 1 -droute_time_limit $::env(ECO_ROUTE_TIME_LIMIT) -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -droute_time_limit $::env(ECO_ROUTE_TIME_LIMIT) -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
@@ -158,6 +215,8 @@ for {set call 1} {$call <= 12} {incr call} {
     source $hook
   }
 }
+
+release_nets $held
 
 # No cell may have moved or changed
 set changed 0
@@ -180,6 +239,7 @@ set summary [open $::env(ECO_SUMMARY) w]
 puts $summary "spares taken $taken"
 puts $summary "pins rewired $rewired"
 puts $summary "nets routed again [dict size $touched]"
+puts $summary "nets held [llength $held]"
 puts $summary "nets removed $removed"
 puts $summary "cells changed $changed"
 puts $summary "router violations $violations"

@@ -13,21 +13,41 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_spef $::env(PARASITICS)
 
-# The patch's nets, read from its spare list
-set nets {}
-set handle [open $::env(PATCH_SPARES)]
-foreach line [split [read $handle] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} {
-        continue
+# The patch's nets: every net that a taken spare's pin joins (its own new
+# nets and the existing nets that it reads), and both nets of each rewired
+# pin. Only the spares' tie nets, which carry no paths, are left out.
+proc read_rows {path} {
+    set rows {}
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+        if {$line ne "" && [string index $line 0] ne "#"} {
+            lappend rows [split $line "\t"]
+        }
     }
-    set net [lindex [split $line "\t"] 5]
-    if {[string match eco_* $net] && $net ni $nets} {
+    close $handle
+    return $rows
+}
+set nets {}
+foreach row [read_rows $::env(PATCH_SPARES)] {
+    set net [lindex $row 5]
+    if {$net ni $nets} {
         lappend nets $net
     }
 }
-close $handle
+foreach row [read_rows $::env(PATCH_REWIRED)] {
+    foreach net [lrange $row 2 3] {
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+    }
+}
 if {[llength $nets] == 0} {
     error "no patch nets in $::env(PATCH_SPARES)"
+}
+foreach net $nets {
+    if {[get_nets -quiet $net] eq ""} {
+        error "no net $net in the patched level"
+    }
 }
 
 set out [open $::env(REPORT) w]

@@ -8,13 +8,14 @@ synth = "build/eco/synth/vtm_lane/vtm_lane.v"
 def = "build/eco/lane/final/vtm_lane.def"
 gds = "build/eco/lane/final/vtm_lane.gds"
 
-# The patch joins spare cells to logic and routes their nets again, on the
-# released lane's final layout. The router moves neighbouring wires on the
-# lower layers too, so those layers are not held.
+# The patch joins spare cells to logic and routes only their nets again, on
+# the released lane's final layout, with every other net held. Its nets use
+# M1 to M5 and V1 to V4 (the run record gives them), so M6 and up and V5 and
+# up are held.
 [frozen]
 start = "build/lane/final/vtm_lane.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "release 1.3 changes metal and vias only, on the spares of release 1.2"
 
 [[goal]]
@@ -32,6 +33,13 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Only the patch's own nets are routed again: the 14 new nets, the 22 that
+# gain or lose a pin and the tie nets of the four spare clusters it takes
+# (the patch's report, build/eco/lane/route/summary.txt)
+[[goal]]
+figure = "nets_rerouted"
+max = 40
 
 [[mode]]
 name = "func"
