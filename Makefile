@@ -16,7 +16,8 @@ include flow/lane.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: all test model cases unit unit-gating-mutant bench bench-w32 quick-signoff flow handoff check-scan \
+.PHONY: all test model cases unit unit-gating-mutant bench bench-w32 quick-signoff flow handoff handoff-1.2 \
+        handoff-timing-1.3 check-scan \
         check-floorplan early ci signoff signoff-1.2 check-scan-eco clean
 
 all: test flow
@@ -95,8 +96,27 @@ check-scan:
 	TOOL_THREADS=4 tests/scan/run_scan.sh lane
 	TOOL_THREADS=4 tests/scan/run_scan.sh top build/top/final/vtm_top.odb
 
-# Hand-off views for chip integration, with their manifest (flow/handoff.mk)
-handoff: flow abstract-top handoff-files
+# Hand-off views for chip integration, with their manifest (flow/handoff.mk).
+# make handoff writes release 1.3: the patched lane's views, netlist, SPEF
+# and GDS, the top's views with them and its GDS with the patched lane, and
+# sign-off's reports of the release 1.3 configurations. make handoff-1.2
+# writes release 1.2. make handoff-timing-1.3 times release 1.3's handed-off
+# SDCs against sign-off's slacks, as make handoff-timing does for 1.2.
+HANDOFF_1.3_VARS = HANDOFF_RELEASE=1.3 HANDOFF_WORK=$(PATCH_BUILD)/handoff_work \
+    HANDOFF_LANE_FINAL=$(abspath $(PATCH_LANE_FINAL)) HANDOFF_LANE_ABSTRACT=$(abspath $(PATCH_LANE_ABSTRACT)) \
+    HANDOFF_DEF_vtm_top=$(abspath $(PATCH_TOP_FINAL))/vtm_top.def HANDOFF_TOP_GDS=$(abspath $(PATCH_TOP_FINAL))/vtm_top.gds \
+    HANDOFF_REPORT_vtm_lane=build/signoff/vtm_lane_eco/report.json HANDOFF_REPORT_vtm_top=build/signoff/vtm_top_eco/report.json \
+    HANDOFF_VIEW_FILES="$(PATCH_BUILT_VIEWS) $(PATCH_BUILT_TOP_VIEWS)"
+HANDOFF_1.3_NEEDS = flow abstract-top eco-lane $(PATCH_LANE_FINAL)/vtm_lane.gds eco-lane-views $(PATCH_BUILT_VIEWS) eco-top \
+    eco-top-views
+
+handoff: $(HANDOFF_1.3_NEEDS)
+	$(MAKE) --no-print-directory handoff-files $(HANDOFF_1.3_VARS)
+
+handoff-timing-1.3: $(HANDOFF_1.3_NEEDS)
+	$(MAKE) --no-print-directory handoff-timing $(HANDOFF_1.3_VARS)
+
+handoff-1.2: flow abstract-top handoff-files
 
 # The whole sign-off, outside CI
 # make signoff builds release 1.2's database, then release 1.3's patch on it,

@@ -15,6 +15,8 @@ HANDOFF_LANE_ABSTRACT ?= $(abspath $(LANE_ABSTRACT))
 HANDOFF_TOP_FINAL ?= $(abspath $(TOP_BUILD)/final)
 HANDOFF_TRUNK_REPORTS ?= $(abspath $(TOP_BUILD))
 HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_REPORT_vtm_lane ?= $(HANDOFF_SIGNOFF)/vtm_lane/report.json
+HANDOFF_REPORT_vtm_top ?= $(HANDOFF_SIGNOFF)/vtm_top/report.json
 HANDOFF_CONSTRAINTS ?= constraints
 
 # Timing as sign-off runs it, in OpenROAD
@@ -43,7 +45,8 @@ HANDOFF_CELL_LIBS = $(foreach lib,$(call CORNER_LIBS,$(1)),$(if $(findstring _SE
 
 # Each level as sign-off reads it
 HANDOFF_DEF_vtm_lane = $(HANDOFF_LANE_FINAL)/vtm_lane.def
-HANDOFF_DEF_vtm_top = $(HANDOFF_TOP_FINAL)/vtm_top.def
+HANDOFF_DEF_vtm_top ?= $(HANDOFF_TOP_FINAL)/vtm_top.def
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_FINAL)/vtm_top.gds
 HANDOFF_LEFS_vtm_lane = $(CELL_LEFS)
 HANDOFF_LEFS_vtm_top = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
     $(HANDOFF_LANE_ABSTRACT)/vtm_lane.lef
@@ -180,7 +183,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 handoff-timing: $(HANDOFF_TIMING_RESULTS) scripts/compare_handoff_timing.py
 	$(HANDOFF_PYTHON) scripts/compare_handoff_timing.py --results $(HANDOFF_TIMING) --limit-ps $(HANDOFF_TIMING_LIMIT_PS) \
-	    --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF)/$(level)/report.json) \
+	    --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_REPORT_$(level))) \
 	    --judged $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)=,$(HANDOFF_JUDGED_$(level)))) \
 	    --out $(HANDOFF_TIMING)/compare.txt
 
@@ -228,20 +231,23 @@ handoff-timing-kit: $(HANDOFF_KIT_RESULTS) scripts/compare_liberty_timing.py
 # flow writes its own.
 HANDOFF_NETLIST_FILTER = grep -Ev '^ *(DECAP|FILLER|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$'
 
-handoff-files: $(BUILT_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/parasitics/$(level).spef) $(HANDOFF_SDCS) \
-    $(HANDOFF_LANE_FINAL)/vtm_lane.gds $(HANDOFF_LANE_FINAL)/vtm_lane.v $(HANDOFF_TOP_FINAL)/vtm_top.gds \
+HANDOFF_VIEW_FILES ?= $(BUILT_VIEWS)
+HANDOFF_RELEASE ?= 1.2
+
+handoff-files: $(HANDOFF_VIEW_FILES) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/parasitics/$(level).spef) $(HANDOFF_SDCS) \
+    $(HANDOFF_LANE_FINAL)/vtm_lane.gds $(HANDOFF_LANE_FINAL)/vtm_lane.v $(HANDOFF_TOP_GDS) \
     $(HANDOFF_TOP_FINAL)/vtm_top.v $(HANDOFF_TRUNK_REPORTS)/final_trunk_SS.txt $(HANDOFF_TRUNK_REPORTS)/final_trunk_FF.txt \
     scripts/handoff_manifest.py
 	$(if $(strip $(HANDOFF)),,$(error HANDOFF is empty))
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BUILT_VIEWS) $(HANDOFF)/
+	cp $(HANDOFF_VIEW_FILES) $(HANDOFF)/
 	cp $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/parasitics/$(level).spef) $(HANDOFF)/
 	cp $(HANDOFF_SDCS) $(HANDOFF)/
-	cp $(HANDOFF_LANE_FINAL)/vtm_lane.gds $(HANDOFF_TOP_FINAL)/vtm_top.gds $(HANDOFF)/
+	cp $(HANDOFF_LANE_FINAL)/vtm_lane.gds $(HANDOFF_TOP_GDS) $(HANDOFF)/
 	$(HANDOFF_NETLIST_FILTER) $(HANDOFF_LANE_FINAL)/vtm_lane.v > $(HANDOFF)/vtm_lane.v
 	$(HANDOFF_NETLIST_FILTER) $(HANDOFF_TOP_FINAL)/vtm_top.v > $(HANDOFF)/vtm_top.v
 	cp $(HANDOFF_TRUNK_REPORTS)/final_trunk_SS.txt $(HANDOFF)/vtm_top_trunk_SS.txt
 	cp $(HANDOFF_TRUNK_REPORTS)/final_trunk_FF.txt $(HANDOFF)/vtm_top_trunk_FF.txt
-	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --gds-cell vtm_top.gds=vtm_lane \
-	    --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF)/$(level)/report.json)
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --release $(HANDOFF_RELEASE) --gds-cell vtm_top.gds=vtm_lane \
+	    --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_REPORT_$(level)))

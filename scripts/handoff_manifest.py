@@ -46,12 +46,14 @@ def main():
     parser.add_argument("--signoff", nargs="*", default=[], metavar="LEVEL=REPORT")
     parser.add_argument("--gds-cell", nargs="*", default=[], metavar="GDS=CELL",
                         help="a cell that must be merged into the GDS")
+    parser.add_argument("--release", help="the release that the hand-off holds")
     options = parser.parse_args()
 
     commit = git("rev-parse", "HEAD").strip()
     subject = git("log", "-1", "--format=%s").strip()
     changes = [line for line in git("status", "--porcelain", "--untracked-files=all").splitlines() if line]
-    lines = ["Paonia-VTM hand-off", "", f"Built from commit {commit} ({subject})."]
+    title = "Paonia-VTM hand-off" + (f", release {options.release}" if options.release else "")
+    lines = [title, "", f"Built from commit {commit} ({subject})."]
     if changes:
         lines.append(f"The work tree was dirty: {len(changes)} paths differed from that commit.")
         lines.extend(f"    {change}" for change in changes)
