@@ -269,3 +269,17 @@ eco-views: $(PATCH_BUILT_VIEWS) $(PATCH_BUILT_TOP_VIEWS)
 	mkdir -p views/eco/vtm_lane views/eco/vtm_top
 	cp $(PATCH_BUILT_VIEWS) views/eco/vtm_lane/
 	cp $(PATCH_BUILT_TOP_VIEWS) views/eco/vtm_top/
+
+# Pictures of the patched lane: the whole level, and the patch around its
+# taken spares with the changed nets by layer
+.PHONY: eco-pictures
+eco-pictures: $(PATCH_LANE_FINAL)/vtm_lane.png $(PATCH_LANE_FINAL)/patch.png
+
+$(PATCH_LANE_FINAL)/vtm_lane.png: $(PATCH_LANE_FINAL)/vtm_lane.def flow/lane/picture.tcl
+	LEFS="$(CELL_LEFS)" DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(LANE_PICTURE_EXE) -exit -no_init flow/lane/picture.tcl > $(PATCH_LANE_FINAL)/picture.log 2>&1
+
+$(PATCH_LANE_FINAL)/patch.png: $(LANE_FINAL)/vtm_lane.def $(PATCH_LANE_FINAL)/vtm_lane.def $(PATCH_LANE)/plan/spares.tsv \
+    $(PATCH_LANE)/plan/rewired.tsv scripts/patch_picture.py
+	$(PYTHON) scripts/patch_picture.py --base $(LANE_FINAL)/vtm_lane.def --patched $(PATCH_LANE_FINAL)/vtm_lane.def \
+	    --spares $(PATCH_LANE)/plan/spares.tsv --rewired $(PATCH_LANE)/plan/rewired.tsv --lef "$(CELL_LEFS)" --out $@
