@@ -43,3 +43,6 @@ check's utilization less the memories and lanes).
    r14, "first RTL patch, not committed", lane, "patch built: window counters stopped on a whole-count compare, setup -152.1 ps at SS; RTL patch changed", -152.1 (flow), n/a, n/a, n/a, 0, n/a, r14-release-1.3.rst
    r14, 0def492, both, "make signoff, clean checkout: lane PASS, top FAIL on rebuilt (no committed top views with the patched lane)", +17.5, 0, +9.8 (FF), n/a, 0, "5,644", r14-release-1.3.rst
    r14, a7ed4c8, top, "whole sign-off again on the same build, top views committed: PASS", +14.9, 0, +4.7 (FF), n/a, 0, "7,652", r14-release-1.3.rst
+   r15, "trials before ecf7dc3", lane, "patch routed with every other net held: 40 nets rerouted, M6 and V5 unchanged; five variants", +14.9 (flow), 0, n/a, n/a, 0, n/a, r15-release-1.3.rst
+   r15, 5fc9895, lane, "one make signoff, clean checkout: PASS; signoff run --release: PASS", +15.1, 0, +9.8 (FF), n/a, 0, "5,644", r15-release-1.3.rst
+   r15, 5fc9895, top, "one make signoff, clean checkout: PASS; signoff run --release: PASS", +14.9, 0, +4.7 (FF), n/a, 0, "7,652", r15-release-1.3.rst

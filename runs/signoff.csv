@@ -31,14 +31,14 @@ vtm_lane_eco,core_area_um2,6610.86
 vtm_lane_eco,die_area_um2,6981.12
 vtm_lane_eco,excepted_endpoints,1004
 vtm_lane_eco,exceptions,22
-vtm_lane_eco,hold_slack_ns,0.009775
+vtm_lane_eco,hold_slack_ns,0.009778
 vtm_lane_eco,max_delays_ns,22.899
 vtm_lane_eco,period_ns,0.709
-vtm_lane_eco,power_mw,16.0176
-vtm_lane_eco,setup_slack_ns,0.017512
+vtm_lane_eco,power_mw,16.0174
+vtm_lane_eco,setup_slack_ns,0.015051
 vtm_lane_eco,synth_cells,29023
 vtm_lane_eco,timed_endpoints,35970
-vtm_lane_eco,wire_length_um,173784
+vtm_lane_eco,wire_length_um,173719
 vtm_top,bench_both_dies_waiting_cycles,392
 vtm_top,bench_core_cycles_per_word,2
 vtm_top,bench_core_cycles_per_word_between_readouts,2
@@ -74,7 +74,7 @@ vtm_top_eco,exceptions,20
 vtm_top_eco,hold_slack_ns,0.004655
 vtm_top_eco,max_delays_ns,27.936
 vtm_top_eco,period_ns,0.709
-vtm_top_eco,power_mw,567.258
+vtm_top_eco,power_mw,567.257
 vtm_top_eco,setup_slack_ns,0.014904
 vtm_top_eco,synth_cells,30072
 vtm_top_eco,timed_endpoints,81504
