@@ -5,7 +5,7 @@ These notes are for the chip team that places ``vtm_top`` in the tester ASIC.
 Ports, registers and behaviour are in the interface specification, and the
 floorplan and clocking in the design plan. The figures come from the layout
 of the final ``make signoff`` of release 1.2 (run record r13), and of release
-1.3 where they say so (run record r14). Figures that rest on the
+1.3 where they say so (run record r15). Figures that rest on the
 memories' typical-only timing model, or on the lane's abstract, are
 estimates, and are marked so.
 
@@ -17,24 +17,28 @@ Release 1.3 changes each lane's four drop counters, which now stop at 65,535
 spare cells, so every cell of both levels stands where release 1.2 put it,
 and the top's own layout is release 1.2's. For the chip:
 
-- The lane's GDS changes on M1 to M6 and V1 to V5. M7 to M9, V6 to V8 and
-  every base layer are release 1.2's. The top's GDS takes the patched lane
-  and is otherwise unchanged.
+- The lane's GDS changes on M1 to M5 and V1 to V4, in the 40 nets of the
+  patch alone. M6 to M9, V5 to V8, every base layer and every other net are
+  release 1.2's. The top's GDS takes the patched lane and is otherwise
+  unchanged.
 - The lane's LEF is unchanged. Its Liberty views are written again from the
-  patched layout (``views/eco/vtm_lane/``); their arcs move by the routing of
-  the patch, and the top is timed with them (run record r14).
+  patched layout (``views/eco/vtm_lane/``), and the top's Liberty views are
+  written again with them (``views/eco/vtm_top/``), since the rx ports' arcs
+  into the lanes move.
 - The top's own LEF, netlist, DEF and SPEF are release 1.2's.
 - ``make signoff`` builds both releases and signs off release 1.3; the
   patched lane's files are in ``build/eco/lane/final``, its views in
   ``build/eco/lane/abstract``, and the top's DEF and GDS of release 1.3 in
   ``build/eco/top/final``. ``make signoff-1.2`` signs off release 1.2 alone.
-  ``make handoff`` still writes release 1.2's views.
+- ``make handoff`` writes release 1.3's hand-off, and ``make handoff-1.2``
+  release 1.2's.
 
 Hand-off views
 --------------
 
-``make signoff`` and then ``make handoff`` build every view from a clean
-checkout into ``build/handoff``, with a manifest (``MANIFEST.txt``) that gives
+``make signoff`` and then ``make handoff`` build every view of release 1.3
+from a clean checkout into ``build/handoff`` (``make handoff-1.2`` writes
+release 1.2's), with a manifest (``MANIFEST.txt``) that gives
 each file's size and SHA-256, the commit, and whether the work tree differed
 from it, beside a copy of each level's sign-off report. The LEF and Liberty of
 both levels are also committed under ``views/``, and sign-off's ``rebuilt``

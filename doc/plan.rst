@@ -467,10 +467,16 @@ its clock (``make check-eco-patch-bad-input`` gives it a reach of 1 um).
 
 ``flow/eco_spares.tcl`` then joins the spares to their nets on the released
 database, moves the rewired pins, and routes only the nets whose pins
-changed. Each detailed routing call runs one round, since many rounds in one
-call spread the damage to neighbouring wires on a level this full, and the
-calls repeat until the router reports no violation. No cell is added,
-moved or resized, and the script fails where one is. The patched netlist is
+changed. Every other routed net is held while the router runs: its wire is
+set aside, and a special wire with the same shapes stands in for it, which
+the router takes as fixed. The wire goes back onto its net after routing, so
+those nets leave the patch byte for byte as released. The patch's own nets
+keep their wires, and the router cuts off the branch to a pin that a net
+lost. We left neighbours free in a first version, and the router then moved
+586 of them and changed M6 and V5 as well. The settings (global route on M2
+to M5, 30 rounds a call) are in ``flow/eco_route.mk``, and the calls repeat
+until the router reports no violation. No cell is added, moved or resized,
+and the script fails where one is. The patched netlist is
 then compared with the new RTL's on random states (``check``), proved equal
 to the new RTL (``make equiv-eco-lane``), and signed off with a ``[frozen]``
 table that holds it to the released layout.

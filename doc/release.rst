@@ -9,7 +9,8 @@ domain clears it (interface specification, Registers). Every other register,
 cycle, port and reset effect is release 1.2's. The RTL, model and test
 changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy,
 so ``rtl/``, ``tb/`` and ``tests/cases/`` stay as signed off in release 1.2 and
-``make`` still builds release 1.2's database (run record r14).
+``make`` still builds release 1.2's database. Release 1.3 is the layout of
+commit 5fc9895 (run record r15).
 
 Build
 -----
@@ -19,7 +20,9 @@ patch on its final lane, and signs off release 1.3 at both levels.
 ``make signoff-1.2`` signs off release 1.2 alone, as in run r13. The patch's
 steps can also run alone: ``make eco-sources``, ``make eco-lane`` (the
 derivation, the routing, the patched lane's checks and timing),
-``make eco-lane-views``, ``make eco-top`` and ``make equiv-eco-lane``.
+``make eco-lane-views``, ``make eco-top``, ``make eco-patch-slacks``,
+``make eco-pictures`` and ``make equiv-eco-lane``. ``make handoff`` writes
+release 1.3's hand-off and ``make handoff-timing-1.3`` times its SDCs.
 
 The change
 ----------
@@ -37,16 +40,20 @@ spares taken                  14 of the lane's 492: 3 NAND2, 5 NOR2, 1 AOI21,
                               3 AO22, 2 SDFH on ``core_clk``
 cells added, removed,         none (sign-off's ``frozen`` at both levels)
 resized or moved
-masks changed (lane)          M1 to M6 and V1 to V5, where the router moved
-                              586 neighbouring nets besides the patch's 40
-masks unchanged               every base layer, M7 to M9 and V6 to V8 of the
+nets with new wires           the patch's 40 in the lane, none in the top;
+                              every other net is held while the patch routes
+masks changed (lane)          M1 to M5 and V1 to V4
+masks unchanged               every base layer, M6 to M9 and V5 to V8 of the
                               lane, and every layer of the top
 views                         the lane's Liberty and the top's Liberty; both
                               LEFs are release 1.2's
 ============================  ================================================
 
 A stop on a compare of the whole count, tried first, missed the core clock by
-152 ps on spare gates; the registered flag took the lane back to +17.5 ps.
+152 ps on spare gates, and the registered flag took the lane back to
+positive slack (run record r14). A first route of the patch left the
+neighbouring nets free, and the router moved 586 of them, which changed M6
+and V5 as well (run record r14). Release 1.3 is the route with them held.
 
 Verdicts
 --------
@@ -54,48 +61,58 @@ Verdicts
 ================================  =============================================
 run                               result
 ================================  =============================================
-``make signoff`` of 0def492,      SIGNOFF PASS, 28 checks passed; ``lock``
-``vtm_lane_eco``                  passed in a run of its own (run record r14)
-``make signoff`` of 0def492,      SIGNOFF FAIL on ``rebuilt`` alone: no
-``vtm_top_eco``                   committed top views with the patched lane
-``vtm_top_eco`` again, a7ed4c8,   SIGNOFF PASS, 31 checks passed
-same build
-project checks, scan shift,       all pass on the patched layouts (cells by
-floorplan, counters, equivalence  kind after b8aa993)
-``signoff run --release``         not run for release 1.3
-``make handoff-timing``           not run for release 1.3
+``make signoff`` of 5fc9895,      SIGNOFF PASS, 29 checks passed (``lock``,
+``vtm_lane_eco``                  ``frozen``, ``rtl``, ``equiv``, ``goals``
+                                  among them)
+``make signoff`` of 5fc9895,      SIGNOFF PASS, 31 checks passed (``lock``,
+``vtm_top_eco``                   ``rebuilt``, ``levels``, ``frozen`` among
+                                  them)
+project checks, scan shift,       all pass on the patched layouts
+floorplan, counters, equivalence
+``signoff run --release``,        SIGNOFF PASS, 30 checks passed (``record``
+``vtm_lane_eco``                  among them)
+``signoff run --release``,        SIGNOFF PASS, 32 checks passed (``record``
+``vtm_top_eco``                   among them)
+``make handoff-timing-1.3``       all 24 slacks within 1 ps of sign-off's
+                                  (largest difference 0.77 ps, the top's
+                                  shift setup at SS)
+``make handoff``                  release 1.3's views, GDS, SPEF, SDCs and
+                                  both sign-off reports, with the manifest
 ================================  =============================================
 
 Release 1.2 and 1.3
 -------------------
 
 ======================================  ==============  ==============
-figure                                  1.2 (r13)       1.3 (r14)
+figure                                  1.2 (r13)       1.3 (r15)
 ======================================  ==============  ==============
-lane setup at SS, sign-off              +22.5 ps        +17.5 ps
+lane setup at SS, sign-off              +22.5 ps        +15.1 ps
 lane hold at FF, sign-off               +9.8 ps         +9.8 ps
 top setup at SS / hold at FF            +14.9 / +4.7    +14.9 / +4.7
-flat setup at SS / hold at FF           +15.1 / +5.6    +15.1 / +5.6
+flat setup at SS / hold at FF           +15.1 / +5.6    +14.9 / +5.6
 placed cells, lane / top                34,987/47,946   34,987/47,946
-lane wire                               173,164 um      173,784 um
+lane wire                               173,164 um      173,719 um
 power, lane / top, TT                   16.02/567.2 mW  16.02/567.3 mW
 IR drop, lane / top                     0.29% / 1.09%   0.29% / 1.09%
 SLVT share, lane / top                  3.68% / 2.61%   3.68% / 2.61%
 ======================================  ==============  ==============
 
-Every target that release 1.2 met is met by release 1.3 (README).
+The lane's setup fell by 7.4 ps because the window enable's spare gate loads
+``net3516`` and ``_01428_`` on the lane's worst path. It stays above the
+plan's routed floor of 5 ps. Every target that release 1.2 met is met by
+release 1.3 (README).
 
 Open items
 ----------
 
-- ``signoff run --release`` and ``make handoff-timing`` were not run for
-  release 1.3, and ``make handoff`` still writes release 1.2's views.
-- The patch changes the lane's M1 to M6 and V1 to V5, because the router
-  moved 586 neighbouring nets; holding them while the patch routes was not
-  tried.
+- The patch still changes the lane's M5 and V4: twelve of its nets run on
+  M5, and the two nets that gain a pin are routed anew.
 - The window counters' hold at 65,535 is reached by the bench's own run
   ``drop_stop`` and the lane's counter test, not by sign-off's twelve runs
   (one branch of 269 uncovered in sign-off).
+- Sign-off's bench misses its 40 s aim: alone on a quiet machine it took
+  42.9 s and 44.6 s under the lane's configuration and 34.8 s under the
+  top's (release 1.2's: 36.9 s and 40.7 s).
 - The ring reset just after a transfer is stated as a known limitation in the
   interface specification (Ring transfers) and checked by the bench; a fix is
   left for a release of its own.

@@ -34,8 +34,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Only the patch's own nets are routed again: the 14 new nets, the 22 that
-# gain or lose a pin and the tie nets of the four spare clusters it takes
+# Only the patch's own nets are routed again: the 14 new nets, the 20 that
+# gain or lose a pin and the six tie nets of the four spare clusters it takes
 # (the patch's report, build/eco/lane/route/summary.txt)
 [[goal]]
 figure = "nets_rerouted"
