@@ -12,6 +12,7 @@ include flow/lane.mk
 -include flow/checks.mk
 -include flow/release.mk
 -include flow/counters.mk
+-include flow/grade1500.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
