@@ -38,7 +38,11 @@ link_design $top
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+set options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+    set options $::env(SYNTH_OPTIONS)
+}
+synthesize -stages $out/stages {*}$options
 
 # Results
 report_results > $out/results.txt

@@ -11,6 +11,12 @@ TOOL_THREADS ?= 8
 # tools/synth.tcl takes its inputs from the SYNTH_* variables of the caller.
 SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 SYNTH_THREADS ?= $(TOOL_THREADS)
+# Options of the synthesis command for a level that asks more of it. The
+# 1.5 GHz grade takes a longer search from four seeds: at 0.666 ns it gave
+# 4,471 um2 of lane cells and a 3 ps miss by the estimate, where the default
+# search gave 4,524 um2 (over 68% of the kept outline) and a 21 ps miss.
+SYNTH_OPTIONS ?=
+SYNTH_OPTIONS_1500 := -effort high -tries 4
 SYNTH_SDC_DIR := /opt/signoff
 
 # Netlist reader
