@@ -33,14 +33,22 @@ slot               two core cycles; a lane starts at most one entry per slot
 Clocks and resets
 -----------------
 
-=============  ==========  =====================================================
-clock          period      domain
-=============  ==========  =====================================================
-``core_clk``   0.709 ns    all datapath logic, the memories, the readout port
-``rx_clk[N]``  3.333 ns    write side of lane N's two rx FIFOs
-``ring_clk``   10 ns       register ring
-``scan_clk``   10 ns       every flop, in shift mode only
-=============  ==========  =====================================================
+The block comes in two speed grades with the same function, ports and cycle
+behaviour. Release 1.3 runs ``core_clk`` at 0.709 ns (1.41 GHz), and release
+1.4 at 0.666 ns (1.502 GHz), five times the ``rx_clk`` rate. The other clocks
+are the same at both grades. Times are given in cycles of their clock, so they
+hold at both grades, and where a time in ns or us helps, it is given for each.
+
+=============  ===========  ===========  =========================================
+clock          period,      period,      domain
+               release 1.3  release 1.4
+=============  ===========  ===========  =========================================
+``core_clk``   0.709 ns     0.666 ns     all datapath logic, the memories, the
+                                         readout port
+``rx_clk[N]``  3.333 ns     3.333 ns     write side of lane N's two rx FIFOs
+``ring_clk``   10 ns        10 ns        register ring
+``scan_clk``   10 ns        10 ns        every flop, in shift mode only
+=============  ===========  ===========  =========================================
 
 All clocks are asynchronous to each other. Each domain has its own active-low
 reset (``core_rst_n``, ``rx_rst_n[N]``, ``ring_rst_n``). A reset is asserted
@@ -71,19 +79,26 @@ the rx side drops the request, and it leaves reset when the acknowledge has
 fallen again. A lane whose core clock is gated takes the request once it is
 ungated, and its rx port accepts no word before that.
 
-=================  ==========================================  ================
-reset              clears                                      minimum length
-=================  ==========================================  ================
-``core_rst_n``     all core logic of the top and every lane,   20 ns, with
-                   both rx FIFOs of every lane, the core side  every clock
-                   of every ring transfer and snapshot         running
-``rx_rst_n[N]``    both rx FIFOs of lane N (both sides),       20 ns, with
-                   lane N's FIFO drop counters, and the open   every clock
-                   wordline of each die of lane N              running
-``ring_rst_n``     the ring head and every ring node, every    20 ns, with
-                   pending set, every ring transfer and        every clock
-                   snapshot (both sides)                       running
-=================  ==========================================  ================
+=================  ====================================  =======================
+reset              clears                                minimum length, with
+                                                         every clock running
+=================  ====================================  =======================
+``core_rst_n``     all core logic of the top and every   20 ns: 2 ring cycles,
+                   lane, both rx FIFOs of every lane,    6 rx cycles, and 28
+                   the core side of every ring transfer  core cycles at
+                   and snapshot                          0.709 ns or 30 at
+                                                         0.666 ns
+``rx_rst_n[N]``    both rx FIFOs of lane N (both         20 ns: 2 ring cycles,
+                   sides), lane N's FIFO drop counters,  6 rx cycles, and 28
+                   and the open wordline of each die of  core cycles at
+                   lane N                                0.709 ns or 30 at
+                                                         0.666 ns
+``ring_rst_n``     the ring head and every ring node,    20 ns: 2 ring cycles,
+                   every pending set, every ring         6 rx cycles, and 28
+                   transfer and snapshot (both sides)    core cycles at
+                                                         0.709 ns or 30 at
+                                                         0.666 ns
+=================  ====================================  =======================
 
 The minimum length is two periods of ``ring_clk``, the slowest clock of any
 crossing that a reset clears, so that every synchronous reset behind a
@@ -404,7 +419,8 @@ FIFO before its readout has ended, or it waits there, and words that then find
 the FIFO full are dropped and counted. The worst case is all 16 records waiting
 for the port, each record taking at most 656 cycles at the top port. With
 ``ro_ready`` held high, the least time from a die's ``rx_last`` to its next word
-is 16 x 656 + 64 core cycles = 10,560 cycles (7.5 us at 0.709 ns).
+is 16 x 656 + 64 core cycles = 10,560 core cycles (10,560 x 0.709 ns =
+7.487 us, 10,560 x 0.666 ns = 7.033 us).
 
 Gating
 ------
@@ -532,8 +548,9 @@ executed the commit, the shadows keep the set committed before until the copy
 that follows the release, and every wordline that starts in that time uses it.
 When it falls at that core edge or later, the shadows hold the new set until the
 copy. For example, with the commit executed on ring edge 0 the transfer starts on
-ring edge 1, and a ring reset that falls 0.2 ns after edge 1, before the next
-core edge, leaves the old set in the shadows for the whole reset.
+ring edge 1, and a ring reset that falls 0.2 ns after edge 1 (less than one
+core cycle at either grade), before the next core edge, leaves the old set in
+the shadows for the whole reset.
 
 This is a known limitation. A wordline whose first word comes 16 ring cycles or
 more after the commit, while such a reset is still held, takes the set committed
