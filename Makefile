@@ -61,13 +61,19 @@ quick-signoff: eco-sources
 # Layout at full size, both levels to GDS
 flow: gds-lane abstract-lane final-top gds-top
 
+FLOORPLAN_CHECK_LANE_ARGS ?=
+FLOORPLAN_CHECK_TOP_ARGS ?=
+
 check-floorplan: place-lane place-top
-	$(PYTHON) scripts/check_floorplan.py --level lane --def build/lane/place.def
-	$(PYTHON) scripts/check_floorplan.py --level top --def build/top/place.def
+	$(PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/place.def $(FLOORPLAN_CHECK_LANE_ARGS)
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/place.def $(FLOORPLAN_CHECK_TOP_ARGS)
+
+EARLY_LANE_CONFIG ?= signoff/vtm_lane.toml
+EARLY_TOP_CONFIG ?= signoff/vtm_top.toml
 
 early: place-lane place-top
-	$(SIGNOFF) run signoff/vtm_lane.toml --early build/lane/place.def --out build/signoff-early/vtm_lane
-	$(SIGNOFF) run signoff/vtm_top.toml --early build/top/place.def --out build/signoff-early/vtm_top
+	$(SIGNOFF) run $(EARLY_LANE_CONFIG) --early $(LANE_BUILD)/place.def --out build/signoff-early/$(basename $(notdir $(EARLY_LANE_CONFIG)))
+	$(SIGNOFF) run $(EARLY_TOP_CONFIG) --early $(TOP_BUILD)/place.def --out build/signoff-early/$(basename $(notdir $(EARLY_TOP_CONFIG)))
 
 # CI runs two streams side by side: the tests and sign-off's checks of the
 # sources (mostly single-threaded simulation), and the layout at TOOL_THREADS

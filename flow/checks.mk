@@ -11,6 +11,7 @@ CHECK_PYTHON = $(or $(PYTHON),python3)
 CHECK_LANE_FINAL := $(abspath build/lane/final)
 CHECK_TOP_FINAL := $(abspath build/top/final)
 CHECK_LANE_ABSTRACT := $(abspath build/lane/abstract)
+CHECK_CONSTRAINTS ?= constraints
 
 CHECK_DB_lane := $(CHECK_LANE_FINAL)/vtm_lane.odb
 CHECK_DB_top := $(CHECK_TOP_FINAL)/vtm_top.odb
@@ -65,7 +66,7 @@ $(CHECKS_BUILD)/spef/vtm_top.spef: $(CHECK_DB_top) scripts/flat_timing.tcl
 	$(extract_spef)
 
 # Clock trees of each level, in each mode and at each corner, a session each
-clock_session = CLOCK_LEVEL=$(1) CLOCK_SDC=constraints/vtm_$(1).$(2).sdc CLOCK_CORNER=$(3) \
+clock_session = CLOCK_LEVEL=$(1) CLOCK_SDC=$(CHECK_CONSTRAINTS)/vtm_$(1).$(2).sdc CLOCK_CORNER=$(3) \
     CLOCK_DATABASE=$(CHECK_DB_$(1)) CLOCK_PARASITICS=$(CHECK_SPEF_$(1)) CLOCK_LIBS="$(CHECK_LIBS_$(1)_$(3))" \
     CLOCK_REPORT=$(CHECKS_BUILD)/clocks/$(1).$(2).$(3).txt \
     $(PNR_RUN) scripts/check_clocks.tcl > $(CHECKS_BUILD)/clocks/$(1).$(2).$(3).log 2>&1 || failed=1;
@@ -88,7 +89,7 @@ check-clocks: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) scripts/check_clocks.tcl
 
 # Slew at every clock-tree pin of each level, in each mode and at each corner,
 # against the SDC's set_max_transition -clock_path, a session each
-CLOCK_SLEW_SDC_DIR := constraints
+CLOCK_SLEW_SDC_DIR := $(CHECK_CONSTRAINTS)
 
 .PHONY: check-clock-slew check-clock-slew-bad-inputs check-floorplan-bad-inputs
 check-clock-slew check-clock-slew-bad-inputs: TOOL_THREADS = $(CHECK_THREADS)
@@ -229,7 +230,7 @@ check-xprop:
 CHECK_FLAT_TOP_SDC = $(HANDOFF_WORK)/constraints/vtm_top.$(1).sdc
 
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_SDC=$(call CHECK_FLAT_TOP_SDC,$(1)) \
-    FLAT_LANE_SDC=constraints/vtm_lane.$(1).sdc FLAT_LANE_NETLIST=$(CHECK_NETLIST_lane) \
+    FLAT_LANE_SDC=$(CHECK_CONSTRAINTS)/vtm_lane.$(1).sdc FLAT_LANE_NETLIST=$(CHECK_NETLIST_lane) \
     FLAT_TOP_NETLIST=$(CHECK_NETLIST_top) FLAT_TOP_SPEF=$(CHECK_SPEF_top) FLAT_LANE_SPEF=$(CHECK_SPEF_lane) \
     FLAT_LEFS="$(CHECK_LEFS)" FLAT_LIBS="$(CHECK_LIBS_lane_$(2)) $(MEMORY_LIBS)" \
     FLAT_REPORT=$(CHECKS_BUILD)/flat/$(1).$(2).txt FLAT_PATHS=$(CHECKS_BUILD)/flat/$(1).$(2).paths.txt \
@@ -277,7 +278,7 @@ checks-bad-inputs: $(CHECK_SPEF_lane) $(CHECK_SPEF_top) check-resets-bad-inputs 
 	! $(CHECK_PYTHON) scripts/compare_liberty_timing.py --results tests/liberty_timing/bad --variants copy kit \
 	    --levels vtm_top --modes func shift --corners SS --same kit=copy@func --out $(CHECK_BAD)/liberty_bad.txt
 	grep '^FAIL  kit vtm_top.func.SS setup_ps' $(CHECK_BAD)/liberty_bad.txt
-	! CLOCK_LIMITS="rx_skew 5 clock_slew 40" CLOCK_LEVEL=lane CLOCK_SDC=constraints/vtm_lane.func.sdc \
+	! CLOCK_LIMITS="rx_skew 5 clock_slew 40" CLOCK_LEVEL=lane CLOCK_SDC=$(CHECK_CONSTRAINTS)/vtm_lane.func.sdc \
 	    CLOCK_CORNER=SS CLOCK_DATABASE=$(CHECK_DB_lane) CLOCK_PARASITICS=$(CHECK_SPEF_lane) \
 	    CLOCK_LIBS="$(CHECK_LIBS_lane_SS)" CLOCK_REPORT=$(CHECK_BAD)/clocks/lane.func.SS.txt \
 	    $(PNR_RUN) scripts/check_clocks.tcl > $(CHECK_BAD)/clocks/lane.func.SS.log 2>&1

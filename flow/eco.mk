@@ -9,8 +9,11 @@ ECO_ROUTE_TIME_LIMIT ?= 1500
 
 # Settings read from the flows' own configuration
 config_value = $(or $(shell $(2) $(1)),$(error eco.mk: no value in $(1) for $(3)))
-LANE_CONFIG_VALUE = $(call config_value,flow/lane/config.mk,awk '$$1 == "export" && $$2 == "$(1)" {print $$4}',$(1))
-TOP_CONFIG_VALUE = $(call config_value,flow/top/config.tcl,sed -n 's/^set $(1) {*\([^{}]*\)}*$$/\1/p',$(1))
+# A later file of the list sets a value over an earlier one.
+LANE_CONFIG_FILES ?= flow/lane/config.mk
+TOP_CONFIG_FILES ?= flow/top/config.tcl
+LANE_CONFIG_VALUE = $(call config_value,$(LANE_CONFIG_FILES),awk '$$1 == "export" && $$2 == "$(1)" {value = $$4} END {print value}',$(1))
+TOP_CONFIG_VALUE = $(call config_value,$(TOP_CONFIG_FILES) | tail -n 1,sed -n 's/^set $(1) {*\([^{}]*\)}*$$/\1/p',$(1))
 
 # vtm_lane
 # The routed lane before fill, as the route rule keeps it, with the layers
@@ -20,8 +23,8 @@ ECO_LANE_DIR ?= $(LANE_BUILD)/eco
 ECO_LANE_LEFS = $(CELL_LEFS)
 ECO_LANE_LIBS_SS = $(SLOW_LIBS)
 ECO_LANE_LIBS_FF = $(FAST_LIBS)
-ECO_LANE_SDC_func = constraints/vtm_lane.func.sdc
-ECO_LANE_SDC_shift = constraints/vtm_lane.shift.sdc
+ECO_LANE_SDC_func = $(LANE_FUNC_SDC)
+ECO_LANE_SDC_shift = $(LANE_SHIFT_SDC)
 ECO_LANE_DONT_USE = $(LAYOUT_DONT_USE)
 ECO_LANE_HOOKS =
 ECO_LANE_SIGNAL_LAYERS = M2-M6
@@ -36,8 +39,8 @@ ECO_TOP_DIR ?= $(TOP_BUILD)/eco
 ECO_TOP_LEFS = $(TOP_LEFS)
 ECO_TOP_LIBS_SS = $(SLOW_LIBS) $(MEMORY_LIBS) $(LANE_LIB_SS)
 ECO_TOP_LIBS_FF = $(FAST_LIBS) $(MEMORY_LIBS) $(LANE_LIB_FF)
-ECO_TOP_SDC_func = constraints/vtm_top.func.sdc
-ECO_TOP_SDC_shift = constraints/vtm_top.shift.sdc
+ECO_TOP_SDC_func = $(TOP_SDC)
+ECO_TOP_SDC_shift = $(TOP_SHIFT_SDC)
 ECO_TOP_DONT_USE = $(call TOP_CONFIG_VALUE,dont_use_cells)
 ECO_TOP_HOOKS = $(abspath tools/hooks/top_estimates.tcl)
 ECO_TOP_SIGNAL_LAYERS = $(call TOP_CONFIG_VALUE,signal_layers)

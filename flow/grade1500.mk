@@ -19,3 +19,33 @@ $(GRADE_SRC)/applied.txt: $(GRADE_PATCHES) $(shell git ls-files $(PATCH_COPIED) 
 	    echo "$$patch $$(sha256sum < $$patch | cut -c1-16)"; \
 	done > $@.new
 	mv $@.new $@
+
+# Builds of the grade
+# Each target of the released flows runs again for the grade, as
+# make grade-TARGET, with the grade's folders, constraints and settings.
+GRADE_CONSTRAINTS := constraints/grade1500
+GRADE_LANE := $(GRADE_BUILD)/lane
+GRADE_TOP := $(GRADE_BUILD)/top
+GRADE_VARS = RTL_DIR=$(GRADE_SRC)/rtl SYNTH_BUILD=$(GRADE_BUILD)/synth \
+    LANE_BUILD=$(GRADE_LANE) TOP_BUILD=$(GRADE_TOP) \
+    LANE_FUNC_SDC=$(GRADE_CONSTRAINTS)/vtm_lane.func.sdc LANE_SHIFT_SDC=$(GRADE_CONSTRAINTS)/vtm_lane.shift.sdc \
+    TOP_SDC=$(GRADE_CONSTRAINTS)/vtm_top.func.sdc TOP_SHIFT_SDC=$(GRADE_CONSTRAINTS)/vtm_top.shift.sdc \
+    LANE_CONFIG=flow/lane/config_1500.mk LANE_CONFIG_FILES="flow/lane/config.mk flow/lane/config_1500.mk" \
+    TOP_SETTINGS=flow/top/config_1500.tcl TOP_CONFIG_FILES="flow/top/config.tcl flow/top/config_1500.tcl" \
+    TOP_NETLIST=$(GRADE_BUILD)/synth/vtm_top/vtm_top.v \
+    LANE_LEF=$(abspath $(GRADE_LANE)/abstract/vtm_lane.lef) LANE_LIB_SS=$(abspath $(GRADE_LANE)/abstract/vtm_lane_SS.lib) \
+    LANE_LIB_FF=$(abspath $(GRADE_LANE)/abstract/vtm_lane_FF.lib) LANE_GDS=$(abspath $(GRADE_LANE)/final/vtm_lane.gds) \
+    TOP_LANE_BUILD=$(GRADE_LANE) \
+    CHECKS_BUILD=$(GRADE_BUILD)/checks CHECK_CONSTRAINTS=$(GRADE_CONSTRAINTS) \
+    CHECK_LANE_FINAL=$(abspath $(GRADE_LANE)/final) CHECK_TOP_FINAL=$(abspath $(GRADE_TOP)/final) \
+    CHECK_LANE_ABSTRACT=$(abspath $(GRADE_LANE)/abstract) CHECK_CLOCK_LAYERS=$(abspath $(GRADE_TOP)/clock_layers.tsv) \
+    HANDOFF_CONSTRAINTS=$(GRADE_CONSTRAINTS) HANDOFF_WORK=$(GRADE_BUILD)/handoff_work HANDOFF=$(GRADE_BUILD)/handoff \
+    HANDOFF_REPORT_vtm_lane=build/signoff/vtm_lane_1500/report.json HANDOFF_REPORT_vtm_top=build/signoff/vtm_top_1500/report.json \
+    VIEWS_BUILD=$(GRADE_BUILD)/views VIEWS=views/grade1500 RESETS_BUILD=$(GRADE_BUILD)/resets-check \
+    SYNTH_OPTIONS="$(SYNTH_OPTIONS_1500)" \
+    EARLY_LANE_CONFIG=signoff/vtm_lane_1500.toml EARLY_TOP_CONFIG=signoff/vtm_top_1500.toml \
+    FLOORPLAN_CHECK_LANE_ARGS="--limits signoff/vtm_lane_1500.limits.toml" \
+    FLOORPLAN_CHECK_TOP_ARGS="--limits signoff/vtm_top_1500.limits.toml --lef $(abspath $(GRADE_LANE)/abstract/vtm_lane.lef)"
+
+grade-%: grade-sources
+	$(MAKE) --no-print-directory $* $(GRADE_VARS)

@@ -23,16 +23,24 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*
 
-RTL_SOURCES = $(wildcard rtl/*.v)
+RTL_DIR ?= rtl
+RTL_SOURCES = $(wildcard $(RTL_DIR)/*.v)
+
+# Constraints of each level and mode, and the lane's flow settings
+LANE_FUNC_SDC ?= constraints/vtm_lane.func.sdc
+LANE_SHIFT_SDC ?= constraints/vtm_lane.shift.sdc
+TOP_SDC ?= constraints/vtm_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/vtm_top.shift.sdc
+LANE_CONFIG ?= flow/lane/config.mk
 
 SYNTH_BUILD := build/synth
 LANE_BUILD := build/lane
 LANE_SYNTH = $(SYNTH_BUILD)/vtm_lane_w$(CELLS_PER_WORD)
 TOP_SYNTH = $(SYNTH_BUILD)/vtm_top
 
-SYNTH_COMMON = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+SYNTH_COMMON = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
     SYNTH_LEFS="$(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-    SYNTH_INCLUDE=rtl SYNTH_SOURCES="$(RTL_SOURCES)"
+    SYNTH_INCLUDE=$(RTL_DIR) SYNTH_SOURCES="$(RTL_SOURCES)"
 
 # Cells, area and threshold mix of a netlist, from synthesis's cell report
 SYNTH_SUMMARY = awk '$$3 ~ /_ASAP7_75t_/ {cells += $$1; area += $$2; if ($$3 ~ /_SL$$/) slvt += $$1; if ($$3 ~ /^(DFF|SDF)/) flops += $$1} \
@@ -59,11 +67,11 @@ cell-counts:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-top
 	echo "vtm_top with vtm_lane as a black box: synthesis $$(cat $(TOP_SYNTH)/summary.txt)" >> $(LANE_BUILD)/CELL_COUNTS.txt
 
-$(LANE_SYNTH)/vtm_lane.v: $(RTL_SOURCES) rtl/vtm_defs.vh constraints/vtm_lane.func.sdc tools/synth.tcl
+$(LANE_SYNTH)/vtm_lane.v: $(RTL_SOURCES) $(RTL_DIR)/vtm_defs.vh $(LANE_FUNC_SDC) tools/synth.tcl
 	mkdir -p $(LANE_SYNTH)
 	$(SYNTH_COMMON) SYNTH_TOP=vtm_lane SYNTH_OUT=$(LANE_SYNTH) \
 	    SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DEFINES="CELLS_PER_WORD=$(CELLS_PER_WORD)" \
-	    SYNTH_BLACKBOXES= SYNTH_SDC=constraints/vtm_lane.func.sdc \
+	    SYNTH_BLACKBOXES= SYNTH_SDC=$(LANE_FUNC_SDC) \
 	    $(SYNTH_RUN) > $(LANE_SYNTH)/synth.log 2>&1
 	$(SYNTH_SUMMARY) $(LANE_SYNTH)/cells.txt > $(LANE_SYNTH)/summary.txt
 
@@ -78,11 +86,11 @@ FORCE:
 
 # The top is synthesized with the lane as a black box, so its netlist holds
 # the top's own cells alone.
-$(TOP_SYNTH)/vtm_top.v: $(RTL_SOURCES) rtl/vtm_defs.vh constraints/vtm_top.func.sdc tools/synth.tcl
+$(TOP_SYNTH)/vtm_top.v: $(RTL_SOURCES) $(RTL_DIR)/vtm_defs.vh $(TOP_SDC) tools/synth.tcl
 	mkdir -p $(TOP_SYNTH)
 	$(SYNTH_COMMON) SYNTH_TOP=vtm_top SYNTH_OUT=$(TOP_SYNTH) \
 	    SYNTH_LIBS="$(SLOW_LIBS) $(MEMORY_LIBS)" SYNTH_DEFINES="CELLS_PER_WORD=$(CELLS_PER_WORD)" \
-	    SYNTH_BLACKBOXES=vtm_lane SYNTH_SDC=constraints/vtm_top.func.sdc \
+	    SYNTH_BLACKBOXES=vtm_lane SYNTH_SDC=$(TOP_SDC) \
 	    $(SYNTH_RUN) > $(TOP_SYNTH)/synth.log 2>&1
 	$(SYNTH_SUMMARY) $(TOP_SYNTH)/cells.txt > $(TOP_SYNTH)/summary.txt
 
@@ -103,8 +111,9 @@ EXTRACT_EXE ?= openroad
 EXTRACT_RUN = $(EXTRACT_EXE) -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
 LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(LANE_WORK) \
+    DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) WORK_HOME=$(LANE_WORK) \
     LANE_NETLIST=$(LANE_NETLIST) LANE_ROOT=$(CURDIR) LANE_OUT=$(abspath $(LANE_BUILD)) \
+    LANE_FUNC_SDC=$(abspath $(LANE_FUNC_SDC)) LANE_SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC)) \
     DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
     $(ORFS_TOOL_VARS) \
     -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
@@ -113,9 +122,9 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # alone from the database that our rules keep of the stage before it.
 LANE_TREE_FLOW = $(LANE_FLOW) LANE_TREE=1
 
-LANE_PLACE_SCRIPTS := flow/lane/config.mk $(foreach step,floorplan pins tapcell pdn scan_ports place_repair,flow/lane/$(step).tcl) \
+LANE_PLACE_SCRIPTS := $(LANE_CONFIG) flow/lane/config.mk $(foreach step,floorplan pins tapcell pdn scan_ports place_repair,flow/lane/$(step).tcl) \
     flow/lane/flow.sdc flow/lane/post_global_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl \
-    constraints/vtm_lane.func.sdc
+    $(LANE_FUNC_SDC)
 
 .PHONY: floorplan-lane place-lane cts-lane grt-lane route-lane final-lane gds-lane abstract-lane
 floorplan-lane: $(LANE_BUILD)/floorplan.def
@@ -155,11 +164,12 @@ $(LANE_BUILD)/place.odb: $(LANE_BUILD)/floorplan.odb
 LANE_SHIFT_HOLD_MARGIN ?= 5
 
 $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/place.odb flow/lane/cts_pre.tcl flow/lane/cts_post.tcl \
-    flow/lane/shift_hold.tcl flow/lane/shift_repair.sdc constraints/vtm_lane.shift.sdc
+    flow/lane/shift_hold.tcl flow/lane/shift_repair.sdc $(LANE_SHIFT_SDC)
 	$(LANE_LOCK) sh -c 'rm -f $(LANE_RESULTS)/[4-6]_* && \
 	    cp $< $(LANE_RESULTS)/3_place.odb && \
 	    $(LANE_TREE_FLOW) do-cts && \
 	    DATABASE=$(LANE_RESULTS)/4_cts.odb SDC=flow/lane/shift_repair.sdc LANE_ROOT=$(CURDIR) \
+	        LANE_SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC)) \
 	        SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	        HOLD_MARGIN=$(LANE_SHIFT_HOLD_MARGIN) $(PNR_RUN) flow/lane/shift_hold.tcl \
 	        > $(LANE_BUILD)/shift_hold.log 2>&1 && \
@@ -205,7 +215,7 @@ $(LANE_BUILD)/%.def: $(LANE_BUILD)/%.odb
 # Each mode's SDC is read in a session of its own, and the layout is checked
 # with the first. A broken copy of an SDC or a database goes through the same
 # rule, as in make build/lane/checks/bad_checks.txt LANE_CHECK_SDCS=...
-LANE_CHECK_SDCS ?= constraints/vtm_lane.func.sdc constraints/vtm_lane.shift.sdc
+LANE_CHECK_SDCS ?= $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC)
 LANE_TREE_STAGES := cts grt route final/vtm_lane
 
 $(LANE_BUILD)/%_checks.txt: $(LANE_BUILD)/%.odb $(LANE_CHECK_SDCS) flow/lane/check_stage.tcl
@@ -238,32 +248,32 @@ LANE_GRT_SETUP_FLOOR ?= -10
 
 LANE_TIMING = LEFS="$(CELL_LEFS)" $(PNR_RUN) flow/lane/report_timing.tcl
 
-$(LANE_BUILD)/WORST_PATHS.txt: $(LANE_BUILD)/place.odb constraints/vtm_lane.func.sdc flow/lane/report_timing.tcl
-	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(SLOW_LIBS)" PARASITICS=placement CLOCK_TREE_BUILT=0 \
+$(LANE_BUILD)/WORST_PATHS.txt: $(LANE_BUILD)/place.odb $(LANE_FUNC_SDC) flow/lane/report_timing.tcl
+	DATABASE=$< SDC=$(LANE_FUNC_SDC) LIBS="$(SLOW_LIBS)" PARASITICS=placement CLOCK_TREE_BUILT=0 \
 	    REPORT=$(LANE_BUILD)/timing_place.txt WORST_PATHS=$@ \
 	    $(LANE_TIMING) > $(LANE_BUILD)/timing_place.log 2>&1
 
-$(LANE_BUILD)/timing_cts.txt: $(LANE_BUILD)/cts.odb constraints/vtm_lane.func.sdc flow/lane/report_timing.tcl
-	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(SLOW_LIBS)" PARASITICS=placement CLOCK_TREE_BUILT=1 \
+$(LANE_BUILD)/timing_cts.txt: $(LANE_BUILD)/cts.odb $(LANE_FUNC_SDC) flow/lane/report_timing.tcl
+	DATABASE=$< SDC=$(LANE_FUNC_SDC) LIBS="$(SLOW_LIBS)" PARASITICS=placement CLOCK_TREE_BUILT=1 \
 	    REPORT=$@ WORST_PATHS=$(LANE_BUILD)/WORST_PATHS_cts.txt \
 	    $(LANE_TIMING) > $(LANE_BUILD)/timing_cts.log 2>&1
 
-$(LANE_BUILD)/timing_grt.txt: $(LANE_BUILD)/grt.odb constraints/vtm_lane.func.sdc flow/lane/report_timing.tcl
-	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(SLOW_LIBS)" PARASITICS=global_routing CLOCK_TREE_BUILT=1 \
+$(LANE_BUILD)/timing_grt.txt: $(LANE_BUILD)/grt.odb $(LANE_FUNC_SDC) flow/lane/report_timing.tcl
+	DATABASE=$< SDC=$(LANE_FUNC_SDC) LIBS="$(SLOW_LIBS)" PARASITICS=global_routing CLOCK_TREE_BUILT=1 \
 	    SETUP_FLOOR=$(LANE_GRT_SETUP_FLOOR) \
 	    REPORT=$@.new WORST_PATHS=$(LANE_BUILD)/WORST_PATHS_grt.txt \
 	    $(LANE_TIMING) > $(LANE_BUILD)/timing_grt.log 2>&1 || { tail -20 $(LANE_BUILD)/timing_grt.log; exit 1; }
 	mv $@.new $@
 
-$(LANE_BUILD)/timing_final_shift_%.txt: $(LANE_FINAL)/vtm_lane.odb $(LANE_FINAL)/vtm_lane.spef constraints/vtm_lane.shift.sdc \
+$(LANE_BUILD)/timing_final_shift_%.txt: $(LANE_FINAL)/vtm_lane.odb $(LANE_FINAL)/vtm_lane.spef $(LANE_SHIFT_SDC) \
     flow/lane/report_timing.tcl
-	DATABASE=$< SDC=constraints/vtm_lane.shift.sdc LIBS="$(call CORNER_LIBS,$*)" PARASITICS=$(LANE_FINAL)/vtm_lane.spef CLOCK_TREE_BUILT=1 \
+	DATABASE=$< SDC=$(LANE_SHIFT_SDC) LIBS="$(call CORNER_LIBS,$*)" PARASITICS=$(LANE_FINAL)/vtm_lane.spef CLOCK_TREE_BUILT=1 \
 	    REPORT=$@ WORST_PATHS=$(LANE_BUILD)/WORST_PATHS_final_shift_$*.txt \
 	    $(LANE_TIMING) > $(LANE_BUILD)/timing_final_shift_$*.log 2>&1
 
-$(LANE_BUILD)/timing_final_%.txt: $(LANE_FINAL)/vtm_lane.odb $(LANE_FINAL)/vtm_lane.spef constraints/vtm_lane.func.sdc \
+$(LANE_BUILD)/timing_final_%.txt: $(LANE_FINAL)/vtm_lane.odb $(LANE_FINAL)/vtm_lane.spef $(LANE_FUNC_SDC) \
     flow/lane/report_timing.tcl
-	DATABASE=$< SDC=constraints/vtm_lane.func.sdc LIBS="$(call CORNER_LIBS,$*)" PARASITICS=$(LANE_FINAL)/vtm_lane.spef CLOCK_TREE_BUILT=1 \
+	DATABASE=$< SDC=$(LANE_FUNC_SDC) LIBS="$(call CORNER_LIBS,$*)" PARASITICS=$(LANE_FINAL)/vtm_lane.spef CLOCK_TREE_BUILT=1 \
 	    REPORT=$@ WORST_PATHS=$(LANE_BUILD)/WORST_PATHS_final_$*.txt \
 	    $(LANE_TIMING) > $(LANE_BUILD)/timing_final_$*.log 2>&1
 
@@ -275,7 +285,7 @@ $(LANE_BUILD)/timing_final_%.txt: $(LANE_FINAL)/vtm_lane.odb $(LANE_FINAL)/vtm_l
 LANE_ABSTRACT_SOURCE ?= $(LANE_FINAL)/vtm_lane.odb
 LANE_ABSTRACT_PARASITICS = $(if $(filter $(LANE_FINAL)/%,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL)/vtm_lane.spef,placement)
 
-$(LANE_ABSTRACT)/vtm_lane.sdc: constraints/vtm_lane.func.sdc
+$(LANE_ABSTRACT)/vtm_lane.sdc: $(LANE_FUNC_SDC)
 	mkdir -p $(LANE_ABSTRACT)
 	grep -v '^set_driving_cell' $< > $@
 

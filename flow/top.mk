@@ -10,6 +10,9 @@ TOP_FLOW := flow/top
 # Inputs
 TOP_NETLIST ?= build/synth/vtm_top/vtm_top.v
 TOP_SDC ?= constraints/vtm_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/vtm_top.shift.sdc
+# Settings over those of flow/top/config.tcl, read after it
+TOP_SETTINGS ?=
 # The lane's views are taken as they stand. We name them by their full
 # paths, which no rule of the lane's flow makes, so that building the top
 # never starts a build of the lane.
@@ -19,14 +22,15 @@ LANE_LIB_FF ?= $(abspath build/lane/abstract/vtm_lane_FF.lib)
 LANE_GDS ?= $(abspath build/lane/final/vtm_lane.gds)
 
 TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
-    TOP_SDC=$(abspath $(TOP_SDC)) LANE_LEF=$(LANE_LEF) LANE_LIB_SS=$(LANE_LIB_SS) \
+    TOP_SDC=$(abspath $(TOP_SDC)) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
+    TOP_SETTINGS=$(if $(TOP_SETTINGS),$(abspath $(TOP_SETTINGS))) LANE_LEF=$(LANE_LEF) LANE_LIB_SS=$(LANE_LIB_SS) \
     LANE_LIB_FF=$(LANE_LIB_FF) SCAN_SWAP_TCL=$(abspath flow/scan_swap.tcl) SCAN_ENABLE_PORT=scan_en \
     TOP_CORNERS=ss
 
 # From the clock tree on, repairs and reports see the fast corner too
 TOP_TREE_ENV = $(TOP_ENV) TOP_CORNERS="ss ff"
 
-TOP_COMMON := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/open.tcl $(TOP_FLOW)/checks.tcl tools/hooks/top_estimates.tcl \
+TOP_COMMON := $(TOP_FLOW)/config.tcl $(TOP_SETTINGS) $(TOP_FLOW)/open.tcl $(TOP_FLOW)/checks.tcl tools/hooks/top_estimates.tcl \
     $(TOP_SDC) $(LANE_LIB_SS)
 
 # Pictures come from OpenROAD's own viewer, which draws without a display.
@@ -85,14 +89,14 @@ $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/WORST_PATHS.txt $(TOP
 	    $(PNR_RUN) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
 # The shift mode's constraints, held to the same checks on the placed top
-$(TOP_BUILD)/place_shift.txt: $(TOP_BUILD)/place.odb $(TOP_FLOW)/modes.tcl constraints/vtm_top.shift.sdc
-	$(TOP_ENV) TOP_FROM=place TOP_SDC=$(abspath constraints/vtm_top.shift.sdc) TOP_MODE_REPORT=$(abspath $@) \
+$(TOP_BUILD)/place_shift.txt: $(TOP_BUILD)/place.odb $(TOP_FLOW)/modes.tcl $(TOP_SHIFT_SDC)
+	$(TOP_ENV) TOP_FROM=place TOP_SDC=$(abspath $(TOP_SHIFT_SDC)) TOP_MODE_REPORT=$(abspath $@) \
 	    $(PNR_RUN) $(TOP_FLOW)/modes.tcl > $(TOP_BUILD)/place_shift.log 2>&1
 
 # Clock trunk, trees and repair behind them, then the shift mode's clock
 # balance and hold repair
 $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def $(TOP_BUILD)/clock_layers.tsv &: $(TOP_FLOW)/cts.tcl tools/hooks/top_trunk_layers.tcl \
-    $(TOP_BUILD)/place.odb $(TOP_BUILD)/place_shift.txt $(LANE_LIB_FF) constraints/vtm_top.shift.sdc
+    $(TOP_BUILD)/place.odb $(TOP_BUILD)/place_shift.txt $(LANE_LIB_FF) $(TOP_SHIFT_SDC)
 	$(TOP_TREE_ENV) TOP_FROM=place $(PNR_RUN) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 
 # Global route, with repair on its wires. Overflow and slack go into its
@@ -125,8 +129,8 @@ $(TOP_BUILD)/final.txt: $(TOP_BUILD)/final/vtm_top.odb $(TOP_BUILD)/final/vtm_to
 
 # The shift mode's timing on the extracted wires of the routed top
 $(TOP_BUILD)/final_shift.txt: $(TOP_BUILD)/final/vtm_top.odb $(TOP_BUILD)/final/vtm_top.spef $(TOP_FLOW)/modes.tcl \
-    constraints/vtm_top.shift.sdc
-	$(TOP_TREE_ENV) TOP_FROM=final/vtm_top TOP_SDC=$(abspath constraints/vtm_top.shift.sdc) \
+    $(TOP_SHIFT_SDC)
+	$(TOP_TREE_ENV) TOP_FROM=final/vtm_top TOP_SDC=$(abspath $(TOP_SHIFT_SDC)) \
 	    TOP_MODE_SPEF=$(abspath $(TOP_BUILD)/final/vtm_top.spef) TOP_MODE_REPORT=$(abspath $@) \
 	    $(PNR_RUN) $(TOP_FLOW)/modes.tcl > $(TOP_BUILD)/final_shift.log 2>&1
 

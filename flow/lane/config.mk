@@ -9,6 +9,8 @@ export VERILOG_FILES = $(LANE_NETLIST)
 export SYNTH_NETLIST_FILES = $(LANE_NETLIST)
 export SDC_FILE = $(LANE_FLOW_DIR)/flow.sdc
 export LANE_ROOT
+export LANE_FUNC_SDC
+export LANE_SHIFT_SDC
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 

@@ -21,6 +21,21 @@ set sites [expr {int(($::env(LANE_WIDTH) - 2 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set core_target [expr {$cell_area * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
 set rows [expr {int(ceil($core_target / $core_width / $row_height))}]
+
+# A build that keeps an earlier layout's outline reads it from that layout's
+# abstract, and its utilization then follows from the netlist.
+if {[info exists ::env(LANE_OUTLINE_LEF)] && $::env(LANE_OUTLINE_LEF) ne ""} {
+    set lef [read [open $::env(LANE_OUTLINE_LEF)]]
+    if {![regexp {MACRO vtm_lane.*?SIZE ([0-9.]+) BY ([0-9.]+) ;} $lef -> kept_width kept_height]} {
+        error "no outline of vtm_lane in $::env(LANE_OUTLINE_LEF)"
+    }
+    if {abs($kept_width - $::env(LANE_WIDTH)) > 1e-6} {
+        error "the kept outline is $kept_width um wide, the lane $::env(LANE_WIDTH) um"
+    }
+    set rows [expr {int(round(($kept_height - 2 * $margin) / $row_height))}]
+    puts [format "Lane outline kept from %s: %d rows, %.1f%% of the core in cells" \
+        $::env(LANE_OUTLINE_LEF) $rows [expr {100.0 * $cell_area / ($core_width * $rows * $row_height)}]]
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 

@@ -1,5 +1,5 @@
 # Constraints that the layout flow works to
-source $::env(LANE_ROOT)/constraints/vtm_lane.func.sdc
+source $::env(LANE_FUNC_SDC)
 
 # Scan chains
 # The flow times the functional mode with scan_en left free, so that the

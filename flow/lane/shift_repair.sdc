@@ -1,5 +1,5 @@
 # Shift-mode hold repair of the lane (layout flow only)
-source $::env(LANE_ROOT)/constraints/vtm_lane.shift.sdc
+source $::env(LANE_SHIFT_SDC)
 
 # In shift mode the top brings scan_clk to the rx and ring pins within a
 # range of the core pin (the plan's clocking section derives 20 ps). A source

@@ -31,7 +31,11 @@ lappend fast_libs $::env(LANE_LIB_FF)
 
 set netlist $::env(TOP_NETLIST)
 set sdc_file $::env(TOP_SDC)
-set shift_sdc_file [file normalize [file dirname [info script]]/../../constraints/vtm_top.shift.sdc]
+if {[info exists ::env(TOP_SHIFT_SDC)]} {
+  set shift_sdc_file $::env(TOP_SHIFT_SDC)
+} else {
+  set shift_sdc_file [file normalize [file dirname [info script]]/../../constraints/vtm_top.shift.sdc]
+}
 
 # Cells that repairs must not pick
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
@@ -202,3 +206,8 @@ set buffered_ports {rx_* ring_in_* ro_ready core_rst_n ring_rst_n scan_out*}
 set port_delay_buffer HB4xp67_ASAP7_75t_R
 set delay_buffered_ports {rx_*}
 set worst_setup_goal -0.035
+
+# Settings of another build, such as a speed grade, over the ones above
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+  source $::env(TOP_SETTINGS)
+}

@@ -97,6 +97,24 @@ set lane_pitch [expr {max($pitch_from_area, $lane_width + $lane_channel, $ram_bl
 set lane_pitch [snap_up $lane_pitch 0.144]
 set die_width [snap_up [expr {$lane_count * $lane_pitch}] $site_width]
 
+# A build that keeps an earlier layout's outline reads it from that layout's
+# abstract. Its lanes and memories are the same, so the bands give the same
+# height, and the lane pitch follows from the width.
+if {[info exists ::env(TOP_OUTLINE_LEF)] && $::env(TOP_OUTLINE_LEF) ne ""} {
+  set lef [read [open $::env(TOP_OUTLINE_LEF)]]
+  if {![regexp {MACRO vtm_top.*?SIZE ([0-9.]+) BY ([0-9.]+) ;} $lef -> kept_width kept_height]} {
+    error "no outline of vtm_top in $::env(TOP_OUTLINE_LEF)"
+  }
+  if {abs($kept_height - $die_height) > 1e-6} {
+    error "the bands give a die height of $die_height um, the kept outline $kept_height um"
+  }
+  set lane_pitch [snap_up [expr {$kept_width / $lane_count}] 0.144]
+  set die_width [snap_up [expr {$lane_count * $lane_pitch}] $site_width]
+  if {abs($kept_width - $die_width) > 1e-6} {
+    error "the kept width of $kept_width um gives no lane pitch on the 0.144 um grid"
+  }
+}
+
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
