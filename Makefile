@@ -13,13 +13,14 @@ include flow/lane.mk
 -include flow/release.mk
 -include flow/counters.mk
 -include flow/grade1500.mk
+-include flow/abstract_check.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
 .PHONY: all test model cases unit unit-gating-mutant bench bench-w32 quick-signoff flow handoff handoff-1.2 \
         handoff-timing-1.3 check-scan \
-        check-floorplan early ci signoff signoff-1.2 check-scan-eco clean
+        check-floorplan early ci signoff signoff-1.3 signoff-1.2 check-scan-eco clean
 
 all: test flow
 
@@ -54,9 +55,12 @@ bench-w32:
 # Sign-off's checks of the sources at both levels, each in its own folder.
 # Release 1.2's RTL and bench are locked as signed off, so these run on
 # release 1.3's configurations, whose sources are the patched copy.
+QUICK_SIGNOFF_CONFIGS ?= vtm_lane_eco vtm_top_eco
+
 quick-signoff: eco-sources
-	$(SIGNOFF) run signoff/vtm_lane_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-quick/vtm_lane_eco
-	$(SIGNOFF) run signoff/vtm_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-quick/vtm_top_eco
+	for config in $(QUICK_SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,mutants,coverage --out build/signoff-quick/$$config || exit 1; \
+	done
 
 # Layout at full size, both levels to GDS
 flow: gds-lane abstract-lane final-top gds-top
@@ -80,11 +84,11 @@ early: place-lane place-top
 # with the checks that read it. They share only the patched sources, which
 # are made first. Each stream stops at its first failing step; the sources'
 # log is printed once both have ended.
-CI_SOURCE_STEPS := test quick-signoff
-CI_LAYOUT_STEPS := flow check-floorplan check-resets early equiv eco-lane equiv-eco-lane ci-judge
+CI_SOURCE_STEPS := test grade-quick-signoff
+CI_LAYOUT_STEPS := grade-flow grade-check-floorplan grade-check-resets grade-early grade-equiv grade-ci-judge
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 
-ci: eco-sources
+ci: eco-sources grade-sources
 	mkdir -p build/ci
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(CI_SOURCE_STEPS) > build/ci/sources.log 2>&1 & sources=$$!; \
@@ -140,7 +144,9 @@ PATCH_CHECK_VARS = CHECK_LANE_FINAL=$(abspath $(PATCH_LANE_FINAL)) CHECK_LANE_AB
     RTL_DIR=$(abspath $(PATCH_SRC)/rtl) \
     CELL_KIND_POWER_top=build/signoff/vtm_top_eco/power/instances.tsv
 
-signoff: flow abstract-top eco-lane $(PATCH_LANE_FINAL)/vtm_lane.gds eco-lane-views $(PATCH_BUILT_VIEWS) eco-top \
+signoff: grade-signoff-1500
+
+signoff-1.3: flow abstract-top eco-lane $(PATCH_LANE_FINAL)/vtm_lane.gds eco-lane-views $(PATCH_BUILT_VIEWS) eco-top \
     eco-top-views
 	status=0; \
 	$(SIGNOFF) run signoff/vtm_lane_eco.toml $(SIGNOFF_FLAGS) || status=1; \

@@ -49,6 +49,41 @@ ECO_TOP_LAYER_ADJUSTMENT = $(call TOP_CONFIG_VALUE,layer_adjustment)
 ECO_TOP_SETUP_MARGIN ?= $(call TOP_CONFIG_VALUE,setup_margin)
 ECO_TOP_HOLD_MARGIN ?= $(call TOP_CONFIG_VALUE,hold_margin)
 
+# The shift session's changes timed in functional mode
+# Where they pull a functional check at either corner under its floor while
+# the functional session's result met it, they are undone: eco.odb is then
+# the functional session's database, and cross.txt says so. The shift
+# session times its own mode after the functional repairs, and repairs it.
+ECO_CROSS_CHECK ?= 0
+
+define eco_cross_check
+	rm -f $(ECO_$(1)_DIR)/cross.txt
+	if [ $$(wc -l < $(ECO_$(1)_DIR)/shift_changes.tsv) -le 1 ]; then \
+	    echo "shift session: no change, nothing to time in functional mode" > $(ECO_$(1)_DIR)/cross.txt; \
+	else \
+	    SPEF_LEFS="$(ECO_$(1)_LEFS)" SPEF_DEF=$(ECO_$(1)_DIR)/eco.def SPEF_OUT=$(ECO_$(1)_DIR)/cross.spef \
+	        $(EXTRACT_RUN) flow/extract.tcl > $(ECO_$(1)_DIR)/cross_extract.log 2>&1 && \
+	    ECO_STEP=figures ECO_MODE=func ECO_FROM=$(ECO_$(1)_DIR)/eco.odb ECO_SPEF=$(ECO_$(1)_DIR)/cross.spef \
+	        ECO_SDC=$(ECO_$(1)_SDC_func) ECO_FIGURES=$(ECO_$(1)_DIR)/cross_func.tsv $(ECO_$(1)_TIMING) \
+	        $(PNR_RUN) flow/eco.tcl > $(ECO_$(1)_DIR)/cross_func.log 2>&1 && \
+	    ECO_STEP=figures ECO_MODE=func ECO_FROM=$(ECO_$(1)_DIR)/func.odb ECO_SPEF=$(ECO_$(1)_DIR)/func.spef \
+	        ECO_SDC=$(ECO_$(1)_SDC_func) ECO_FIGURES=$(ECO_$(1)_DIR)/func_func.tsv $(ECO_$(1)_TIMING) \
+	        $(PNR_RUN) flow/eco.tcl > $(ECO_$(1)_DIR)/func_func.log 2>&1 || exit 1; \
+	    broken=$$(awk -F'\t' -v setup=$(ECO_SETUP_FLOOR) -v hold=$(ECO_HOLD_FLOOR) \
+	        'FNR == 1 {next} FILENAME ~ /func_func/ {met[$$2] = ($$3 >= setup) " " ($$5 >= hold); next} \
+	        {split(met[$$2], was, " "); if ((was[1] && $$3 < setup) || (was[2] && $$5 < hold)) \
+	        printf "%s setup %s hold %s ", $$2, $$3, $$5}' \
+	        $(ECO_$(1)_DIR)/func_func.tsv $(ECO_$(1)_DIR)/cross_func.tsv); \
+	    if [ -n "$$broken" ]; then \
+	        cp $(ECO_$(1)_DIR)/func.odb $(ECO_$(1)_DIR)/eco.odb; cp $(ECO_$(1)_DIR)/func.def $(ECO_$(1)_DIR)/eco.def; \
+	        echo "shift session undone: its changes broke functional mode ($$broken)" > $(ECO_$(1)_DIR)/cross.txt; \
+	    else \
+	        echo "shift session kept: functional mode meets its floors at both corners" > $(ECO_$(1)_DIR)/cross.txt; \
+	    fi; \
+	fi
+	cat $(ECO_$(1)_DIR)/cross.txt
+endef
+
 # Rules of one level, $(1) being LANE or TOP
 # The functional mode is repaired first, on the start's extracted wires. The
 # shift mode follows on that result, extracted again, and its session writes
@@ -95,6 +130,7 @@ $$(ECO_$(1)_DIR)/eco.odb $$(ECO_$(1)_DIR)/eco.def &: $$(ECO_$(1)_DIR)/func.odb $
 	    ECO_SESSION=$$(ECO_$(1)_DIR)/shift_session.txt ECO_CHANGES=$$(ECO_$(1)_DIR)/shift_changes.tsv \
 	    ECO_DRC=$$(ECO_$(1)_DIR)/shift_drc.rpt ECO_TO=$$(ECO_$(1)_DIR)/eco.odb ECO_DEF=$$(ECO_$(1)_DIR)/eco.def \
 	    $$(PNR_RUN) flow/eco.tcl > $$(ECO_$(1)_DIR)/shift.log 2>&1
+	$$(if $$(filter 1,$$(ECO_CROSS_CHECK)),$$(call eco_cross_check,$(1)))
 
 # The report fails where no cell or wire changed and eco.def still differs
 # from the start's DEF, or the other way round.

@@ -23,8 +23,8 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*
 
-RTL_DIR ?= rtl
-RTL_SOURCES = $(wildcard $(RTL_DIR)/*.v)
+SYNTH_RTL_DIR ?= rtl
+RTL_SOURCES = $(wildcard $(SYNTH_RTL_DIR)/*.v)
 
 # Constraints of each level and mode, and the lane's flow settings
 LANE_FUNC_SDC ?= constraints/vtm_lane.func.sdc
@@ -40,7 +40,7 @@ TOP_SYNTH = $(SYNTH_BUILD)/vtm_top
 
 SYNTH_COMMON = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
     SYNTH_LEFS="$(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-    SYNTH_INCLUDE=$(RTL_DIR) SYNTH_SOURCES="$(RTL_SOURCES)"
+    SYNTH_INCLUDE=$(SYNTH_RTL_DIR) SYNTH_SOURCES="$(RTL_SOURCES)"
 
 # Cells, area and threshold mix of a netlist, from synthesis's cell report
 SYNTH_SUMMARY = awk '$$3 ~ /_ASAP7_75t_/ {cells += $$1; area += $$2; if ($$3 ~ /_SL$$/) slvt += $$1; if ($$3 ~ /^(DFF|SDF)/) flops += $$1} \
@@ -67,7 +67,7 @@ cell-counts:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-top
 	echo "vtm_top with vtm_lane as a black box: synthesis $$(cat $(TOP_SYNTH)/summary.txt)" >> $(LANE_BUILD)/CELL_COUNTS.txt
 
-$(LANE_SYNTH)/vtm_lane.v: $(RTL_SOURCES) $(RTL_DIR)/vtm_defs.vh $(LANE_FUNC_SDC) tools/synth.tcl
+$(LANE_SYNTH)/vtm_lane.v: $(RTL_SOURCES) $(SYNTH_RTL_DIR)/vtm_defs.vh $(LANE_FUNC_SDC) tools/synth.tcl
 	mkdir -p $(LANE_SYNTH)
 	$(SYNTH_COMMON) SYNTH_TOP=vtm_lane SYNTH_OUT=$(LANE_SYNTH) \
 	    SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DEFINES="CELLS_PER_WORD=$(CELLS_PER_WORD)" \
@@ -86,7 +86,7 @@ FORCE:
 
 # The top is synthesized with the lane as a black box, so its netlist holds
 # the top's own cells alone.
-$(TOP_SYNTH)/vtm_top.v: $(RTL_SOURCES) $(RTL_DIR)/vtm_defs.vh $(TOP_SDC) tools/synth.tcl
+$(TOP_SYNTH)/vtm_top.v: $(RTL_SOURCES) $(SYNTH_RTL_DIR)/vtm_defs.vh $(TOP_SDC) tools/synth.tcl
 	mkdir -p $(TOP_SYNTH)
 	$(SYNTH_COMMON) SYNTH_TOP=vtm_top SYNTH_OUT=$(TOP_SYNTH) \
 	    SYNTH_LIBS="$(SLOW_LIBS) $(MEMORY_LIBS)" SYNTH_DEFINES="CELLS_PER_WORD=$(CELLS_PER_WORD)" \

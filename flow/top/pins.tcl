@@ -102,7 +102,33 @@ dict for {key names} $groups {
   set_io_pin_constraint -pin_names $names -region [dict get $edges $side]:$low-$high
 }
 
-place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north]
+# A build that keeps an earlier layout's pins puts each one where that
+# layout's abstract has it, on the same layer and at the same size.
+if {[info exists kept_pins_lef]} {
+  set lef [read [open $kept_pins_lef]]
+  set kept 0
+  foreach {- name layer x1 y1 x2 y2} [regexp -all -inline \
+      {PIN (\S+)\s+DIRECTION \w+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (\w+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $lef] {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "kept pin $name is not a port of the netlist"
+    }
+    place_pin -pin_name $name -layer $layer -placed_status \
+      -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr kept
+  }
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$kept != $signals} {
+    error "$kept_pins_lef keeps $kept pins of the $signals signal ports"
+  }
+  puts "kept $kept pins from $kept_pins_lef"
+} else {
+  place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north]
+}
 
 write_db $build_dir/pins.odb
 write_def $build_dir/pins.def

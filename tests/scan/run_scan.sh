@@ -21,7 +21,7 @@ case $level in
         # The top's chains start and end at flops beside their ports, as in its flow.
         stage_cell=$(make -s -f flow/top.mk --eval 'show: ; @echo $(TOP_SCAN_STAGE_CELL)' show)
         # The lane's own run gives its stitched netlist and chain map.
-        lane=build/scan/lane
+        lane=${SCAN_BUILD:-build/scan}/lane
         sim_options=(--clock scan_clk
             --partition vtm_lane "$lane/vtm_lane.v" "$lane/scan_map.tsv"
             --model tb/models/fakeram_256x128.v --model tb/models/fakeregfile_128x64.v)
@@ -39,7 +39,7 @@ tool_variable() {
 pnr_run=${PNR_RUN:-$(tool_variable PNR_RUN)}
 export VERILATE=${VERILATE:-$(tool_variable SIM_VERILATE)}
 
-build=build/scan/$level
+build=${SCAN_BUILD:-build/scan}/$level
 mkdir -p "$build"
 cp "$database" "$build/place.odb"
 
