@@ -14,12 +14,13 @@ include flow/lane.mk
 -include flow/counters.mk
 -include flow/grade1500.mk
 -include flow/abstract_check.mk
+-include flow/first_timing.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: all test model cases unit unit-gating-mutant bench bench-w32 quick-signoff flow handoff handoff-1.2 \
-        handoff-timing-1.3 check-scan \
+.PHONY: all test model cases unit unit-gating-mutant bench bench-w32 quick-signoff flow handoff handoff-1.3 handoff-1.2 \
+        handoff-timing-1.4 handoff-timing-1.3 check-scan \
         check-floorplan early ci signoff signoff-1.3 signoff-1.2 check-scan-eco clean
 
 all: test flow
@@ -108,11 +109,13 @@ check-scan:
 	TOOL_THREADS=4 tests/scan/run_scan.sh top build/top/final/vtm_top.odb
 
 # Hand-off views for chip integration, with their manifest (flow/handoff.mk).
-# make handoff writes release 1.3: the patched lane's views, netlist, SPEF
-# and GDS, the top's views with them and its GDS with the patched lane, and
-# sign-off's reports of the release 1.3 configurations. make handoff-1.2
-# writes release 1.2. make handoff-timing-1.3 times release 1.3's handed-off
-# SDCs against sign-off's slacks, as make handoff-timing does for 1.2.
+# make handoff writes release 1.4, the 1.5 GHz grade, from its own build, and
+# make handoff-timing-1.4 times its handed-off SDCs against sign-off's
+# slacks. make handoff-1.3 writes release 1.3: the patched lane's views,
+# netlist, SPEF and GDS, the top's views with them and its GDS with the
+# patched lane, and sign-off's reports of the release 1.3 configurations.
+# make handoff-1.2 writes release 1.2. make handoff-timing-1.3 and make
+# handoff-timing time the SDCs of releases 1.3 and 1.2.
 HANDOFF_1.3_VARS = HANDOFF_RELEASE=1.3 HANDOFF_WORK=$(PATCH_BUILD)/handoff_work \
     HANDOFF_LANE_FINAL=$(abspath $(PATCH_LANE_FINAL)) HANDOFF_LANE_ABSTRACT=$(abspath $(PATCH_LANE_ABSTRACT)) \
     HANDOFF_DEF_vtm_top=$(abspath $(PATCH_TOP_FINAL))/vtm_top.def HANDOFF_TOP_GDS=$(abspath $(PATCH_TOP_FINAL))/vtm_top.gds \
@@ -121,7 +124,11 @@ HANDOFF_1.3_VARS = HANDOFF_RELEASE=1.3 HANDOFF_WORK=$(PATCH_BUILD)/handoff_work 
 HANDOFF_1.3_NEEDS = flow abstract-top eco-lane $(PATCH_LANE_FINAL)/vtm_lane.gds eco-lane-views $(PATCH_BUILT_VIEWS) eco-top \
     eco-top-views
 
-handoff: $(HANDOFF_1.3_NEEDS)
+handoff: grade-handoff-1500
+
+handoff-timing-1.4: grade-handoff-timing-1500
+
+handoff-1.3: $(HANDOFF_1.3_NEEDS)
 	$(MAKE) --no-print-directory handoff-files $(HANDOFF_1.3_VARS)
 
 handoff-timing-1.3: $(HANDOFF_1.3_NEEDS)
