@@ -9,3 +9,23 @@ set ::env(TOP_OUTLINE_LEF) [file normalize [file dirname [info script]]/../../vi
 # orders the pins of a group by the netlist's connections, and the grade's
 # netlist moved 693 of them by a track or more.
 set kept_pins_lef $::env(TOP_OUTLINE_LEF)
+
+# Scan hops
+# The chains' hops from the north strip to the gate strip loaded the
+# flip-bitmap flops' outputs with over 100 um of wire, which took the north
+# port paths to 2 ps at global route (fb_data[490], run record r16).
+set scan_hop_buffer {BUFx2_ASAP7_75t_R 40.0}
+
+# Hold repair
+# Hold repair at global route put a delay cell before u_ro_arbiter.choice[8],
+# whose tree comes 49 ps before that of its launching register, and left its
+# setup at 4.9 ps against the 15 ps margin (run record r16). Hold repair
+# keeps the setup margin too.
+set hold_keeps_setup_margin 1
+
+# Global route
+# The second global route, whose guides detailed routing follows, took the
+# repaired readout paths from +30 ps to -15.7 ps (u_lane6/ro_valid into
+# u_ro_arbiter.u_pair3.beat[64], run record r16), so the grade repairs again
+# on its wires.
+set repair_after_reroute 1

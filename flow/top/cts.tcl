@@ -850,7 +850,12 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 set_dont_use $hold_barred_cells
-repair_timing -hold -hold_margin $hold_margin
+# A build may ask hold repair to keep the setup margin as well
+set hold_guard {}
+if {[info exists hold_keeps_setup_margin] && $hold_keeps_setup_margin} {
+  set hold_guard [list -setup_margin $setup_margin]
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_guard
 unset_dont_use $hold_barred_cells
 set_dont_use $hold_delay_cells
 detailed_placement

@@ -11,7 +11,12 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 set_dont_use $hold_barred_cells
-repair_timing -hold -hold_margin $hold_margin
+# A build may ask hold repair to keep the setup margin as well
+set hold_guard {}
+if {[info exists hold_keeps_setup_margin] && $hold_keeps_setup_margin} {
+  set hold_guard [list -setup_margin $setup_margin]
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_guard
 unset_dont_use $hold_barred_cells
 set_dont_use $hold_delay_cells
 detailed_placement
@@ -30,6 +35,21 @@ file delete $congestion_file
 set_global_routing_layer_adjustment $signal_layers 0
 global_route -verbose -allow_congestion -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
+
+# A build may repair again on the second route's wires, which detailed
+# routing follows, and route the changed nets again.
+if {[info exists repair_after_reroute] && $repair_after_reroute} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $hold_delay_cells
+  set_dont_use $hold_barred_cells
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_guard
+  unset_dont_use $hold_barred_cells
+  set_dont_use $hold_delay_cells
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 check_layout
 check_constraints
 

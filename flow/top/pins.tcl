@@ -112,8 +112,12 @@ if {[info exists kept_pins_lef]} {
     if {[$block findBTerm $name] eq "NULL"} {
       error "kept pin $name is not a port of the netlist"
     }
-    place_pin -pin_name $name -layer $layer -placed_status \
-      -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    # The shape goes in by its corners, since a centre at half a database
+    # unit would round the 0.069 um west pins to 0.070.
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $bpin setPlacementStatus PLACED
     incr kept
   }
   set signals 0

@@ -8,6 +8,45 @@ global_placement -timing_driven -density $place_density
 source $::env(SCAN_STITCH_TCL)
 source [file dirname [info script]]/../spares.tcl
 
+# A long scan hop from a flop that also drives logic loads that flop's output
+# with the hop's wire. Where a build asks for it (scan_hop_buffer: cell and
+# least span in um), the hop gets a buffer beside the driver.
+if {[info exists scan_hop_buffer]} {
+  lassign $scan_hop_buffer hop_cell hop_span
+  set block [ord::get_db_block]
+  set hops 0
+  foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SI]
+    if {$scan_in eq "NULL" || [set net [$scan_in getNet]] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set logic_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+        incr logic_loads
+      }
+    }
+    if {$driver eq "" || $logic_loads == 0 || [$net isDoNotTouch] || [$inst isDoNotTouch]
+        || ![[[$driver getInst] getMaster] isSequential]} {
+      continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    lassign [$scan_in getAvgXY] - load_x load_y
+    set span [$block dbuToMicrons [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]]
+    if {$span < $hop_span} {
+      continue
+    }
+    insert_buffer -buffer_cell $hop_cell -load_pins [get_pins [$inst getName]/SI] \
+      -location [list [$block dbuToMicrons $driver_x] [$block dbuToMicrons $driver_y]] \
+      -buffer_name scan_hop -net_name scan_hop
+    incr hops
+  }
+  puts "scan hops of $hop_span um or more from a flop with logic loads: $hops buffered with $hop_cell"
+}
+
 # The thin areas of the gate strip and the margins only steer global placement
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
