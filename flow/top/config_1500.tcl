@@ -29,3 +29,19 @@ set hold_keeps_setup_margin 1
 # u_ro_arbiter.u_pair3.beat[64], run record r16), so the grade repairs again
 # on its wires.
 set repair_after_reroute 1
+
+# Test port trees
+# Sign-off read 443 ps at u_gate_ctl7.gated/SE on the scan_en tree, where the
+# flow's timer read 285 ps against the kit's 320 (run record r16), so the
+# trees keep half of the limit in hand.
+set case_port_slew_margin 50
+
+# Port buffers
+# The grade's synthesis drives 31 ro_data ports and ro_last from OAI22 gates,
+# which release 1.3's netlist drove through inverters, so the readout
+# outputs take port buffers of their own.
+lappend buffered_ports ro_valid ro_data* ro_lane* ro_die ro_kind ro_last
+# The far loads of those trees also take a repeater half-way: u_gate_ctl7's
+# status flop stood 280 um from its scan_en driver, and a wider margin alone
+# made its edge slower (466 ps).
+set test_load_span 100.0

@@ -112,7 +112,10 @@ foreach port {test_mode scan_en} {
 # buffers edges up to 376 ps against the kit's 320 ps, so the repair keeps a
 # fifth of the limit in hand.
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 20
+if {![info exists case_port_slew_margin]} {
+  set case_port_slew_margin 20
+}
+repair_design -case_ports -slew_margin $case_port_slew_margin
 set test_buffers {}
 foreach port {test_mode scan_en scan_clk} {
   set nets [list [[$block findBTerm $port] getNet]]
@@ -139,6 +142,37 @@ foreach name $test_buffers {
     && $drive < 4} {
     $inst swapMaster [[ord::get_db] findMaster ${kind}x4$threshold]
   }
+}
+# A build may give each load of these trees that lies far from its driver a
+# repeater half-way, since the routed wire's resistance slows its edge
+# (test_load_span: least span in um).
+if {[info exists test_load_span]} {
+  set repeaters 0
+  foreach name $test_buffers {
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    lassign [[[$block findInst $name] findITerm Y] getAvgXY] - driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - load_x load_y
+      if {[$block dbuToMicrons [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]] < $test_load_span} {
+        continue
+      }
+      set was [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      set repeater [insert_buffer -buffer_cell $test_buffer \
+        -load_pins [get_pins [$load getName]/[[$iterm getMTerm] getName]] \
+        -location [list [$block dbuToMicrons [expr {($driver_x + $load_x) / 2}]] \
+          [$block dbuToMicrons [expr {($driver_y + $load_y) / 2}]]] \
+        -buffer_name test_repeater -net_name test_repeater]
+      $load setDoNotTouch $was
+      lappend test_buffers [get_full_name $repeater]
+      incr repeaters
+    }
+  }
+  puts "test port trees: $repeaters repeaters on loads $test_load_span um or more from their driver"
 }
 set_dont_touch $test_buffers
 puts "test port trees: [llength $test_buffers] buffers held"
