@@ -540,7 +540,10 @@ unset worst
 proc describe_points {path} {
   set points {}
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
+    # The router's timer can hand back a point that has lost its pin
+    if {[catch {get_property $point pin} pin]} {
+      continue
+    }
     set cell ""
     set is_port [get_property $pin is_port]
     if {!$is_port} {

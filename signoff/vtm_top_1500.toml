@@ -99,3 +99,13 @@ built = "build/grade1500/views/vtm_top/*.lef"
 [[rebuilt]]
 committed = "views/grade1500/vtm_top/*.lib"
 built = "build/grade1500/views/vtm_top/*.lib"
+
+# The handed-off SDCs and the trunk reports equal the ones rebuilt from this
+# layout
+[[rebuilt]]
+committed = "views/grade1500/constraints/*.sdc"
+built = "build/grade1500/views/constraints/*.sdc"
+
+[[rebuilt]]
+committed = "views/grade1500/trunk/*.txt"
+built = "build/grade1500/views/trunk/*.txt"
