@@ -45,3 +45,10 @@ lappend buffered_ports ro_valid ro_data* ro_lane* ro_die ro_kind ro_last
 # status flop stood 280 um from its scan_en driver, and a wider margin alone
 # made its edge slower (466 ps).
 set test_load_span 100.0
+# Their buffers are BUFx4, since a BUFx2 took 109 ps into ro_data[92], which
+# flat timing read at -1.9 ps (run record r16), and the driver's net of every
+# buffered output is named apart from its port, since flat timing read no
+# parasitics on the 135 that kept the port's name.
+set port_buffer_by_port {ro_valid BUFx4_ASAP7_75t_R ro_data* BUFx4_ASAP7_75t_R ro_lane* BUFx4_ASAP7_75t_R
+  ro_die BUFx4_ASAP7_75t_R ro_kind BUFx4_ASAP7_75t_R ro_last BUFx4_ASAP7_75t_R}
+set rename_buffered_outputs 1

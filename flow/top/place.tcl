@@ -249,6 +249,13 @@ foreach entry $along_edge {
       set buffer_master [[ord::get_db] findMaster $port_delay_buffer]
     }
   }
+  if {[info exists port_buffer_by_port]} {
+    foreach {pattern cell} $port_buffer_by_port {
+      if {[string match $pattern [$bterm getName]]} {
+        set buffer_master [[ord::get_db] findMaster $cell]
+      }
+    }
+  }
   set buffer_width [$buffer_master getWidth]
   set buffer_sites [expr {$buffer_width / $site}]
   set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $buffer_width)}]
@@ -326,6 +333,12 @@ foreach entry $along_edge {
     $bterm connect $buffered
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $buffered
+    # The driver's net keeps the port's name, which the netlist then writes as
+    # an escaped name that a flat reading of the netlist and its SPEF can take
+    # for the port's bit. A build may name it apart.
+    if {[info exists rename_buffered_outputs] && $rename_buffered_outputs} {
+      $port_net rename ${stem}_driver
+    }
   }
   $buffer setOrient $orient
   $buffer setLocation $buffer_x $buffer_y
