@@ -35,7 +35,7 @@ ADDED_NAMES = [
     ("hold delay cells", r"hold\d+"),
     ("hold delay cells", r"input_delay\d+"),
     # repair_design and repair_timing
-    ("repair buffers and remaps", r"(rebuffer|split|load_slew|max_cap|max_length|fanout|remap)\d+"),
+    ("repair buffers and remaps", r"(rebuffer|split|load_slew|max_cap|max_length|fanout|remap|wire)\d+"),
     # the tree builder, and the top's trunk, leaves, balance and shift-mode legs
     ("clock tree", r"clkbuf_.*"),
     ("clock tree", r"clkload\d+"),
@@ -49,6 +49,9 @@ ADDED_NAMES = [
     ("scan and lockup", r"scan_lockup_\d+_\d+"),
     ("scan and lockup", r"scan_(relay|relay_in|stage_in|stage_out)_\d+"),
     ("scan and lockup", r"(scan_en|test_mode)_lane\d+"),
+    # the grade's buffers on long scan hops and repeaters on the test port trees
+    ("scan and lockup", r"scan_hop\d+"),
+    ("scan and lockup", r"test_repeater\d+"),
     # the flow's port buffering and the lane's scan port buffers
     ("port buffers", r"(input|output)\d+"),
     ("port buffers", r"scan_port\d*"),
