@@ -86,7 +86,7 @@ early: place-lane place-top
 # are made first. Each stream stops at its first failing step; the sources'
 # log is printed once both have ended.
 CI_SOURCE_STEPS := test grade-quick-signoff
-CI_LAYOUT_STEPS := grade-flow grade-check-floorplan grade-check-resets grade-early grade-equiv grade-ci-judge
+CI_LAYOUT_STEPS := ci-grade-layout grade-check-floorplan grade-check-resets grade-early grade-equiv grade-ci-judge
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 
 ci: eco-sources grade-sources

@@ -30,6 +30,10 @@ $(GRADE_SRC)/applied.txt: $(GRADE_PATCHES) $(shell git ls-files $(PATCH_COPIED) 
 GRADE_CONSTRAINTS := constraints/grade1500
 GRADE_LANE := $(GRADE_BUILD)/lane
 GRADE_TOP := $(GRADE_BUILD)/top
+# The top reads the lane's views from the lane's build. CI's top reads the
+# committed ones instead (views/grade1500/vtm_lane), which sign-off holds
+# equal to the built ones, so that both levels lay out side by side.
+GRADE_LANE_VIEWS ?= $(GRADE_LANE)/abstract
 GRADE_VARS = SYNTH_RTL_DIR=$(GRADE_SRC)/rtl RTL_DIR=$(abspath $(GRADE_SRC)/rtl) SYNTH_BUILD=$(GRADE_BUILD)/synth \
     LANE_BUILD=$(GRADE_LANE) TOP_BUILD=$(GRADE_TOP) \
     LANE_FUNC_SDC=$(GRADE_CONSTRAINTS)/vtm_lane.func.sdc LANE_SHIFT_SDC=$(GRADE_CONSTRAINTS)/vtm_lane.shift.sdc \
@@ -37,12 +41,13 @@ GRADE_VARS = SYNTH_RTL_DIR=$(GRADE_SRC)/rtl RTL_DIR=$(abspath $(GRADE_SRC)/rtl) 
     LANE_CONFIG=flow/lane/config_1500.mk LANE_CONFIG_FILES="flow/lane/config.mk flow/lane/config_1500.mk" \
     TOP_SETTINGS=flow/top/config_1500.tcl TOP_CONFIG_FILES="flow/top/config.tcl flow/top/config_1500.tcl" \
     TOP_NETLIST=$(GRADE_BUILD)/synth/vtm_top/vtm_top.v \
-    LANE_LEF=$(abspath $(GRADE_LANE)/abstract/vtm_lane.lef) LANE_LIB_SS=$(abspath $(GRADE_LANE)/abstract/vtm_lane_SS.lib) \
-    LANE_LIB_FF=$(abspath $(GRADE_LANE)/abstract/vtm_lane_FF.lib) LANE_GDS=$(abspath $(GRADE_LANE)/final/vtm_lane.gds) \
+    LANE_LEF=$(abspath $(GRADE_LANE_VIEWS)/vtm_lane.lef) LANE_LIB_SS=$(abspath $(GRADE_LANE_VIEWS)/vtm_lane_SS.lib) \
+    LANE_LIB_FF=$(abspath $(GRADE_LANE_VIEWS)/vtm_lane_FF.lib) LANE_GDS=$(abspath $(GRADE_LANE)/final/vtm_lane.gds) \
     TOP_LANE_BUILD=$(GRADE_LANE) \
     CHECKS_BUILD=$(GRADE_BUILD)/checks CHECK_CONSTRAINTS=$(GRADE_CONSTRAINTS) \
     CHECK_LANE_FINAL=$(abspath $(GRADE_LANE)/final) CHECK_TOP_FINAL=$(abspath $(GRADE_TOP)/final) \
     CHECK_LANE_ABSTRACT=$(abspath $(GRADE_LANE)/abstract) CHECK_CLOCK_LAYERS=$(abspath $(GRADE_TOP)/clock_layers.tsv) \
+    CHECK_SPARE_MAP_lane=$(abspath $(GRADE_LANE)/spares.tsv) CHECK_SPARE_MAP_top=$(abspath $(GRADE_TOP)/spares.tsv) \
     HANDOFF_CONSTRAINTS=$(GRADE_CONSTRAINTS) HANDOFF_WORK=$(GRADE_BUILD)/handoff_work \
     HANDOFF_REPORT_vtm_lane=build/signoff/vtm_lane_1500/report.json HANDOFF_REPORT_vtm_top=build/signoff/vtm_top_1500/report.json \
     VIEWS_BUILD=$(GRADE_BUILD)/views VIEWS=views/grade1500 RESETS_BUILD=$(GRADE_BUILD)/resets-check \
@@ -106,3 +111,13 @@ handoff-1500: flow abstract-top views-built
 
 handoff-timing-1500: flow abstract-top
 	$(MAKE) --no-print-directory handoff-timing
+
+# Both levels side by side for CI, the top on the lane's committed views
+.PHONY: ci-grade-layout
+ci-grade-layout: grade-sources
+	lane=0; top=0; \
+	$(MAKE) --no-print-directory grade-gds-lane grade-abstract-lane > $(GRADE_BUILD)/ci-lane.log 2>&1 & lane_job=$$!; \
+	$(MAKE) --no-print-directory grade-final-top grade-gds-top GRADE_LANE_VIEWS=views/grade1500/vtm_lane || top=1; \
+	wait $$lane_job || lane=1; \
+	tail -n 5 $(GRADE_BUILD)/ci-lane.log; \
+	test $$lane = 0 && test $$top = 0
