@@ -5,7 +5,9 @@ Before design work the plan was read against the requirements alone, apart
 from the work that wrote it, and concrete cases were worked through it. The
 table keeps each fault that the cases showed, what was done about it, and the
 run or check that shows the fix holds. Bench runs are named as in the testbench document
-(``+test=NAME``), and run records by their number in the run table.
+(``+test=NAME``), and run records by their number in the run table. Rows G1
+to G6 come from the work on the 1.5 GHz grade itself, worked through as it
+went, and were not read apart from it.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +393,65 @@ release's layouts.
      - The plan now describes the stage. It leaves clock nets alone, so no
        listed net is split, and its report lists every rerouted net.
      - The stage's report at both levels (r12); sign-off's ``frozen`` check.
+   * - G1
+     - The 1.5 GHz grade's period, 0.666 ns, puts a ring period at 15 core
+       periods and 10 ps, so each ring edge moves the phase against the core
+       edges by 10 ps. The bench's ``transfer_reset`` tried 12 ring edges,
+       120 ps of phase, for a window 186 ps wide, and found no clear edge in
+       6 of its 9 trials.
+     - serious
+     - The grade's bench patch tries as many ring edges as one core period
+       needs (68 at 0.666 ns, 11 at 0.709 ns) and gives a message of its own
+       where no edge can be clear.
+     - The two sweeps runs at 0.666 ns (fail with release 1.3's bench, pass
+       with the patch) and at 0.709 ns, and a run at 0.4 ns that fails with
+       the new message (r16).
+   * - G2
+     - At 0.666 ns the default synthesis gave the lane 4,524.3 um2 of cells,
+       68.4% of release 1.3's lane core. An outline sized from the netlist
+       would take a 397th row and miss the die-area goal of 6,990 um2
+       (release 1.3: 6,981 um2).
+     - serious
+     - Both levels take their outline from release 1.3's committed
+       abstracts, and the grade's synthesis takes a longer search, 4,470.6
+       um2 (67.6%). A netlist over 68% is listed with its figures and never
+       given a larger outline.
+     - The lane's floorplan log and ``make check-abstracts`` (outline and
+       every pin of both levels, r16); ``make check-abstracts-bad``.
+   * - G3
+     - The top's pin placer orders each group's pins by the netlist's
+       connections, so the grade's netlist moved 693 of the top's pins by a
+       track or more, and the grade would not drop into release 1.3's slot.
+     - serious
+     - The grade's top places every pin where release 1.3's abstract has
+       it, by the shape's corners.
+     - ``make check-abstracts`` on the grade's abstracts (r16).
+   * - G4
+     - The split gives the lane 270 ps and the top 376 ps of each crossing,
+       both counted from each level's own mean clock arrival. Across the
+       hierarchy the lane's registers are clocked about 100 ps after the
+       top's capturing registers, so a lane-to-top crossing has that much
+       less than the two budgets add up to.
+     - moderate
+     - The plan's table gives each class and direction with the measured
+       offset and OCV, and flat timing after routing is the judge, since
+       neither level's sign-off sees the other's clock.
+     - Flat timing by endpoint class on the grade's routed layouts (r16).
+   * - G5
+     - CI built release 1.2's layouts and release 1.3's patch, so the
+       grade's layouts would land without a flow run.
+     - moderate
+     - CI's layout stream builds both levels of the grade through detailed
+       routing, side by side, with the early sign-off on the grade's
+       SDCs, eqcheck, the floorplan check and the pending judge. The
+       released layouts are rebuilt by their own targets.
+     - CI on a clean clone (README, r16).
+   * - G6
+     - The hand-off wrote release 1.3 only, from release 1.3's folders, and
+       its SDC timing compared release 1.3's sign-off reports.
+     - moderate
+     - ``make handoff`` writes release 1.4 from the grade's build with its
+       manifest, and ``make handoff-timing-1.4`` holds the handed-off SDCs'
+       slacks to sign-off's of the grade.
+     - ``make handoff`` and ``make handoff-timing-1.4`` on run r16's build.
+

@@ -4,10 +4,43 @@ Integration notes
 These notes are for the chip team that places ``vtm_top`` in the tester ASIC.
 Ports, registers and behaviour are in the interface specification, and the
 floorplan and clocking in the design plan. The figures come from the layout
-of the final ``make signoff`` of release 1.2 (run record r13), and of release
-1.3 where they say so (run record r15). Figures that rest on the
+of the final ``make signoff`` of release 1.2 (run record r13), of release
+1.3 where they say so (run record r15), and of release 1.4, the 1.5 GHz
+grade, in its own section (run record r16). Figures that rest on the
 memories' typical-only timing model, or on the lane's abstract, are
 estimates, and are marked so.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.5 GHz grade of the block: ``core_clk`` at 0.666 ns
+(1.502 GHz), five times ``rx_clk``, with release 1.3's function, outline and
+pins. It drops into release 1.3's slot: both LEFs have the same outline and
+every pin on the same layer, place and size (``make check-abstracts``). For
+the chip:
+
+- The chip's PLL gives ``core_clk`` at 0.666 ns. ``rx_clk[N]``,
+  ``ring_clk`` and ``scan_clk`` and every port budget are release 1.3's
+  (north ports 320 ps, rx ports 1.33 ns and 0.2 ns, ring 5 ns).
+- The SDCs are those of ``views/grade1500/constraints`` (and the hand-off):
+  the period, its uncertainty (20.0 ps), the reset and crossing bounds and
+  the lane's port budgets follow from the period. The shift mode's SDCs are
+  release 1.3's.
+- Both levels are new layouts, so every view is new: the lane's and the
+  top's LEF (equal to release 1.3's in outline and pins, with new
+  obstructions), Liberty at SS, TT and FF, netlists, SPEF and GDS. The lane's
+  timing views are written from the grade's routed lane, one corner a
+  session; the lane's clock pin now reaches its flops in 153.3 ps at SS
+  (release 1.3: 140.7 ps), which the views carry.
+- Insertion from the ``core_clk`` port at SS is 351.4 ps to the top's flops
+  and memories and 390.1 ps to the lane flops, with 54.3 ps of skew in the
+  top and 93.1 ps across the hierarchy (release 1.3, run r15: 343.6, 377.5,
+  48.4 and 82.2 ps); chip CTS balances to these.
+- Power on the workload at TT: POWER14 (release 1.3: 16.0 mW in each lane,
+  567.3 mW for the top with its lanes and memories).
+- ``make signoff`` builds and signs off release 1.4 in ``build/grade1500``,
+  and ``make handoff`` writes its hand-off into ``build/handoff``;
+  ``make signoff-1.3`` and ``make handoff-1.3`` keep release 1.3.
 
 Release 1.3
 -----------
@@ -179,7 +212,9 @@ periods of ``ring_clk``. ``core_rst_n`` enters at the south middle,
 ``ring_rst_n`` on the west edge and each ``rx_rst_n[N]`` under its lane. Each is released into each
 clock domain through a synchronizer, and its path to the synchronizers is
 bounded (``core_rst_n`` 1,029 ps, ``rx_rst_n[N]`` 2,039 ps, ``ring_rst_n``
-5,709 ps from the clock's edge at its port, external delay included). An
+5,709 ps from the clock's edge at its port, external delay included; at the
+1.5 GHz grade 986, 1,996 and 5,666 ps, the port budget plus one core
+period). An
 ``rx_rst_n[N]`` pulse abandons the open wordlines of lane N, so software that
 resets an rx domain should send each die's next wordline from its first
 step. Lane N's rx port takes words again at most 12 rx cycles after the later
@@ -192,7 +227,8 @@ Software
 A die's window base, seeds and tag take effect only when its ``COMMIT_d``
 register is written. Write the whole set, then the commit, at least 16 ring
 cycles before the wordline's first word. A die's next wordline must not start
-within 10,560 core cycles (7.5 us) of its ``rx_last``, or its words may wait
+within 10,560 core cycles (7.5 us at 0.709 ns, 7.0 us at 0.666 ns) of its
+``rx_last``, or its words may wait
 for the readout and be dropped at a full FIFO.
 
 Modes and port budgets

@@ -500,6 +500,120 @@ by up to 152 ps on spare gates. A flag follows the count one cycle late, which
 is exact because a window drop comes at most every other core cycle. The FIFO
 counters run on ``rx_clk`` and stop on the count itself.
 
+1.5 GHz speed grade
+-------------------
+
+Release 1.4 is a speed grade of release 1.3: the same RTL (release 1.3's
+patched sources), memories, outline, pins, bands, grid, trunk, trees, scan
+chains, spare cells, ECO stage and threshold recovery, with ``core_clk`` at
+0.666 ns (1.502 GHz), five times the ``rx_clk`` rate. Both levels are laid
+out anew from synthesis at that clock. Each level keeps release 1.3's
+outline, which the floorplans read from release 1.3's committed abstracts,
+so the lane has 396 rows of 1,145 sites as before and the top is 601.344 x
+297.81 um. The top's pins stand where release 1.3's abstract has them, and
+the lane's pin script puts the lane's pins in the same places by itself. A
+project check holds both abstracts to release 1.3's (``make
+check-abstracts``).
+
+The lane's synthesized cells must fit 68% of that core, 4,495.6 um2. At
+0.666 ns the default search gave 4,524.3 um2 (68.4%), so the grade's
+synthesis takes a longer search from four seeds, which gave 4,470.6 um2
+(67.6%). The speed then comes from the layout: thresholds, which share one
+footprint, sizing and repair after placement.
+
+**Clock budget.** The setup uncertainty is 3% of the period, 20.0 ps, and
+the hold uncertainty 8 ps. OCV derates cells and wires by 5% each way, so a
+path loses 5% of the clock branches that its two registers do not share,
+which part at the gate inputs. Measured on the routed layouts of run r16,
+at SS, by the project's clock check (latest late arrival, derates off);
+the trunk report of r13 is not kept for the first and third rows:
+
+=======================================  ===========  ===========
+figure at SS                             0.709 (r13)  0.666 (r16)
+=======================================  ===========  ===========
+arrival at the 16 gate inputs            n/a          180.8-182.4
+insertion to top flops and memories      343.6        351.4
+lane partition pins                      n/a          254.3
+lane flops, flat (pin plus lane tree)    377.5        390.1
+skew in the top / across the hierarchy   48.4 / 82.2  54.3 / 93.1
+=======================================  ===========  ===========
+
+**Partition crossings.** A crossing is register to register through a
+lane's north edge. The lane's SDC gives the lane 270 ps, from the mean clock
+arrival at its registers to its pin, and the top the rest of the period
+after the uncertainty, 376 ps, as the lane's port budget (the grade's SDC
+computes both from the period). Each level is signed off to those budgets
+alone. Across the hierarchy the two registers' clocks do not arrive
+together: the lane's registers sit behind the partition pin and the lane's
+own tree, and come about 100 ps after the top's capturing registers. So the
+top's share of a lane-to-top crossing is what the period leaves after the
+uncertainty, the lane's 270 ps, that offset and the OCV of the two unshared
+branches. A top-to-lane crossing loses little, since the memories' read
+registers are clocked on trees about as late as the lane's. The table gives
+each class and direction from flat timing of run r16 at SS, the OCV as 5% of
+each branch below the gate inputs, and the worst slack of the class.
+
+=============================  ===========  ======  =======  ======  ====  =====  =====  =======
+class                          direction    launch  capture  offset  OCV   lane   top    slack
+                                            clock   clock                  share  share  (flat)
+=============================  ===========  ======  =======  ======  ====  =====  =====  =======
+bank writes and address        lane to top  404.3   307.0    97.3    17.5  270    261.2  86.9
+bank read data                 top to lane  349.2   346.9    2.3     16.7  270    357.0  112.0
+histogram writes and address   lane to top  402.8   294.2    108.6   16.8  270    250.6  187.4
+histogram read data            top to lane  363.5   343.1    20.4    17.2  270    338.4  198.9
+access gate enables            lane to top  400.0   278.7    121.3   15.8  270    238.9  82.8
+gate status (``gate_idle``)    lane to top  400.7   303.9    96.8    17.1  270    262.1  74.4
+=============================  ===========  ======  =======  ======  ====  =====  =====  =======
+
+All figures are in ps. Each row sums to the period: 20.0 + offset + OCV +
+lane share + top share = 666. Flat timing is the judge of the table, since
+neither level's sign-off sees the other's clock. The project's flat timing
+reads both levels' extracted parasitics, so it checks the table on the
+routed layouts. Before the detailed route the top's own timing with the
+lane's views (placement +25.1 ps, global route +41.2 ps at SS in the build
+of r16) stood in for it.
+
+**Gate enables.** Requirement 10's first risk is an enable launched from a
+fully delayed top flop into a gate near a trunk tap. At 0.666 ns the gate
+inputs see the edge at about 182 ps and the latest top flop at 351 ps, so
+such an enable would start 169 ps late, a quarter of the cycle. The plan
+avoids the case: each regional gate's enable flop sits beside its gate on
+the tap's own leaf, and its path is a few microns long. In r16 the partition
+gates' enables keep 255.9 ps and the SRAM-group gates' 298.7 ps (flat, SS).
+The closest gate enables are the memory wrappers' access gates, whose
+enables come from the lanes' bank schedulers (``bk_ce``, ``bk_we``) 121 ps
+after the access gates' clock, at 82.8 ps.
+
+**Thresholds.** SLVT goes where repair needs it: the clock trunk and trees,
+which are built of SLVT buffers, and the cells that setup repair swaps on
+paths short of the margin. The top's threshold recovery then moves every
+SLVT cell that keeps its margin in RVT or LVT back. The ceiling is 28% of
+the cells at each level and for the chip. In r16 the lane has 5.55% SLVT,
+the top 6.76% and the chip 5.73%, against 3.68%, 2.61% and 3.52% in
+release 1.3. On the workload at TT the lane draws 16.87 mW (release 1.3:
+16.02 mW), of it 0.031 mW leakage (0.027 mW), and the top's own cells
+33.2 mW (30.3 mW, estimate); most of the rise is the faster clock's.
+
+**Synchronizers.** Each two-flop synchronizer on ``core_clk`` is a pair of
+flops that the placer puts by their connection, with no rule of its own. At
+0.666 ns the first stage has the rest of the cycle after its clock-to-output,
+the wire and the second stage's setup to settle (``scripts/sync_settling.tcl``,
+the path's slack plus the setup uncertainty). In r16 the lane's 12 pairs
+stand 0.4 to 12.3 um apart and settle in 489 to 532 ps at SS. Of the top's
+nine, the core reset's and three of the ring head's gate-request
+synchronizers stand within 24 um and settle in 438 to 504 ps. The other five
+gate-request pairs have their second stage by the gate control of the lane
+that they serve, 70 to 152 um away, and settle in 270 to 365 ps.
+
+**Layout.** The grade follows the released flows with its own settings
+(``flow/grade1500.mk``, ``flow/lane/config_1500.mk``,
+``flow/top/config_1500.tcl``): the kept outline and pins, buffers on long
+scan hops from flops that also drive logic, hold repair that keeps the setup
+margin, a second repair on the wires of the second global route, test port
+trees with half the slew limit in hand and a repeater half-way to their far
+loads, and BUFx4 port buffers on the readout outputs. Run record r16 gives
+the path report behind each.
+
 Budgets
 -------
 
