@@ -46,3 +46,8 @@ check's utilization less the memories and lanes).
    r15, "trials before ecf7dc3", lane, "patch routed with every other net held: 40 nets rerouted, M6 and V5 unchanged; five variants", +14.9 (flow), 0, n/a, n/a, 0, n/a, r15-release-1.3.rst
    r15, 5fc9895, lane, "one make signoff, clean checkout: PASS; signoff run --release: PASS", +15.1, 0, +9.8 (FF), n/a, 0, "5,644", r15-release-1.3.rst
    r15, 5fc9895, top, "one make signoff, clean checkout: PASS; signoff run --release: PASS", +14.9, 0, +4.7 (FF), n/a, 0, "7,652", r15-release-1.3.rst
+   r16, "657ca63, release 1.3's bench", both, "bench at 0.666 ns: release 1.3's bench FAIL in the two sweeps runs, the grade's PASS at 0.666 and 0.709 ns", n/a, n/a, n/a, n/a, n/a, n/a, r16-release-1.4.rst
+   r16, "release 1.3's layouts (5fc9895)", both, "timed at 0.666 ns by endpoint class: lane, top and flat", -26.8 (flat), "-4,987.2 (flat)", n/a, n/a, n/a, n/a, r16-release-1.4.rst
+   r16, "22dac77 to 48e5c47", top, "the grade's top, builds t1 to t10 (table in the record)", "-15.7 to +41.2 (global route)", 0, n/a, 0, 0, n/a, r16-release-1.4.rst
+   r16, 514f1c0, lane, "one make signoff, clean checkout: PASS", +21.4, 0, +8.1 (FF), 0, 0, "5,637", r16-release-1.4.rst
+   r16, 514f1c0, top, "one make signoff, clean checkout: PASS", +23.0, 0, +10.9 (FF), 0, 0, "7,847", r16-release-1.4.rst
