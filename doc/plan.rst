@@ -524,12 +524,13 @@ footprint, sizing and repair after placement.
 **Clock budget.** The setup uncertainty is 3% of the period, 20.0 ps, and
 the hold uncertainty 8 ps. OCV derates cells and wires by 5% each way, so a
 path loses 5% of the clock branches that its two registers do not share,
-which part at the gate inputs. Measured on the routed layouts of run r16,
-at SS, by the project's clock check (latest late arrival, derates off);
-the trunk report of r13 is not kept for the first and third rows:
+which part at the gate inputs. The table gives the routed layouts at SS,
+the gate inputs by the trunk report and the rest by the project's clock
+check (latest late arrival, derates off). Release 1.3's record does not
+give the rows marked n/a.
 
 =======================================  ===========  ===========
-figure at SS                             0.709 (r13)  0.666 (r16)
+figure at SS, ps                         0.709 (r15)  0.666 (r16)
 =======================================  ===========  ===========
 arrival at the 16 gate inputs            n/a          180.8-182.4
 insertion to top flops and memories      343.6        351.4

@@ -1,3 +1,154 @@
+Release 1.4
+===========
+
+Release 1.4 is a speed grade of release 1.3: the same function, memories,
+outline, pins and plan, with ``core_clk`` at 0.666 ns (1.502 GHz), five times
+the ``rx_clk`` rate. Both levels are laid out anew from synthesis at that
+clock, from release 1.3's patched sources (``make grade-sources`` applies
+``eco/`` and the grade's bench patch to a copy). Releases 1.2 and 1.3 stay as
+they are and are still built by their own targets. Release 1.4 is the layout
+of commit 514f1c0 (run record r16).
+
+Build
+-----
+
+``make signoff`` builds the grade in ``build/grade1500`` and signs it off at
+both levels with the project's checks. Any target of the released flows runs
+for the grade as ``make grade-TARGET`` (``make grade-flow``, ``make
+grade-place-top``, ``make grade-project-checks``), with the grade's
+constraints (``constraints/grade1500``), settings (``flow/grade1500.mk``,
+``flow/lane/config_1500.mk``, ``flow/top/config_1500.tcl``) and folders.
+``make signoff-1.3`` and ``make signoff-1.2`` sign off the earlier releases.
+``make handoff`` writes release 1.4's hand-off and ``make handoff-timing-1.4``
+times its SDCs. ``make handoff-1.3`` and ``make handoff-1.2`` write the
+earlier ones.
+
+The grade
+---------
+
+================================  ============================================
+item                              release 1.4
+================================  ============================================
+core clock                        0.666 ns, setup uncertainty 20.0 ps, hold
+                                  uncertainty 8 ps; every other clock, budget
+                                  and limit as release 1.3
+sources                           release 1.3's RTL and model; release 1.3's
+                                  bench with one fix (transfer_reset's ring
+                                  edge search, ``grade1500/bench.patch``)
+constraints                       ``constraints/grade1500``: period, its
+                                  uncertainty, the crossing and reset bounds
+                                  and the lane's share computed once from the
+                                  period and the plan's split
+synthesis                         the longer search from four seeds, 4,470.6
+                                  um2 in the lane (67.6% of the kept core)
+outline and pins                  release 1.3's, read from its abstracts;
+                                  ``make check-abstracts`` holds both levels
+                                  to them
+layout                            release 1.3's plan and flows, with the
+                                  grade's settings (plan, 1.5 GHz speed grade)
+views                             ``views/grade1500``: LEF and Liberty of both
+                                  levels, the handed-off SDCs, the trunk
+                                  report at both corners
+================================  ============================================
+
+No path report called for a timing change in RTL, so the grade's RTL is
+release 1.3's as it stands, and the lane's pins did not move.
+
+Verdicts
+--------
+
+================================  =============================================
+run                               result
+================================  =============================================
+``make signoff`` of 514f1c0,      SIGNOFF PASS, 29 checks passed (``lock``,
+``vtm_lane_1500``                 ``rebuilt``, ``frozen``, ``rtl``, ``equiv``
+                                  among them)
+``make signoff`` of 514f1c0,      SIGNOFF PASS, 31 checks passed (``lock``,
+``vtm_top_1500``                  ``rebuilt``, ``levels``, ``frozen`` among
+                                  them)
+project checks, scan shift,       all pass on the grade's layouts
+floorplan, power by kind,
+equivalence, abstracts
+``signoff run --release``,        SIGNOFF PASS, 30 checks passed (``record``
+                                  among them)
+``vtm_lane_1500``
+``signoff run --release``,        SIGNOFF PASS, 32 checks passed (``record``
+                                  among them)
+``vtm_top_1500``
+``make handoff-timing-1.4``       23 of 24 slacks within 1 ps of sign-off's;
+                                  the lane's shift setup at FF is 1.28 ps off
+                                  (pending list)
+``make handoff``                  release 1.4's views, GDS, SPEF, SDCs and
+                                  both sign-off reports, with the manifest
+clean build of releases 1.2 and   final DEFs equal to run r15's: release 1.2's
+1.3 from 514f1c0                  lane 451ff923..., top 4465e979..., release
+                                  1.3's patched lane 21d82d22... (whole hashes
+                                  in run record r16)
+================================  =============================================
+
+Figures
+-------
+
+Figures of release 1.4 come from run r16, those of release 1.3 from r15.
+
+======================================  ==============  ==============
+figure                                  1.3 (r15)       1.4 (r16)
+======================================  ==============  ==============
+core clock                              0.709 ns        0.666 ns
+lane setup at SS / hold at FF           +15.1 / +9.8    +21.4 / +8.1
+top setup at SS / hold at FF            +14.9 / +4.7    +23.0 / +10.9
+flat setup at SS / hold at FF           +14.9 / +5.6    +21.0 / +8.1
+lane cells, synthesized / placed        29,023 /        28,531 /
+                                        34,987          34,572
+top cells, synthesized / placed         30,072 /        29,258 /
+                                        47,946          49,506
+SLVT share, lane / top / chip           3.68 / 2.61 /   5.55 / 6.76 /
+                                        3.52%           5.73%
+insertion to top flops and memories     343.6 ps        351.4 ps
+skew in the top / across the hierarchy  48.4 / 82.2 ps  54.3 / 93.1 ps
+insertion to lane flops (flat)          377.5 ps        390.1 ps
+power on the workload, TT, lane / top   16.02 /         16.87 /
+                                        567.3 mW        592.6 mW
+IR drop, lane / top                     0.29% / 1.09%   0.27% / 1.31%
+======================================  ==============  ==============
+
+The lane's setup is better at 0.666 ns than release 1.3's at 0.709 ns: the
+grade's synthesis took the longer search, and repair could use SLVT, which
+release 1.3's lane held to 3.68%. The top's hold at FF, 10.9 ps, is over the
+plan's routed floor of 5 ps, which release 1.2's top missed by 0.3 ps, and
+its timing ECO had nothing to repair in either mode. What limits the grade
+now is logic depth in the lane's pattern unit (the carry chains of
+``u_pattern``, +21.0 ps flat, 14 cells and no wire of note) and, in the top,
+the readout arbiter's inputs from ``ro_ready`` (+22.0 ps flat), whose 320 ps
+budget counts from a register 51 ps after the arbiter's.
+
+Open items
+----------
+
+- Sign-off's bench took 25.0 s and 34.9 s in run r16 beside sign-off's
+  other checks, within the 40 s aim, but was not timed alone on a quiet
+  machine in this job.
+- The trunk report reads 68.9 ps of skew among the top's sinks at SS, over
+  the 60 ps limit. The project's clock check, to which the plan holds the
+  limits (review K4), reads 54.3 ps, and the cause of the difference was not
+  traced. The aim of 45 ps is missed as in release 1.2.
+- The flat timing by endpoint class of the plan's split table ran on the
+  routed layouts only: the project's flat timing needs both levels'
+  extracted parasitics. The top's timing with the lane's views stood in at
+  placement.
+- The timing ECO's guard, which undoes a shift session that breaks
+  functional timing, had nothing to undo in r16, since neither level's ECO
+  changed a cell in shift mode; it was seen to judge on figures made by
+  hand (run record r16).
+- The top's mutant 14 survives sign-off's bench as in release 1.3, and the
+  window counters' hold at 65,535 lies beyond sign-off's twelve runs; both
+  are caught by the project's own tests.
+- ``make handoff-timing-1.4`` holds 23 of 24 slacks within 1 ps: the
+  lane's shift setup at FF (4,146.1 ps) is 1.28 ps under sign-off's, since
+  the hand-off SDC's one reference register lies 1.12 ps after the FF mean,
+  where sign-off picks another register (pending list).
+- Release 1.3's open items stand.
+
 Release 1.3
 ===========
 
