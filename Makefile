@@ -55,7 +55,8 @@ bench-w32:
 
 # Sign-off's checks of the sources at both levels, each in its own folder.
 # Release 1.2's RTL and bench are locked as signed off, so these run on
-# release 1.3's configurations, whose sources are the patched copy.
+# release 1.3's configurations, whose sources are the patched copy, or on
+# the grade's (make grade-quick-signoff, as CI runs them).
 QUICK_SIGNOFF_CONFIGS ?= vtm_lane_eco vtm_top_eco
 
 quick-signoff: eco-sources
@@ -81,10 +82,10 @@ early: place-lane place-top
 	$(SIGNOFF) run $(EARLY_TOP_CONFIG) --early $(TOP_BUILD)/place.def --out build/signoff-early/$(basename $(notdir $(EARLY_TOP_CONFIG)))
 
 # CI runs two streams side by side: the tests and sign-off's checks of the
-# sources (mostly single-threaded simulation), and the layout at TOOL_THREADS
-# with the checks that read it. They share only the patched sources, which
-# are made first. Each stream stops at its first failing step; the sources'
-# log is printed once both have ended.
+# grade's sources (mostly single-threaded simulation), and the grade's layout
+# at TOOL_THREADS with the checks that read it. They share only the patched
+# sources, which are made first. Each stream stops at its first failing step;
+# the sources' log is printed once both have ended.
 CI_SOURCE_STEPS := test grade-quick-signoff
 CI_LAYOUT_STEPS := ci-grade-layout grade-check-floorplan grade-check-resets grade-early grade-equiv grade-ci-judge
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
@@ -137,10 +138,12 @@ handoff-timing-1.3: $(HANDOFF_1.3_NEEDS)
 handoff-1.2: flow abstract-top handoff-files
 
 # The whole sign-off, outside CI
-# make signoff builds release 1.2's database, then release 1.3's patch on it,
-# and signs off release 1.3 at both levels with the project's checks on the
-# patched layouts. make signoff-1.2 signs off release 1.2 as it was. Every
-# part runs even when an earlier one fails, and the target fails at the end.
+# make signoff builds release 1.4, the 1.5 GHz grade, and signs it off at both
+# levels with the project's checks (flow/grade1500.mk). make signoff-1.3
+# builds release 1.2's database, then release 1.3's patch on it, and signs
+# off release 1.3 with the project's checks on the patched layouts. make
+# signoff-1.2 signs off release 1.2 as it was. Every part runs even when an
+# earlier one fails, and the target fails at the end.
 # The abstracts are rebuilt first, so that sign-off compares them with the
 # committed views. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=

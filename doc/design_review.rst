@@ -443,7 +443,7 @@ release's layouts.
      - moderate
      - CI's layout stream builds both levels of the grade through detailed
        routing, side by side, with the early sign-off on the grade's
-       SDCs, eqcheck, the floorplan check and the pending judge. The
+       SDCs, the equivalence check, the floorplan check and the pending judge. The
        released layouts are rebuilt by their own targets.
      - CI on a clean clone (README, r16).
    * - G6

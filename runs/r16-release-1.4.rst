@@ -367,7 +367,7 @@ CI
 ``.ci/run`` on a clean clone of 514f1c0 with an empty ``HOME`` passed in
 952 s (16 minutes): the tests and sign-off's source checks on the grade's
 configurations beside the grade's two levels laid out side by side, the
-floorplan, reset-domain and early sign-off checks, eqcheck and the judge
+floorplan, reset-domain and early sign-off checks, the equivalence check and the judge
 (``judge: 20 passed, 0 failed``). The recorded sign-off and the rebuild of
 the released layouts ran beside it. On a clean clone of 5a84748, which adds
 documents, the run table and the pending row, it passed again in 1,066 s

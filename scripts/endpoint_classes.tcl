@@ -801,7 +801,7 @@ foreach key $class_keys {
 }
 set problems {}
 if {$level eq "flat" && $partial ne "?" && $partial > 0} {
-  lappend problems "$partial drivers have parasitics on part of their net only, which the flat design's nets across the lanes' boundaries lose in $tool; time it in the router (laypnr)"
+  lappend problems "$partial drivers have parasitics on part of their net only, which the flat design's nets across the lanes' boundaries lose in $tool; time it in the router"
 }
 if {$timer_count ne "" && $timer_count != $count_sum} {
   lappend problems "the classes hold $count_sum failing endpoints, the timer counts $timer_count"
