@@ -122,12 +122,15 @@ now is logic depth in the lane's pattern unit (the carry chains of
 the readout arbiter's inputs from ``ro_ready`` (+22.0 ps flat), whose 320 ps
 budget counts from a register 51 ps after the arbiter's.
 
+Sign-off's bench meets its 40 s aim. Alone on the quiet machine after r16
+it took 28.4 s and 25.2 s under the lane's configuration and 27.5 s and
+25.6 s under the top's. Release 1.3's bench took 26.0 s under the lane's
+configuration in the same session (42.9 s in r15's), so release 1.3's miss
+was the machine's and not the bench's.
+
 Open items
 ----------
 
-- Sign-off's bench took 25.0 s and 34.9 s in run r16 beside sign-off's
-  other checks, within the 40 s aim, but was not timed alone on a quiet
-  machine in this job.
 - The trunk report reads 68.9 ps of skew among the top's sinks at SS, over
   the 60 ps limit. The project's clock check, to which the plan holds the
   limits (review K4), reads 54.3 ps, and the cause of the difference was not
@@ -147,7 +150,7 @@ Open items
   lane's shift setup at FF (4,146.1 ps) is 1.28 ps under sign-off's, since
   the hand-off SDC's one reference register lies 1.12 ps after the FF mean,
   where sign-off picks another register (pending list).
-- Release 1.3's open items stand.
+- Release 1.3's open items stand, but for the bench's time (above).
 
 Release 1.3
 ===========

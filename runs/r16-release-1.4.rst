@@ -297,8 +297,19 @@ bench, sign-off's time, lane / top       33.7 / 41.8 s    25.0 / 34.9 s
 The bench times are sign-off's ``rtl_simulation_s``, beside sign-off's other
 checks and the runs named above. In the bench demonstrations of this record
 the fixed bench took 31.1 s (lane) and 32.3 s (top) at 0.666 ns and 32.1 s
-and 29.9 s at 0.709 ns, with four benches running at once. It was not timed
-alone on a quiet machine in this job.
+and 29.9 s at 0.709 ns, with four benches running at once. Run alone
+afterwards on the quiet machine (``--only bench``, each in its own folder):
+
+=====================  ===============  ===============
+configuration          release 1.3      release 1.4
+=====================  ===============  ===============
+lane                   26.0 s           28.4 s, 25.2 s
+top                    not run          27.5 s, 25.6 s
+=====================  ===============  ===============
+
+Both are within the 40 s aim. Release 1.3's bench took 42.9 s and 44.6 s
+alone in r15's session and 26.0 s in this one, so the miss listed in r15
+was the machine's.
 
 Releases 1.2 and 1.3 from the same commit
 -----------------------------------------
@@ -378,7 +389,6 @@ documents, the run table and the pending row, it passed again in 1,066 s
 Not run or open
 ---------------
 
-- The bench was not timed alone on a quiet machine.
 - The trunk report reads 68.9 ps of skew among the top's sinks at SS, over
   the 60 ps limit, while the project's clock check reads 54.3 ps and
   sign-off's clock check passes; the cause of the difference was not traced.
