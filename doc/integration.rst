@@ -226,10 +226,11 @@ Software
 
 A die's window base, seeds and tag take effect only when its ``COMMIT_d``
 register is written. Write the whole set, then the commit, at least 16 ring
-cycles before the wordline's first word. A die's next wordline must not start
-within 10,560 core cycles (7.5 us at 0.709 ns, 7.0 us at 0.666 ns) of its
-``rx_last``, or its words may wait
-for the readout and be dropped at a full FIFO.
+cycles before the wordline's first word, counted from the ring cycle in which
+the commit's write enters at ``ring_in_*`` to the rx cycle in which that word
+is at the rx port. A die's next wordline must not start within 10,560 core
+cycles (7.5 us at 0.709 ns, 7.0 us at 0.666 ns) of its ``rx_last``, or its
+words may wait for the readout and be dropped at a full FIFO.
 
 Modes and port budgets
 ----------------------

@@ -113,6 +113,11 @@ whose FIFO is in reset, or whose lane is not ready, is discarded and not counted
 The first word accepted after the lane becomes ready is processed normally, even
 in the first rx cycle after the ready state reaches the rx side.
 
+After ``core_rst_n`` the rx port accepts words again at most 13 rx cycles after
+whichever comes later: 140 core cycles after the release of ``core_rst_n``, or
+20 ring cycles after the later release of ``core_rst_n`` and ``ring_rst_n``,
+with every clock running.
+
 ``rx_rst_n[N]`` alone empties both FIFOs of lane N and abandons each die's open
 wordline. Entries in the FIFO are lost and words already popped finish
 normally. A die's wordline is open from its first pop until the pop of the
@@ -124,16 +129,20 @@ starts a wordline. These writes take the pipeline's histogram write edges,
 which are free once the pipeline has drained, so they never meet the clears
 of a readout and never delay one. The clear ends at most 300 core cycles after
 ``rx_rst_n[N]`` falls, with every clock running. No record is sent for an
-abandoned wordline. A record that
-was already pending or being sent is not affected, and neither is the active
-set of a die whose wordline had ended. The lane is not ready until this is
-done, so the rx port accepts no word before it. The rx port accepts words again
-at most 12 rx cycles after the later of the release of ``rx_rst_n[N]`` and the
-end of the histogram clear, with every clock running.
-``ring_rst_n`` alone returns every ring
-register to its reset value and makes one full copy of each lane's committed
-sets (now the reset values) into the core shadows. Active sets change only at a
-wordline start, so a ring reset never changes a wordline in progress.
+abandoned wordline, and ``STATUS`` keeps the tag of its set until the die's
+next wordline starts. A record that was already pending or being sent is not
+affected, and neither is the active set of a die whose wordline had ended. The
+lane is not ready until this is done, so the rx port accepts no word before it.
+The rx port accepts words again at most 12 rx cycles after the later of the
+release of ``rx_rst_n[N]`` and the end of the histogram clear, with every clock
+running. After either reset the lane's two FIFOs open separately, each in an rx
+cycle of its own within the bound for that reset, and from then on neither
+discards a word until a reset clears it again.
+
+``ring_rst_n`` alone returns every ring register to its reset value and makes
+one full copy of each lane's committed sets (now the reset values) into the
+core shadows. Active sets change only at a wordline start, so a ring reset
+never changes a wordline in progress.
 
 Ports of ``vtm_top``
 --------------------
@@ -258,8 +267,10 @@ the word is dropped and counted in the die's FIFO drop counter. Each dropped wor
 that carries ``rx_last`` adds one *pending last* to the die (up to three). While
 the die has a pending last, every word of that die is dropped and counted, and
 in each rx_clk cycle in which the die's FIFO is not full one tag-only entry
-(an entry that carries ``rx_last`` and no data) is written in
-its place, so that every wordline ends even when its last word was lost.
+(an entry that carries ``rx_last`` and no data) is written in place of one
+pending last, so that the wordline of each pending last still ends. A dropped
+last word that finds three pending lasts is not kept. All words of its wordline
+have then been dropped and counted as well, and the wordline gives no record.
 
 Whether a FIFO reads full in a given rx cycle depends on the synchronizer delay
 of the read pointer, so the exact words dropped from a backed-up FIFO are not
@@ -397,7 +408,9 @@ or after the other die's record ends. With ``ro_ready`` held high its first
 beat is at the lane's port at most 9 cycles after it starts, and its last beat
 at most 641 cycles after its first (4 cycles per code entry and 2 per
 histogram beat). The top's arbiter adds at most 15 cycles before a record's
-last beat is at the top port.
+last beat is at the top port. A record that waits for another has its last
+beat at the top port at most 656 cycles after the other's last beat, with
+``ro_ready`` held high.
 
 While a readout reads code entries it takes every other bank read edge, and a
 pop waits in those slots. The pipeline therefore keeps at least every other
@@ -437,6 +450,10 @@ ring head's ``GATE_REQ`` bit of a lane asks for both to close:
 #. Clearing ``GATE_REQ[N]`` raises both enable flops on one edge, and
    ``gate_req`` falls on the next edge. The lane drops ``gate_idle`` and goes on.
 
+``GATE_STATUS[N]`` follows lane N's enable flops through a two-flop
+synchronizer on ``ring_clk``. A read that executes more than 4 ring cycles
+after the write that clears ``GATE_REQ[N]`` therefore reads bit N as 0.
+
 While a lane is gated its rx FIFOs keep filling from the rx side, and words
 that find them full are dropped and counted. An ``rx_rst_n[N]`` while the lane is
 gated empties the FIFOs at once on the rx side, and the core side takes it
@@ -455,11 +472,17 @@ The ring runs from ``ring_in_*`` through the head node (hop 0) and lanes 0 to 7
 node passes the word on with the hop count decreased by one. A word therefore
 comes back nine ring cycles after it entered, plus one cycle for each register
 stage on the return path (two at the top), eleven in all. Reads of a register
-that does not exist return zero and writes to it are ignored. A ring word that
-enters a node in reset is lost.
+that does not exist return zero and writes to it are ignored. A word sent with
+a hop count of 9 to 15 reaches no node at hop 0, so no node executes it and it
+comes back with its data as sent. A ring word that enters a node in reset is
+lost.
 
 Registers
 ---------
+
+Bits outside a register's fields read as 0, and writes to them are ignored
+(for example ``BASE_d`` above bit 11, ``TAG_d`` above bit 0 and ``GATE_REQ``
+above bit 7).
 
 Lane registers (hop 1 + N). Die d's set occupies registers ``8d`` to ``8d+4``,
 and ``8d+5`` commits it.
@@ -503,9 +526,12 @@ the reset of its own domain clears it, and no other reset changes it. In
 release 1.2 and earlier the counters wrap at 16 bits. The ring reads a snapshot
 that is renewed continuously through a toggle handshake, so a value read over
 the ring is at most 8 ring cycles old. ``STATUS`` is a snapshot in the same
-way. The core side of a snapshot stops while its lane is gated, so ``STATUS``
-then holds the value copied last before gating, and ``GATE_STATUS`` is the
-register to read for the gate state.
+way. After a reset of its crossing a snapshot reads 0 until its first copy,
+which comes at most 25 ring cycles after the later of the two sides' releases.
+The drop counters keep their counts through ``ring_rst_n`` alone, and only
+their snapshots read 0 in that time. The core side of a snapshot stops while
+its lane is gated, so ``STATUS`` then holds the value copied last before
+gating, and ``GATE_STATUS`` is the register to read for the gate state.
 
 Ring transfers
 --------------
@@ -525,12 +551,14 @@ The *active set* of a die is loaded from its shadow at the die's wordline
 start, so a wordline never mixes two sets; ``STATUS`` shows the active set's
 tag. To change the seeds or base for wordline n+1, write them and a new tag at
 any time during wordline n, then write ``COMMIT_d`` at least 16 ring cycles
-before wordline n+1's first word. The tag in ``STATUS`` confirms the change
-once wordline n+1 has started. Until the commit, wordlines that start use the
-set committed before. The core side loads a transfer's sets into the shadows no
-earlier than on its third edge after the ring edge that follows the node's
-execution of the commit, so a wordline whose first pop is in a core cycle that
-begins at that edge or earlier still uses the set committed before.
+before wordline n+1's first word. The 16 ring cycles count from the ring cycle
+in which the commit's write enters at ``ring_in_*`` to the rx cycle in which
+the wordline's first word is at the rx port. The tag in ``STATUS`` confirms the
+change once wordline n+1 has started. Until the commit, wordlines that start
+use the set committed before. The core side loads a transfer's sets into the
+shadows no earlier than on its third edge after the ring edge that follows the
+node's execution of the commit, so a wordline whose first pop is in a core
+cycle that begins at that edge or earlier still uses the set committed before.
 
 After each reset of the transfer's crossing (a core or a ring reset) both
 committed sets are sent once. A ring reset returns the pending and the
@@ -578,6 +606,11 @@ die d's next wordline before its readout      its words wait in its FIFO;
 ends                                          overflow is dropped and counted
 ``GATE_REQ`` with work in flight              the gates close only after the
                                               work is done
+``GATE_REQ`` while the lane initializes       the gates close once the histogram
+after ``core_rst_n``                          clear is done; the copy of the
+                                              sets can land after ungating, and
+                                              the rx port accepts no word until
+                                              both are done
 ring write to a pending set, no commit        stored; the core side keeps
                                               the set committed before
 commit during a transfer                      committed at once, sent by the
