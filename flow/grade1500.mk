@@ -5,7 +5,7 @@
 # patches, in a copy of their own
 GRADE_BUILD := build/grade1500
 GRADE_SRC := $(GRADE_BUILD)/src
-GRADE_PATCHES := $(PATCH_PATCHES) grade1500/bench.patch
+GRADE_PATCHES := $(PATCH_PATCHES) grade1500/bench.patch $(wildcard gating/rtl.patch gating/bench.patch)
 
 .PHONY: grade-sources
 grade-sources: $(GRADE_SRC)/applied.txt

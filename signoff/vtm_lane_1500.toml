@@ -111,6 +111,12 @@ gated_by = ["u_resets.xfer_ring_reset_n", "u_resets.xfer_core_reset_n", "u_reset
 reason = "request and acknowledge toggles of the pending-set transfer and of the counter snapshots"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.xfer_busy_ring"]
+gated_by = ["u_resets.xfer_ring_reset_n", "u_resets.xfer_core_reset_n"]
+reason = "transfer busy level, a ring-side register taken into the core side through a two-flop synchronizer; the core side only waits on it after ungating"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_fifo0.entries", "u_fifo1.entries"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
