@@ -58,8 +58,9 @@ foreach cell [all_registers -level_sensitive -cells] {
   dict set latches [get_full_name $cell] 1
 }
 
-# Clock pins of registers, memories and blocks below a net, through buffers.
-# A clock mux on the net passes another clock in this mode and is no sink.
+# Clock pins of registers, memories and blocks below a net, through buffers,
+# inverters and clock gates. A clock mux on the net passes another clock in
+# this mode and is no sink.
 proc is_clocked {master} {
   if {[$master isBlock]} {
     return 1
@@ -72,16 +73,39 @@ proc is_clocked {master} {
   return 0
 }
 
-# A memory wrapper's own clock gate, which lies inside a region's tree
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A memory wrapper's own clock gate, which lies inside a region's tree. The
+# clock step puts tree and balance buffers ahead of these gates, so the clock
+# pin is traced back through them to the gate that drives it.
 proc behind_gate {inst} {
-  set gclk [$inst findITerm GCLK]
-  set clk [$inst findITerm CLK]
-  if {$gclk eq "NULL" || $clk eq "NULL" || [$clk getNet] eq "NULL"} {
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL"} {
     return 0
   }
-  foreach iterm [[$clk getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+  while {$input ne "" && [$input getNet] ne "NULL"} {
+    set source [driver [$input getNet]]
+    if {$source eq ""} {
+      return 0
+    }
+    if {[$source findITerm GCLK] ne "NULL"} {
       return 1
+    }
+    if {![is_repeater $source]} {
+      return 0
+    }
+    set input ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
     }
   }
   return 0
@@ -100,8 +124,11 @@ proc clock_sinks {net} {
           set found [concat $found [clock_sinks [$output getNet]]]
         }
       }
-    } elseif {[behind_gate $inst]} {
-      set found [concat $found [clock_sinks [[$inst findITerm GCLK] getNet]]]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        set found [concat $found [clock_sinks $gated]]
+      }
     } elseif {![dict exists $::latches [$inst getName]] && [is_clocked [$inst getMaster]]} {
       lappend found $iterm
     }
