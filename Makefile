@@ -20,13 +20,13 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 
 .PHONY: all test model cases unit unit-gating-mutant bench bench-w32 quick-signoff flow handoff handoff-1.3 handoff-1.2 \
-        handoff-timing-1.4 handoff-timing-1.3 check-scan \
+        handoff-1.5-1410 handoff-timing-1.5 handoff-timing-1.5-1410 handoff-timing-1.3 check-scan \
         check-floorplan early ci signoff signoff-1.3 signoff-1.2 check-scan-eco clean
 
 all: test flow
 
 # Tests
-test: model cases unit unit-gating-mutant bench bench-w32
+test: model cases unit unit-gating-mutant bench bench-w32 bench-1500 bench-gated-commit-unmended
 
 model:
 	$(PYTHON) model/vtm_model.py --self-test

@@ -87,8 +87,8 @@
       "+test=commit",
       "+test=abandon",
       "+test=nostep0",
-      "+test=sweeps,transfer_edge,transfer_reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=sweeps,transfer_edge,transfer_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=sweeps,transfer_edge,transfer_reset,gated_commit +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=sweeps,transfer_edge,transfer_reset,gated_commit +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=readout_order,readout_length,abandon_readout,throughput_readout"
     ],
     "instance": "dut.u_lane0"

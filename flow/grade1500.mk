@@ -24,6 +24,29 @@ $(GRADE_SRC)/applied.txt: $(GRADE_PATCHES) $(shell git ls-files $(PATCH_COPIED) 
 	rm -rf $(GRADE_SRC).new
 	touch $@
 
+# The grade's bench on the grade's sources, at both widths
+.PHONY: bench-1500 bench-gated-commit-unmended
+bench-1500: grade-sources
+	cd $(GRADE_SRC) && VERILATOR="$(SIM_VERILATE)" BUILD=$(abspath $(GRADE_BUILD))/sim/w64 tests/run_bench.sh
+	cd $(GRADE_SRC) && VERILATOR="$(SIM_VERILATE)" CELLS_PER_WORD=32 BUILD=$(abspath $(GRADE_BUILD))/sim/w32 \
+	    tests/run_bench.sh
+
+# The gated_commit run must fail on the sources without the lane's hold after
+# ungating, at both widths, and on its own checks rather than on a build error
+UNMENDED_SRC := $(GRADE_BUILD)/src-unmended
+
+bench-gated-commit-unmended: grade-sources
+	rm -rf $(UNMENDED_SRC)
+	cp -r $(GRADE_SRC) $(UNMENDED_SRC)
+	patch -R -p1 -s -d $(UNMENDED_SRC) --no-backup-if-mismatch < gating/rtl.patch
+	for width in 64 32; do \
+	    build=$(abspath $(GRADE_BUILD))/sim-unmended/w$$width; \
+	    (cd $(UNMENDED_SRC) && VERILATOR="$(SIM_VERILATE)" CELLS_PER_WORD=$$width BUILD=$$build RUNS=gated_commit \
+	        tests/run_bench.sh) && { echo "gated_commit passed without the hold at W = $$width"; exit 1; }; \
+	    grep -q '^ERROR.*gated_commit lane' $$build/*.log || { echo "gated_commit did not fail on its own checks at W = $$width"; exit 1; }; \
+	    echo "gated_commit fails without the hold at W = $$width, as it must"; \
+	done
+
 # Builds of the grade
 # Each target of the released flows runs again for the grade, as
 # make grade-TARGET, with the grade's folders, constraints and settings.
