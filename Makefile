@@ -110,9 +110,10 @@ check-scan:
 	TOOL_THREADS=4 tests/scan/run_scan.sh top build/top/final/vtm_top.odb
 
 # Hand-off views for chip integration, with their manifest (flow/handoff.mk).
-# make handoff writes release 1.4, the 1.5 GHz grade, from its own build, and
-# make handoff-timing-1.4 times its handed-off SDCs against sign-off's
-# slacks. make handoff-1.3 writes release 1.3: the patched lane's views,
+# make handoff writes release 1.5 for a 1.5 GHz clock from the grade's build,
+# and make handoff-1.5-1410 the same layout with its SDCs at 1.41 GHz. make
+# handoff-timing-1.5 and handoff-timing-1.5-1410 time those SDCs against
+# sign-off's slacks. make handoff-1.3 writes release 1.3: the patched lane's views,
 # netlist, SPEF and GDS, the top's views with them and its GDS with the
 # patched lane, and sign-off's reports of the release 1.3 configurations.
 # make handoff-1.2 writes release 1.2. make handoff-timing-1.3 and make
@@ -127,7 +128,11 @@ HANDOFF_1.3_NEEDS = flow abstract-top eco-lane $(PATCH_LANE_FINAL)/vtm_lane.gds 
 
 handoff: grade-handoff-1500
 
-handoff-timing-1.4: grade-handoff-timing-1500
+handoff-1.5-1410: grade1410-handoff-1410
+
+handoff-timing-1.5: grade-handoff-timing-1500
+
+handoff-timing-1.5-1410: grade1410-handoff-timing-1410
 
 handoff-1.3: $(HANDOFF_1.3_NEEDS)
 	$(MAKE) --no-print-directory handoff-files $(HANDOFF_1.3_VARS)
@@ -138,8 +143,8 @@ handoff-timing-1.3: $(HANDOFF_1.3_NEEDS)
 handoff-1.2: flow abstract-top handoff-files
 
 # The whole sign-off, outside CI
-# make signoff builds release 1.4, the 1.5 GHz grade, and signs it off at both
-# levels with the project's checks (flow/grade1500.mk). make signoff-1.3
+# make signoff builds release 1.5 and signs it off at both levels with the
+# project's checks, at 0.666 ns and then at 0.709 ns (flow/grade1500.mk). make signoff-1.3
 # builds release 1.2's database, then release 1.3's patch on it, and signs
 # off release 1.3 with the project's checks on the patched layouts. make
 # signoff-1.2 signs off release 1.2 as it was. Every part runs even when an
@@ -154,7 +159,11 @@ PATCH_CHECK_VARS = CHECK_LANE_FINAL=$(abspath $(PATCH_LANE_FINAL)) CHECK_LANE_AB
     RTL_DIR=$(abspath $(PATCH_SRC)/rtl) \
     CELL_KIND_POWER_top=build/signoff/vtm_top_eco/power/instances.tsv
 
-signoff: grade-signoff-1500
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory grade-signoff-1500 || status=1; \
+	$(MAKE) --no-print-directory grade1410-signoff-1410 || status=1; \
+	exit $$status
 
 signoff-1.3: flow abstract-top eco-lane $(PATCH_LANE_FINAL)/vtm_lane.gds eco-lane-views $(PATCH_BUILT_VIEWS) eco-top \
     eco-top-views

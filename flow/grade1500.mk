@@ -1,8 +1,9 @@
-# Release 1.4: the 1.5 GHz speed grade of release 1.3
+# Release 1.5: the 1.5 GHz layout of release 1.3's function with the lane's
+# hold after ungating, signed off at 0.666 ns and again at 0.709 ns
 
 # Sources
-# Release 1.3's patched sources, with the grade's own bench patch after its
-# patches, in a copy of their own
+# Release 1.3's patched sources, with the grade's own bench patch and the
+# lane's hold after ungating after its patches, in a copy of their own
 GRADE_BUILD := build/grade1500
 GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_PATCHES := $(PATCH_PATCHES) grade1500/bench.patch $(wildcard gating/rtl.patch gating/bench.patch)
@@ -126,13 +127,59 @@ signoff-1500: flow abstract-top views-built
 	$(MAKE) check-abstracts || status=1; \
 	exit $$status
 
-# Hand-off of the grade, as release 1.4, and its SDCs timed against
+# Hand-off of the grade, as release 1.5, and its SDCs timed against
 # sign-off's slacks
 .PHONY: handoff-1500 handoff-timing-1500
 handoff-1500: flow abstract-top views-built
-	$(MAKE) --no-print-directory handoff-files HANDOFF_RELEASE=1.4
+	$(MAKE) --no-print-directory handoff-files HANDOFF_RELEASE=1.5
 
 handoff-timing-1500: flow abstract-top
+	$(MAKE) --no-print-directory handoff-timing
+
+# The same layout at the 1.41 GHz clock
+# Sign-off, the project's checks and the handed-off SDCs again with the
+# grade's SDCs at 0.709 ns (constraints/grade1410), each in folders of their
+# own. The abstracts stay the grade's: the top's own is written aside
+# (abstract1410), so that nothing of the 0.666 ns views is made again.
+GRADE1410_CONSTRAINTS := constraints/grade1410
+GRADE1410_VARS = CHECK_CONSTRAINTS=$(GRADE1410_CONSTRAINTS) CHECKS_BUILD=$(GRADE_BUILD)/checks1410 \
+    HANDOFF_CONSTRAINTS=$(GRADE1410_CONSTRAINTS) HANDOFF_WORK=$(GRADE_BUILD)/handoff_work1410 \
+    TOP_ABSTRACT=$(GRADE_TOP)/abstract1410 VIEWS_BUILD=$(GRADE_BUILD)/views1410 VIEWS=views/grade1410 \
+    HANDOFF_REPORT_vtm_lane=build/signoff/vtm_lane_1410/report.json \
+    HANDOFF_REPORT_vtm_top=build/signoff/vtm_top_1410/report.json \
+    CELL_KIND_POWER_top=build/signoff/vtm_top_1410/power/instances.tsv \
+    QUICK_SIGNOFF_CONFIGS="vtm_lane_1410 vtm_top_1410"
+
+grade1410-%: grade-sources
+	$(MAKE) --no-print-directory $* $(GRADE_VARS) $(GRADE1410_VARS)
+
+.PHONY: views-built-1410 views-1410 signoff-1410 handoff-1410 handoff-timing-1410
+views-built-1410: $(HANDOFF_SDCS)
+	mkdir -p $(VIEWS_BUILD)/constraints
+	cp $(HANDOFF_SDCS) $(VIEWS_BUILD)/constraints/
+
+views-1410: views-built-1410
+	mkdir -p $(VIEWS)/constraints
+	cp $(VIEWS_BUILD)/constraints/*.sdc $(VIEWS)/constraints/
+
+# Run as make grade1410-signoff-1410, after make grade-signoff-1500 has built
+# the layout and its views
+signoff-1410: views-built-1410
+	status=0; \
+	$(SIGNOFF) run signoff/vtm_lane_1410.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/vtm_top_1410.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k project-checks $(GRADE1410_VARS) || status=1; \
+	$(MAKE) power-by-kind $(GRADE1410_VARS) || status=1; \
+	exit $$status
+
+# The hand-off at 1.41 GHz takes the grade's abstracts
+GRADE1410_VIEW_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(GRADE_BUILD)/views/$(level)/,$(VIEW_FILES_$(level))))
+
+handoff-1410: views-built-1410
+	$(MAKE) --no-print-directory handoff-files HANDOFF_RELEASE=1.5 HANDOFF=build/handoff-1410 \
+	    HANDOFF_VIEW_FILES="$(GRADE1410_VIEW_FILES)"
+
+handoff-timing-1410:
 	$(MAKE) --no-print-directory handoff-timing
 
 # Both levels side by side for CI, the top on the lane's committed views

@@ -1,4 +1,4 @@
-# Paonia-VTM lane partition, release 1.4 (1.5 GHz grade): sign-off configuration
+# Paonia-VTM lane partition, release 1.5 at the 1.5 GHz clock (0.666 ns): sign-off configuration
 include = "signoff/vtm_lane_1500.limits.toml"
 design = "designs/vtm_lane_1500.json"
 
