@@ -55,9 +55,9 @@ set_input_delay -clock rx_clk -min 200 $rx_inputs
 # Each of these is a register-to-register path through the lane's north edge.
 # The top takes top_share of the cycle for its wire through the memory
 # channels and its register's setup, and the lane keeps lane_share.
-# core_clk reaches its 6333 registers at a mean of 142.5 ps (SS), 108.9 ps
-# (TT), 91.1 ps (FF), and the reference pin at 142.5, 108.9, 91.1 ps.
-set core_side [list -clock core_clk -reference_pin [get_pins {u_hist.read_data[8]$_DFF_P_/CLK}]]
+# core_clk reaches its 6336 registers at a mean of 128.9 ps (SS), 98.3 ps (TT),
+# 82.2 ps (FF), and the reference pin at 129.0, 98.3, 82.2 ps.
+set core_side [list -clock core_clk -reference_pin [get_pins {u_flip.bk_wdata[40]$_DFF_P_/CLK}]]
 set top_inputs [get_ports {bk_rdata[*] hs_rdata[*] gate_req ro_ready}]
 set top_outputs [get_ports {bk_addr[*] bk_ce[*] bk_we[*] bk_wdata[*]
     hs_raddr[*] hs_ren[*] hs_waddr[*] hs_wen[*] hs_wdata[*] gate_idle
@@ -69,9 +69,9 @@ set_output_delay {*}$core_side -max $top_share $top_outputs
 set_output_delay {*}$core_side -min 0 $top_outputs
 
 # Register ring
-# ring_clk reaches its 786 registers at a mean of 123.1 ps (SS), 98.9 ps (TT),
-# 86.3 ps (FF), and the reference pin at 123.1, 98.8, 86.3 ps.
-set ring_side [list -clock ring_clk -reference_pin [get_pins {u_ring_node.seed_upper0[14]$_DFFE_PP_/CLK}]]
+# ring_clk reaches its 787 registers at a mean of 120.7 ps (SS), 94.4 ps (TT),
+# 80.7 ps (FF), and the reference pin at 120.8, 94.5, 80.6 ps.
+set ring_side [list -clock ring_clk -reference_pin [get_pins {u_ring_node.seed_upper0[8]$_DFFE_PP_/CLK}]]
 set ring_inputs [get_ports {ring_in_valid ring_in_write ring_in_node[*] ring_in_reg[*] ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_write ring_out_node[*] ring_out_reg[*] ring_out_data[*]}]
 set_input_delay {*}$ring_side -max 5000 $ring_inputs

@@ -29,9 +29,9 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# scan_clk reaches its 8581 registers at a mean of 134.9 ps (SS), 103.3 ps
-# (TT), 86.6 ps (FF), and the reference pin at 137.0, 104.9, 87.7 ps.
-set scan_side [list -clock scan_clk -reference_pin [get_pins {u_pattern.g_half[1].g_page[1].g_round[1].high_sum[7]$_DFF_P_/CLK}]]
+# scan_clk reaches its 8585 registers at a mean of 126.2 ps (SS), 96.6 ps (TT),
+# 81.1 ps (FF), and the reference pin at 126.1, 96.6, 80.9 ps.
+set scan_side [list -clock scan_clk -reference_pin [get_pins {u_pattern.g_half[1].g_page[1].g_round[3].mask[31]$_DFF_P_/CLK}]]
 
 # Scan ports
 set scan_inputs [get_ports {test_mode scan_en scan_in[*]}]

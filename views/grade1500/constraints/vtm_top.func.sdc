@@ -53,12 +53,12 @@ set_timing_derate -late -cell_delay 1.10 $memories
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# core_clk reaches its 13741 registers at a mean of 325.6 ps (SS), 259.6 ps
-# (TT), 225.6 ps (FF), and the reference pin at 325.5, 259.5, 225.6 ps.
-set core_side [list -clock core_clk -reference_pin [get_pins {u_mem4.u_bank0.rdata[2]$_DFF_P_/CLK}]]
-# ring_clk reaches its 162 registers at a mean of 353.4 ps (SS), 283.0 ps (TT),
-# 245.4 ps (FF), and the reference pin at 354.3, 284.7, 247.7 ps.
-set ring_side [list -clock ring_clk -reference_pin [get_pins {ring_out_data[2]$_DFF_P_/CLK}]]
+# core_clk reaches its 13740 registers at a mean of 323.2 ps (SS), 258.2 ps
+# (TT), 225.0 ps (FF), and the reference pin at 323.1, 258.1, 225.1 ps.
+set core_side [list -clock core_clk -reference_pin [get_pins {u_mem7.u_hist1.memory_wdata[54]$_DFF_P_/CLK}]]
+# ring_clk reaches its 162 registers at a mean of 353.6 ps (SS), 284.9 ps (TT),
+# 249.2 ps (FF), and the reference pin at 352.8, 285.0, 249.1 ps.
+set ring_side [list -clock ring_clk -reference_pin [get_pins {return_data[2]$_DFF_P_/CLK}]]
 
 # rx ports, lane N's bits against rx_clk_N at the pin
 foreach lane {0 1 2 3 4 5 6 7} {

@@ -34,9 +34,9 @@ set_timing_derate -late -cell_delay 1.10 $memories
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# scan_clk reaches its 13903 registers at a mean of 462.7 ps (SS), 363.9 ps
-# (TT), 312.1 ps (FF), and the reference pin at 462.7, 364.0, 312.0 ps.
-set scan_side [list -clock scan_clk -reference_pin [get_pins {u_mem5.u_hist0.rdata[15]$_DFF_P_/CLK}]]
+# scan_clk reaches its 13902 registers at a mean of 458.5 ps (SS), 361.4 ps
+# (TT), 310.7 ps (FF), and the reference pin at 458.5, 361.4, 310.8 ps.
+set scan_side [list -clock scan_clk -reference_pin [get_pins {u_mem7.u_bank1.memory_wdata[111]$_DFF_P_/CLK}]]
 
 # Scan ports
 set scan_inputs [get_ports {test_mode scan_en scan_in[*]}]
