@@ -7,7 +7,9 @@ table keeps each fault that the cases showed, what was done about it, and the
 run or check that shows the fix holds. Bench runs are named as in the testbench document
 (``+test=NAME``), and run records by their number in the run table. Rows G1
 to G6 come from the work on the 1.5 GHz grade itself, worked through as it
-went, and were not read apart from it.
+went, and were not read apart from it. Row D1 is a fault of releases 1.3 and
+1.4 that a simulation at the ports showed after release 1.4, and D2 a fault of
+their trunk report.
 
 .. list-table::
    :header-rows: 1
@@ -454,4 +456,31 @@ release's layouts.
        manifest, and ``make handoff-timing-1.4`` holds the handed-off SDCs'
        slacks to sign-off's of the grade.
      - ``make handoff`` and ``make handoff-timing-1.4`` on run r16's build.
-
+   * - D1
+     - A lane is gated, a die's set is committed, and its next wordline
+       waits in the FIFO. The set transfer's core side runs on the lane's
+       gated clock, so it loads the shadows on the third lane edge after
+       ungating, but the lane opens its pop slots when its registered
+       ``gate_req`` falls and copies the shadow into the waiting die's active
+       set in the odd cycle that ends on that same edge. The wordline starts
+       with the old set: its words are window drops and its record is empty.
+       A second die's commit waits behind the first transfer and is later
+       still.
+     - serious
+     - The ring node keeps a busy level from each commit until the last
+       transfer that carries it is acknowledged, and after ungating the lane
+       opens no pop slot while its synchronized copy is high (release 1.5).
+     - Bench run ``gated_commit`` at both widths, which fails without the
+       hold (``make bench-gated-commit-unmended``); sign-off of release 1.5
+       (r17).
+   * - D2
+     - The top's clock step puts a buffer before every memory access gate,
+       and the trunk report walked through a gate only when another gate
+       drove it directly. It took the 48 access gates of each SRAM group as
+       sinks in place of their 700 registers, so each gate set its region's
+       earliest sink and the report read 68.9 ps of skew in the top.
+     - moderate
+     - The report traces each gate's clock back through buffers to the gate
+       that drives it, and walks through every gate to the registers.
+     - Trunk reports of release 1.5 (r17), 1,364 to 1,372 sinks under each
+       SRAM-group gate.

@@ -462,6 +462,15 @@ after ungating. Until then the rx port accepts no word. The top masks the lane's
 waits on a gated lane: writes and commits are stored, and the transfer to the
 core side completes after ungating. In shift mode every gate passes the clock.
 
+The commit rule of `Ring transfers`_ holds across gating. After ungating the
+lane pops no word while a transfer of committed sets is waiting or in flight,
+so a die whose next wordline waits in its FIFO starts it with the sets
+committed while the lane was gated, including a commit that waited behind
+another transfer. The pops resume at most 4 ring cycles and 4 core cycles
+after the last such transfer has loaded the shadows. With no transfer waiting,
+the first pop comes in the first slot after ``gate_req`` falls, as without the
+hold.
+
 Register ring
 -------------
 
@@ -616,7 +625,8 @@ ring write to a pending set, no commit        stored; the core side keeps
 commit during a transfer                      committed at once, sent by the
                                               next transfer
 ring write while the lane is gated            stored; a commit is sent after
-                                              ungating
+                                              ungating, and no wordline starts
+                                              before it has landed
 ``rx_last`` on a full FIFO, once or more      one tag-only entry for each, in
                                               the next free places
 ``rx_last`` outside the window                tag-only entry; the readout

@@ -268,7 +268,13 @@ Gating follows a handshake: the ring head raises ``gate_req``, the lane empties
 its pipeline, histogram writes and readout and raises ``gate_idle``, and both
 enable flops then drop on one edge. The top masks the lane's valid outputs
 with its registered enable. Gates pass the clock whenever ``test_mode`` is
-high.
+high. The core side of the ring node's set transfer runs on the lane's gated
+clock, so a commit made while the lane is gated lands only a few edges after
+ungating. The ring node therefore keeps a busy level from each commit until
+the acknowledge of the last transfer that carries it, and the lane takes it
+through a two-flop synchronizer and opens no pop slot while it is high after
+``gate_req`` falls. That synchronizer has had two running edges by then, so
+its first reading after ungating is fresh.
 
 Resets, scan and modes
 ----------------------
