@@ -3,52 +3,59 @@ Integration notes
 
 These notes are for the chip team that places ``vtm_top`` in the tester ASIC.
 Ports, registers and behaviour are in the interface specification, and the
-floorplan and clocking in the design plan. The figures come from the layout
-of the final ``make signoff`` of release 1.2 (run record r13), of release
-1.3 where they say so (run record r15), and of release 1.4, the 1.5 GHz
-grade, in its own section (run record r16). Figures that rest on the
-memories' typical-only timing model, or on the lane's abstract, are
-estimates, and are marked so.
+floorplan and clocking in the design plan. Release 1.5 is the release to use
+(run record r17). The figures of the later sections come from the layout of
+release 1.2's final ``make signoff`` (run record r13) unless they say
+otherwise. Figures that rest on the memories' typical-only timing model, or
+on the lane's abstract, are estimates, and are marked so.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is the 1.5 GHz grade of the block: ``core_clk`` at 0.666 ns
-(1.502 GHz), five times ``rx_clk``, with release 1.3's function, outline and
-pins. It drops into release 1.3's slot: both LEFs have the same outline and
-every pin on the same layer, place and size (``make check-abstracts``). For
-the chip:
+Release 1.5 is one layout of both levels, signed off with ``core_clk`` at
+0.709 ns (1.41 GHz) and at 0.666 ns (1.502 GHz). It has release 1.3's
+function with one change: after ungating, a lane starts no wordline while a
+transfer of committed sets is waiting or in flight (interface specification,
+Gating). It drops into the slot of releases 1.3 and 1.4: both LEFs have the
+same outline and every pin on the same layer, place and size (``make
+check-abstracts``). For the chip:
 
-- The chip's PLL gives ``core_clk`` at 0.666 ns. ``rx_clk[N]``,
-  ``ring_clk`` and ``scan_clk`` and every port budget are release 1.3's
+- Take the SDCs of the chip's clock: ``views/grade1410/constraints`` (and
+  ``make handoff-1.5-1410``) at 0.709 ns, or ``views/grade1500/constraints``
+  (and ``make handoff``) at 0.666 ns. The period, its uncertainty (21.3 or
+  20.0 ps), the reset and crossing bounds and the lane's port budgets follow
+  from the period. ``rx_clk[N]``, ``ring_clk``, ``scan_clk``, the shift
+  mode and every port budget of the specification are the same in both
   (north ports 320 ps, rx ports 1.33 ns and 0.2 ns, ring 5 ns).
-- The SDCs are those of ``views/grade1500/constraints`` (and the hand-off):
-  the period, its uncertainty (20.0 ps), the reset and crossing bounds and
-  the lane's port budgets follow from the period. The shift mode's SDCs are
-  release 1.3's.
 - Both levels are new layouts, so every view is new: the lane's and the
-  top's LEF (equal to release 1.3's in outline and pins, with new
-  obstructions), Liberty at SS, TT and FF, netlists, SPEF and GDS. The lane's
-  timing views are written from the grade's routed lane, one corner a
-  session; the lane's clock pin now reaches its flops in 153.3 ps at SS
-  (release 1.3: 140.7 ps), which the views carry.
-- Insertion from the ``core_clk`` port at SS is 351.4 ps to the top's flops
-  and memories and 390.1 ps to the lane flops, with 54.3 ps of skew in the
-  top and 93.1 ps across the hierarchy (release 1.3, run r15: 343.6, 377.5,
-  48.4 and 82.2 ps); chip CTS balances to these.
-- Power on the workload at TT: POWER14 (release 1.3: 16.0 mW in each lane,
-  567.3 mW for the top with its lanes and memories).
-- ``make signoff`` builds and signs off release 1.4 in ``build/grade1500``,
-  and ``make handoff`` writes its hand-off into ``build/handoff``;
-  ``make signoff-1.3`` and ``make handoff-1.3`` keep release 1.3.
+  top's LEF (equal to release 1.3's in outline and pins), Liberty at SS, TT
+  and FF, netlists, SPEF and GDS. One set of views serves both clocks: the
+  lane's timing views written at 0.709 ns differ only in the minimum period
+  arc, by 1.3 ps. The lane's clock pin reaches its flops in 140.4 ps at SS,
+  which the views carry.
+- Insertion from the ``core_clk`` port at SS is 348.0 ps to the top's flops
+  and memories and 383.0 ps to the lane flops, with 46.1 ps of skew in the
+  top and 81.0 ps across the hierarchy; chip CTS balances to these.
+- Power on the workload at TT: 16.08 mW in each lane and 576.3 mW for the
+  top with its lanes and memories at 0.709 ns; 17.05 and 593.9 mW at
+  0.666 ns (estimates).
+- ``make signoff`` builds and signs off release 1.5 at both clocks in
+  ``build/grade1500``.
+
+Releases 1.2, 1.3 and 1.4 are not for use: a wordline that waits in its
+FIFO while the lane is gated starts there with the sets committed before
+gating (review row D1). ``make signoff-1.3``, ``make handoff-1.3``, ``make
+signoff-1.2`` and ``make handoff-1.2`` still build releases 1.3 and 1.2, and
+release 1.4 is built at commit 514f1c0.
 
 Release 1.3
 -----------
 
 Release 1.3 changes each lane's four drop counters, which now stop at 65,535
-(interface specification, Registers). The change is in metal on the lane's
-spare cells, so every cell of both levels stands where release 1.2 put it,
-and the top's own layout is release 1.2's. For the chip:
+(interface specification, Registers), and every later release keeps that.
+The change is in metal on the lane's spare cells, so every cell of both
+levels stands where release 1.2 put it, and the top's own layout is release
+1.2's. For the chip:
 
 - The lane's GDS changes on M1 to M5 and V1 to V4, in the 40 nets of the
   patch alone. M6 to M9, V5 to V8, every base layer and every other net are
@@ -59,19 +66,21 @@ and the top's own layout is release 1.2's. For the chip:
   written again with them (``views/eco/vtm_top/``), since the rx ports' arcs
   into the lanes move.
 - The top's own LEF, netlist, DEF and SPEF are release 1.2's.
-- ``make signoff`` builds both releases and signs off release 1.3; the
+- ``make signoff-1.3`` builds both releases and signs off release 1.3; the
   patched lane's files are in ``build/eco/lane/final``, its views in
   ``build/eco/lane/abstract``, and the top's DEF and GDS of release 1.3 in
   ``build/eco/top/final``. ``make signoff-1.2`` signs off release 1.2 alone.
-- ``make handoff`` writes release 1.3's hand-off, and ``make handoff-1.2``
-  release 1.2's.
+- ``make handoff-1.3`` writes release 1.3's hand-off, and ``make
+  handoff-1.2`` release 1.2's.
 
 Hand-off views
 --------------
 
-``make signoff`` and then ``make handoff`` build every view of release 1.3
-from a clean checkout into ``build/handoff`` (``make handoff-1.2`` writes
-release 1.2's), with a manifest (``MANIFEST.txt``) that gives
+``make signoff`` and then ``make handoff`` build every view of release 1.5
+from a clean checkout into ``build/handoff`` with the SDCs at 0.666 ns, and
+``make handoff-1.5-1410`` into ``build/handoff-1410`` with the SDCs at
+0.709 ns (``make handoff-1.3`` and ``make handoff-1.2`` write the earlier
+releases), with a manifest (``MANIFEST.txt``) that gives
 each file's size and SHA-256, the commit, and whether the work tree differed
 from it, beside a copy of each level's sign-off report. The LEF and Liberty of
 both levels are also committed under ``views/``, and sign-off's ``rebuilt``
@@ -86,11 +95,12 @@ check holds them equal to the ones rebuilt from the layout.
    "abstracts", "``vtm_top.lef``, ``vtm_lane.lef``", "from the routed layouts"
    "timing views", "``vtm_top_SS.lib``, ``_TT``, ``_FF``, and the lane's", "each corner written in a session of its own, from the SDC without ``set_driving_cell``; ``-through`` and ``-to`` exceptions are not carried, so the views can be tighter than the layout; the top's views rest on the memories' typical-only model and are estimates"
    "constraints", "``vtm_top.func.sdc``, ``vtm_top.shift.sdc`` and the lane's", "self-contained: they source no file of this machine, and name the register whose clock arrival each port budget counts from"
-   "trunk report", "``vtm_top_trunk_SS.txt``, ``_FF.txt``", "for each of the 16 regional gates its input arrival, its region's insertion and skew, and the spread of the gate inputs"
+   "trunk report", "``vtm_top_trunk_SS.txt``, ``_FF.txt``", "for each of the 16 regional gates its input arrival, its region's insertion and skew over the registers and memories behind it, and the spread of the gate inputs"
 
-The handed-off SDCs time the layouts as sign-off did: ``make handoff-timing``
-times every level, mode and corner with them and holds the worst setup and
-hold slacks to within 1 ps of sign-off's.
+The handed-off SDCs time the layouts as sign-off did: ``make
+handoff-timing-1.5`` and ``make handoff-timing-1.5-1410`` time every level,
+mode and corner with them and hold the worst setup and hold slacks to within
+1 ps of sign-off's.
 
 Clock gates and the kit's sequential Liberty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

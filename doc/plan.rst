@@ -200,9 +200,11 @@ clock slew check holds its edges.
 
 The aims and limits below are held to the project's clock check, which reads
 the latest late and the earliest early arrival at each register with the
-SDCs' derates taken off. The trunk report reads each sink midway between its
-early and late arrival, so its insertion and skew come out 6 to 15 ps lower
-on the same layout. The north and ring ports' budgets count from the mean
+SDCs' derates taken off. The trunk report takes the same sinks, the
+registers and memories behind every gate of a region (1,362 to 1,372 under
+each SRAM-group gate), but reads each one midway between its early and late
+arrival, which differ by 13 to 21 ps a pin at SS. Its insertion therefore
+comes out about 8 ps and its skew about 17 ps lower on the same layout. The north and ring ports' budgets count from the mean
 clock arrival at their port registers, which the SDCs name, so the tree's
 insertion cancels out of them.
 
@@ -219,24 +221,23 @@ rx_clk skew and insertion         60 ps,  30 ps, 200 ps
 clock transition                  100 ps  40 ps on register clock pins
 ================================  ======  ======================================
 
-The trunk report of the final run (r12, ``build/top/final_trunk_SS.txt`` and
-``_FF.txt``, also in the hand-off) measured:
+The trunk report of release 1.5's final layout (r17, ``final_trunk_SS.txt``
+and ``_FF.txt`` in the hand-off) measured:
 
 =====================================  ==============  ==============
 figure                                 SS              FF
 =====================================  ==============  ==============
-arrival at the 16 gate inputs          181.8 to 184.0  132.9 to 135.1
-spread at the gate inputs              2.2 ps          2.1 ps
-insertion to top flops and memories    330.8 ps        233.4 ps
-skew in the top                        28.2 ps         24.9 ps
+arrival at the 16 gate inputs          180.0 to 184.5  131.4 to 135.4
+spread at the gate inputs              4.5 ps          4.0 ps
+insertion to top flops and memories    340.1 ps        237.7 ps
+skew in the top                        28.9 ps         20.3 ps
 =====================================  ==============  ==============
 
-The project's clock check on the same layout gives 338.0 ps of insertion to
-the top's flops and memories and 43.2 ps of skew among them at SS (237.8 and
-33.6 ps at FF), 42.0 and 16.8 ps under the limits against the aim of 15. Two
-builds before it, with the same trees but another placement or a coarser
-balance, gave 49.4 and 47.3 ps of skew (run record r12), so the skew aim
-holds with little to spare.
+The project's clock check on the same layout gives 348.0 ps of insertion to
+the top's flops and memories and 46.1 ps of skew among them at SS (243.1 and
+31.3 ps at FF), 32.0 and 13.9 ps under the limits. The skew aim of 45 ps is
+missed by 1.1 ps, and builds with the same trees have spread over 43 to
+54 ps (run records r12 and r16), so the aim holds only on some placements.
 
 **Shift mode.** Every flop runs on ``scan_clk``. The core mux puts it on the
 trunk, and each lane's rx and ring muxes take it from that lane's partition
