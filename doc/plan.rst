@@ -596,18 +596,20 @@ after the access gates' clock, at 82.8 ps.
 which are built of SLVT buffers, and the cells that setup repair swaps on
 paths short of the margin. The top's threshold recovery then moves every
 SLVT cell that keeps its margin in RVT or LVT back. The ceiling is 28% of
-the cells at each level and for the chip. In r16 the lane has 5.55% SLVT,
-the top 6.76% and the chip 5.73%, against 3.68%, 2.61% and 3.52% in
-release 1.3. On the workload at TT the lane draws 16.87 mW (release 1.3:
-16.02 mW), of it 0.031 mW leakage (0.027 mW), and the top's own cells
-33.2 mW (30.3 mW, estimate); most of the rise is the faster clock's.
+the cells at each level and for the chip. In release 1.5 (r17) the lane has
+4.61% SLVT, the top 6.16% and the chip 4.84%, against 3.68%, 2.61% and 3.52%
+in release 1.3. On the workload at TT and 0.666 ns the lane draws 17.05 mW
+(16.08 mW at 0.709 ns; release 1.3: 16.02 mW), of it 0.031 mW leakage, and
+the top's own cells 33.0 mW (31.1 mW at 0.709 ns, estimates); most of the
+difference is the clock's.
 
 **Synchronizers.** Each two-flop synchronizer on ``core_clk`` is a pair of
 flops that the placer puts by their connection, with no rule of its own. At
 0.666 ns the first stage has the rest of the cycle after its clock-to-output,
 the wire and the second stage's setup to settle (``scripts/sync_settling.tcl``,
-the path's slack plus the setup uncertainty). In r16 the lane's 12 pairs
-stand 0.4 to 12.3 um apart and settle in 489 to 532 ps at SS. Of the top's
+the path's slack plus the setup uncertainty). In release 1.5 (r17) the
+lane's 13 pairs stand 0.3 to 28.5 um apart and settle in 463 to 522 ps at SS;
+the farthest and slowest is the transfer busy level's. In r16, of the top's
 nine, the core reset's and three of the ring head's gate-request
 synchronizers stand within 24 um and settle in 438 to 504 ps. The other five
 gate-request pairs have their second stage by the gate control of the lane
