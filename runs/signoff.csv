@@ -19,6 +19,26 @@ vtm_lane,setup_slack_ns,0.022511
 vtm_lane,synth_cells,29131
 vtm_lane,timed_endpoints,35966
 vtm_lane,wire_length_um,173164
+vtm_lane_1410,bench_both_dies_waiting_cycles,392
+vtm_lane_1410,bench_core_cycles_per_word,2
+vtm_lane_1410,bench_core_cycles_per_word_between_readouts,2
+vtm_lane_1410,bench_core_cycles_per_word_with_readouts,2.047
+vtm_lane_1410,bench_readout_cycles_first_to_last,640
+vtm_lane_1410,bench_readout_cycles_from_rise,653
+vtm_lane_1410,bench_readout_slots_lost_per_record,128
+vtm_lane_1410,cell_area_um2,5605.63
+vtm_lane_1410,core_area_um2,6610.86
+vtm_lane_1410,die_area_um2,6981.12
+vtm_lane_1410,excepted_endpoints,1006
+vtm_lane_1410,exceptions,22
+vtm_lane_1410,hold_slack_ns,0.009336
+vtm_lane_1410,max_delays_ns,22.9167
+vtm_lane_1410,period_ns,0.709
+vtm_lane_1410,power_mw,16.0812
+vtm_lane_1410,setup_slack_ns,0.045938
+vtm_lane_1410,synth_cells,28372
+vtm_lane_1410,timed_endpoints,35990
+vtm_lane_1410,wire_length_um,177591
 vtm_lane_1500,bench_both_dies_waiting_cycles,392
 vtm_lane_1500,bench_core_cycles_per_word,2
 vtm_lane_1500,bench_core_cycles_per_word_between_readouts,2
@@ -26,19 +46,19 @@ vtm_lane_1500,bench_core_cycles_per_word_with_readouts,2.047
 vtm_lane_1500,bench_readout_cycles_first_to_last,640
 vtm_lane_1500,bench_readout_cycles_from_rise,653
 vtm_lane_1500,bench_readout_slots_lost_per_record,128
-vtm_lane_1500,cell_area_um2,5637.12
+vtm_lane_1500,cell_area_um2,5605.63
 vtm_lane_1500,core_area_um2,6610.86
 vtm_lane_1500,die_area_um2,6981.12
-vtm_lane_1500,excepted_endpoints,1004
+vtm_lane_1500,excepted_endpoints,1006
 vtm_lane_1500,exceptions,22
-vtm_lane_1500,hold_slack_ns,0.008091
+vtm_lane_1500,hold_slack_ns,0.009336
 vtm_lane_1500,max_delays_ns,22.703
 vtm_lane_1500,period_ns,0.666
-vtm_lane_1500,power_mw,16.8698
-vtm_lane_1500,setup_slack_ns,0.02139
-vtm_lane_1500,synth_cells,28531
-vtm_lane_1500,timed_endpoints,35974
-vtm_lane_1500,wire_length_um,173607
+vtm_lane_1500,power_mw,17.048
+vtm_lane_1500,setup_slack_ns,0.02335
+vtm_lane_1500,synth_cells,28372
+vtm_lane_1500,timed_endpoints,35990
+vtm_lane_1500,wire_length_um,177591
 vtm_lane_eco,bench_both_dies_waiting_cycles,392
 vtm_lane_eco,bench_core_cycles_per_word,2
 vtm_lane_eco,bench_core_cycles_per_word_between_readouts,2
@@ -79,6 +99,26 @@ vtm_top,setup_slack_ns,0.014904
 vtm_top,synth_cells,30072
 vtm_top,timed_endpoints,81504
 vtm_top,wire_length_um,1.45802e+06
+vtm_top_1410,bench_both_dies_waiting_cycles,392
+vtm_top_1410,bench_core_cycles_per_word,2
+vtm_top_1410,bench_core_cycles_per_word_between_readouts,2
+vtm_top_1410,bench_core_cycles_per_word_with_readouts,2.047
+vtm_top_1410,bench_readout_cycles_first_to_last,640
+vtm_top_1410,bench_readout_cycles_from_rise,653
+vtm_top_1410,bench_readout_slots_lost_per_record,128
+vtm_top_1410,cell_area_um2,7746.21
+vtm_top_1410,core_area_um2,178116
+vtm_top_1410,die_area_um2,179086
+vtm_top_1410,excepted_endpoints,206
+vtm_top_1410,exceptions,20
+vtm_top_1410,hold_slack_ns,0.011976
+vtm_top_1410,max_delays_ns,27.936
+vtm_top_1410,period_ns,0.709
+vtm_top_1410,power_mw,576.306
+vtm_top_1410,setup_slack_ns,0.063484
+vtm_top_1410,synth_cells,29258
+vtm_top_1410,timed_endpoints,81486
+vtm_top_1410,wire_length_um,1.47634e+06
 vtm_top_1500,bench_both_dies_waiting_cycles,392
 vtm_top_1500,bench_core_cycles_per_word,2
 vtm_top_1500,bench_core_cycles_per_word_between_readouts,2
@@ -86,19 +126,19 @@ vtm_top_1500,bench_core_cycles_per_word_with_readouts,2.047
 vtm_top_1500,bench_readout_cycles_first_to_last,640
 vtm_top_1500,bench_readout_cycles_from_rise,653
 vtm_top_1500,bench_readout_slots_lost_per_record,128
-vtm_top_1500,cell_area_um2,7846.74
+vtm_top_1500,cell_area_um2,7746.21
 vtm_top_1500,core_area_um2,178116
 vtm_top_1500,die_area_um2,179086
 vtm_top_1500,excepted_endpoints,206
 vtm_top_1500,exceptions,20
-vtm_top_1500,hold_slack_ns,0.010884
+vtm_top_1500,hold_slack_ns,0.011976
 vtm_top_1500,max_delays_ns,27.635
 vtm_top_1500,period_ns,0.666
-vtm_top_1500,power_mw,592.636
-vtm_top_1500,setup_slack_ns,0.023006
+vtm_top_1500,power_mw,593.903
+vtm_top_1500,setup_slack_ns,0.021784
 vtm_top_1500,synth_cells,29258
-vtm_top_1500,timed_endpoints,81492
-vtm_top_1500,wire_length_um,1.48165e+06
+vtm_top_1500,timed_endpoints,81486
+vtm_top_1500,wire_length_um,1.47634e+06
 vtm_top_eco,bench_both_dies_waiting_cycles,392
 vtm_top_eco,bench_core_cycles_per_word,2
 vtm_top_eco,bench_core_cycles_per_word_between_readouts,2
