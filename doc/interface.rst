@@ -33,15 +33,15 @@ slot               two core cycles; a lane starts at most one entry per slot
 Clocks and resets
 -----------------
 
-The block comes in two speed grades with the same function, ports and cycle
-behaviour. Release 1.3 runs ``core_clk`` at 0.709 ns (1.41 GHz), and release
-1.4 at 0.666 ns (1.502 GHz), five times the ``rx_clk`` rate. The other clocks
-are the same at both grades. Times are given in cycles of their clock, so they
-hold at both grades, and where a time in ns or us helps, it is given for each.
+The block runs ``core_clk`` at 0.709 ns (1.41 GHz) or, in the 1.5 GHz grade,
+at 0.666 ns (1.502 GHz), five times the ``rx_clk`` rate, with the same
+function, ports and cycle behaviour. The other clocks are the same at both.
+Times are given in cycles of their clock, so they hold at both, and where a
+time in ns or us helps, it is given for each.
 
 =============  ===========  ===========  =========================================
 clock          period,      period,      domain
-               release 1.3  release 1.4
+               1.41 GHz     1.5 GHz
 =============  ===========  ===========  =========================================
 ``core_clk``   0.709 ns     0.666 ns     all datapath logic, the memories, the
                                          readout port

@@ -510,8 +510,10 @@ counters run on ``rx_clk`` and stop on the count itself.
 1.5 GHz speed grade
 -------------------
 
-Release 1.4 is a speed grade of release 1.3: the same RTL (release 1.3's
-patched sources), memories, outline, pins, bands, grid, trunk, trees, scan
+The grade is release 1.3's design at a faster clock, and release 1.5 is its
+layout with the lane's hold after ungating; that one layout is also signed
+off at 0.709 ns. The grade keeps release 1.3's RTL (its patched sources,
+with the hold added in release 1.5), memories, outline, pins, bands, grid, trunk, trees, scan
 chains, spare cells, ECO stage and threshold recovery, with ``core_clk`` at
 0.666 ns (1.502 GHz), five times the ``rx_clk`` rate. Both levels are laid
 out anew from synthesis at that clock. Each level keeps release 1.3's
@@ -525,7 +527,7 @@ check-abstracts``).
 The lane's synthesized cells must fit 68% of that core, 4,495.6 um2. At
 0.666 ns the default search gave 4,524.3 um2 (68.4%), so the grade's
 synthesis takes a longer search from four seeds, which gave 4,470.6 um2
-(67.6%). The speed then comes from the layout: thresholds, which share one
+(67.6%), and 4,462.3 um2 (67.5%) for release 1.5's lane. The speed then comes from the layout: thresholds, which share one
 footprint, sizing and repair after placement.
 
 **Clock budget.** The setup uncertainty is 3% of the period, 20.0 ps, and
