@@ -1,5 +1,162 @@
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's design with one change of function and one of
+the hand-off. After ungating, a lane pops no word while a transfer of
+committed sets is waiting or in flight, so a wordline that waited in the
+FIFO while the lane was gated starts with the sets committed meanwhile
+(interface specification, Gating). The trunk report counts the registers
+behind every clock gate as sinks. Both levels are laid out anew at 0.666 ns
+in release 1.4's outlines and with its pins, and the one layout is signed off
+twice: at 0.666 ns for the 1.5 GHz grade and at 0.709 ns, the specification's
+1.41 GHz, against the specification's limits. Release 1.5 is the layout of
+commit 948cc23 (run record r17). It is the release offered for use at
+either clock.
+
+Build
+-----
+
+``make signoff`` builds release 1.5 in ``build/grade1500`` and signs it off at
+both levels with the project's checks, first at 0.666 ns and then at
+0.709 ns (``make grade1410-signoff-1410``, with ``constraints/grade1410``).
+``make handoff`` writes the hand-off with the SDCs at 0.666 ns and ``make
+handoff-1.5-1410`` the same views, netlists, SPEF and GDS with the SDCs at
+0.709 ns; ``make handoff-timing-1.5`` and ``make handoff-timing-1.5-1410``
+time each set of SDCs. ``make bench-1500`` runs the bench on release 1.5's
+sources at both widths.
+
+The changes
+-----------
+
+================================  ============================================
+item                              release 1.5
+================================  ============================================
+lane RTL                          ``gating/rtl.patch``: the ring node keeps a
+                                  busy level from each commit until the last
+                                  transfer that carries it is acknowledged, a
+                                  two-flop synchronizer takes it to the core
+                                  side, and the bank scheduler opens no pop
+                                  slot after ``gate_req`` falls while it is
+                                  high; 4 flops and a few gates a lane
+bench                             ``gating/bench.patch``: run
+                                  ``gated_commit`` (one die's set or both
+                                  dies' sets committed while gated, their
+                                  wordlines waiting in the FIFO), joined to
+                                  sign-off's two sweeps simulations
+trunk report                      the registers behind the memories' access
+                                  gates are sinks: 1,362 to 1,372 under each
+                                  SRAM-group gate (release 1.4: 712 to 720)
+constraints                       ``constraints/grade1500`` as release 1.4;
+                                  ``constraints/grade1410`` the same at a
+                                  709 ps period
+outline and pins                  release 1.4's (``make check-abstracts``);
+                                  both LEFs unchanged
+================================  ============================================
+
+Without gating the lane's cycle behaviour is release 1.4's: the hold only
+acts after ``gate_req`` falls, and with no transfer waiting the first pop
+comes in the same slot as before.
+
+Verdicts
+--------
+
+================================  =============================================
+run                               result
+================================  =============================================
+``make signoff`` of 948cc23,      SIGNOFF PASS, 29 checks passed (``lock``,
+``vtm_lane_1410`` (0.709 ns)      ``rebuilt``, ``frozen``, ``rtl``, ``equiv``
+                                  among them)
+``make signoff`` of 948cc23,      SIGNOFF PASS, 31 checks passed (``lock``,
+``vtm_top_1410`` (0.709 ns)       ``rebuilt``, ``levels``, ``frozen`` among
+                                  them)
+``make signoff`` of 948cc23,      SIGNOFF PASS, 29 checks passed
+``vtm_lane_1500`` (0.666 ns)
+``make signoff`` of 948cc23,      SIGNOFF PASS, 31 checks passed
+``vtm_top_1500`` (0.666 ns)
+project checks at both clocks,    all pass
+scan shift, floorplan, power by
+kind, equivalence, abstracts
+``make handoff-timing-1.5-1410``  all 24 slacks within 1 ps of sign-off's
+                                  (largest difference 0.90 ps)
+``make handoff-timing-1.5``       23 of 24 within 1 ps; the top's functional
+                                  setup at FF is 1.04 ps off (pending list)
+``signoff run --release``,        SIGNOFF PASS, 30 checks passed (``record``
+``vtm_lane_1410``                 among them)
+``signoff run --release``,        SIGNOFF PASS, 32 checks passed (``record``
+``vtm_top_1410``                  among them)
+``signoff run --release`` at      not run in this session
+0.666 ns
+clean build of releases 1.2 and   final DEFs equal to run r15's
+1.3 from 948cc23
+================================  =============================================
+
+Figures
+-------
+
+Figures of release 1.5 come from run r17, those of release 1.4 from r16.
+Slacks are sign-off's, in ps.
+
+======================================  ==============  ==============  ==============
+figure                                  1.4 (r16)       1.5 at 0.709    1.5 at 0.666
+======================================  ==============  ==============  ==============
+lane setup at SS / hold at FF           +21.4 / +8.1    +45.9 / +9.3    +23.4 / +9.3
+top setup at SS / hold at FF            +23.0 / +10.9   +63.5 / +12.0   +21.8 / +12.0
+flat setup at SS / hold at FF           +21.0 / +8.1    +47.2 / +9.3    +5.5 / +9.3
+lane cells, synthesized / placed        28,531 /        28,372 /        28,372 /
+                                        34,572          34,196          34,196
+top cells, synthesized / placed         29,258 /        29,258 /        29,258 /
+                                        49,506          47,866          47,866
+SLVT share, lane / top / chip           5.55 / 6.76 /   4.61 / 6.16 /   the same
+                                        5.73%           4.84%
+insertion to top flops and memories     351.4 ps        348.0 ps        the same
+skew in the top / across the hierarchy  54.3 / 93.1 ps  46.1 / 81.0 ps  the same
+insertion to lane flops (flat)          390.1 ps        383.0 ps        the same
+power on the workload, TT, lane / top   16.87 /         16.08 /         17.05 /
+                                        592.6 mW        576.3 mW        593.9 mW
+IR drop, lane / top                     0.27% / 1.31%   0.33% / 1.11%   0.35% / 1.18%
+======================================  ==============  ==============  ==============
+
+The clock figures are the project's clock check's and do not depend on the
+period. The flat setup at 0.666 ns is the top's ``ro_data`` outputs: the
+handed-off SDC counts their 320 ps budget from a register at the mean clock
+arrival, 323.1 ps late at SS, and the readout arbiter's output registers are
+clocked at 350.2 ps. Sign-off of the top alone counts from another reference
+and reads +50.3 ps on that path. At 0.709 ns the same path has 42 ps more.
+
+Open items
+----------
+
+- The lane's hold after ungating ends at most 4 ring cycles and 4 core
+  cycles after the last shadow load. The bound comes from the register
+  stages, and no bench run measures it.
+- The flat setup at 0.666 ns, +5.5 ps, holds the plan's routed floor of 5 ps
+  by 0.5 ps.
+- The skew in the top misses the plan's aim of 45 ps by 1.1 ps (46.1 ps,
+  limit 60 ps).
+- ``make handoff-timing-1.5-1410`` holds all 24 slacks within 1 ps of
+  sign-off's (largest difference 0.90 ps). ``make handoff-timing-1.5`` holds
+  23 of 24: the top's functional setup at FF (161.07 ps) is 1.04 ps under
+  sign-off's with the handed-off SDC at 0.666 ns, and the cause was not
+  traced (pending list).
+- Sign-off's bench took 39.7 s alone under the lane's configuration and
+  54.6 s under the top's, over the 40 s that sign-off asks of all runs
+  together at the top's. Release 1.3's bench took 46.8 s on the same
+  machine.
+- Release 1.4's open items on the split table at placement, the ECO's
+  cross-mode guard, mutant 14 and the counters' hold stand.
+
 Release 1.4
 ===========
+
+Release 1.4 is kept as an earlier build and is not offered for use, since it
+has two faults that release 1.5 mends. A lane gated between wordlines starts
+its next wordline with the sets committed before gating, not with those
+committed while it was gated, when that wordline's first word waits in the
+FIFO at ungating: its words are window drops and its record is empty
+(review row D1). Its trunk report takes the memories' access gates as sinks
+in place of their registers, so it reads 68.9 ps of skew in the top at SS,
+where the report of the same layout with the registers reads 36.2 ps (review
+row D2). Release 1.4 is built by ``make signoff`` at commit 514f1c0.
 
 Release 1.4 is a speed grade of release 1.3: the same function, memories,
 outline, pins and plan, with ``core_clk`` at 0.666 ns (1.502 GHz), five times
@@ -132,9 +289,10 @@ Open items
 ----------
 
 - The trunk report reads 68.9 ps of skew among the top's sinks at SS, over
-  the 60 ps limit. The project's clock check, to which the plan holds the
-  limits (review K4), reads 54.3 ps, and the cause of the difference was not
-  traced. The aim of 45 ps is missed as in release 1.2.
+  the 60 ps limit, because it takes the memories' access gates as sinks in
+  place of their registers (review row D2). The project's clock check, to
+  which the plan holds the limits (review K4), reads 54.3 ps. The aim of
+  45 ps is missed as in release 1.2.
 - The flat timing by endpoint class of the plan's split table ran on the
   routed layouts only: the project's flat timing needs both levels'
   extracted parasitics. The top's timing with the lane's views stood in at
@@ -154,6 +312,17 @@ Open items
 
 Release 1.3
 ===========
+
+Releases 1.2 and 1.3 are kept as earlier builds and are not offered for use.
+Both have the fault of review row D1: a lane gated between wordlines starts
+its next wordline with the sets committed before gating when that
+wordline's first word waits in the FIFO at ungating. The trunk report
+script of release 1.4 and before takes the memories' access gates as sinks,
+and on their top it reads 54.5 ps of skew at SS. ``make handoff-1.3`` and
+``make handoff-1.2`` now write the report with the registers behind the
+gates, which reads 31.1 ps at SS and 26.4 ps at FF on the same layout (run
+record r17). Both releases still build, with final DEFs equal to run r15's,
+from the targets below.
 
 Release 1.3 is release 1.2 with one functional change, made in metal on the
 lane's spare cells: each lane's four drop counters (``FIFO_DROPS_0`` and

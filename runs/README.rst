@@ -51,3 +51,7 @@ check's utilization less the memories and lanes).
    r16, "22dac77 to 48e5c47", top, "the grade's top, builds t1 to t10 (table in the record)", "-15.7 to +41.2 (global route)", 0, n/a, 0, 0, n/a, r16-release-1.4.rst
    r16, 514f1c0, lane, "one make signoff, clean checkout: PASS", +21.4, 0, +8.1 (FF), 0, 0, "5,637", r16-release-1.4.rst
    r16, 514f1c0, top, "one make signoff, clean checkout: PASS", +23.0, 0, +10.9 (FF), 0, 0, "7,847", r16-release-1.4.rst
+   r17, "dfbb0fb, unmended and mended sources", both, "bench run gated_commit: FAIL without the hold, PASS with it, W = 64 and 32", n/a, n/a, n/a, n/a, n/a, n/a, r17-release-1.5.rst
+   r17, 948cc23, lane, "one make signoff, clean checkout: PASS at 0.666 and at 0.709 ns", "+23.4 (0.666), +45.9 (0.709)", 0, +9.3 (FF), 0, 0, "5,606", r17-release-1.5.rst
+   r17, 948cc23, top, "one make signoff, clean checkout: PASS at 0.666 and at 0.709 ns", "+21.8 (0.666), +63.5 (0.709)", 0, +12.0 (FF), 0, 0, "7,746", r17-release-1.5.rst
+   r17, 948cc23, both, "releases 1.2 and 1.3 rebuilt: final DEFs equal to r15's", n/a, n/a, n/a, n/a, n/a, n/a, r17-release-1.5.rst
