@@ -219,7 +219,9 @@ CI
 ``.ci/run`` on a clean clone of 948cc23 with an empty ``HOME`` passed in
 1,705 s (28 minutes), beside the recorded sign-off: 8 steps, 0 failed. On a
 clean clone of cf3675e it passed in 2,087 s (35 minutes), beside the top's
-release sign-off; its sources stream is now the longer one. The
+release sign-off, and on a clean clone of b65ab8c with nothing beside it in
+1,398 s (23 minutes); its sources stream is now the longer one (the layout
+stream took 1,140 s). The
 new steps of ``make test`` took 353 s with a sign-off running beside them (release 1.5's
 bench at both widths and ``make bench-gated-commit-unmended``).
 
